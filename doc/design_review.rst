@@ -1,0 +1,174 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it and got only the
+requirements and the plan. They worked concrete cases through it and reported each fault with
+its failing case. A second pass on the plan and the requirements followed, with cases found by
+reading only. The plan was fixed for every case below. The last column names the bench run,
+assertion or flow run that covers the case. Runs are named after their ``+test`` plusarg.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With accumulator (t + r) mod 8, an accumulator takes row 0 at t = a and row 7 at t = a+1,
+       so it pushes a two-row line and every line is wrong.
+     - high
+     - Accumulator (t - r) mod 8. Row 0 opens, row 7 pushes without writing back, so the row 7
+       to row 0 hand-over 64 cycles apart is safe.
+     - Python model tests; bench run ``rows`` (a distinct value per row and line-time, and the
+       hand-over)
+   * - 2
+     - ``rst_sensor_n`` alone clears the FIFO write pointer while the read pointer keeps its
+       value, so the read side sees a stale line and sends it again. ``rst_core_n`` alone does
+       the same from the other side.
+     - high
+     - Both FIFO sides reset as one unit. Each side is held by its own reset or the other's
+       synchronized reset and leaves reset only when both are clear.
+     - bench run ``resets`` (each reset alone at several phases of a line push, no line sent
+       twice, line numbers consistent)
+   * - 3
+     - Lanes leave ``rst_sensor_n`` one cycle apart around a ``sensor_sol``, so their first lines
+       differ by one line-time under equal tags and a mixed line goes out unflagged.
+     - high
+     - Lanes start only at a swath start. The tag is swath parity and line-time index counted
+       from the swath start. A lane released mid-swath gives no line until the next swath.
+     - bench run ``release`` (release at random cycles around a mid-swath ``sensor_sol``, lane
+       skew up to two cycles)
+   * - 4
+     - A core or APB reset clears a ``clk_core`` copy of the rate select during an HR swath, so
+       the lanes move to ``clk_hs`` while the PHY still sends at 625 MHz.
+     - high
+     - ``LANE_EN``, ``RATE`` and ``MAP_SHIFT`` live on ``pclk`` and only ``rst_apb_n`` clears
+       them. That reset also clears ``LANE_EN``, so its rate change meets only disabled lanes.
+     - bench run ``resets`` (``rst_core_n`` in an HR swath keeps HR; ``rst_apb_n`` stops the
+       lanes); clock-mux test
+   * - 5
+     - A lost sensor word leaves 63 words in the one-line FIFO and the lanes stall. An extra
+       word shifts a line by one column under a good tag.
+     - high
+     - Lines are committed whole, only at a correct line-time boundary. A framing error drops
+       the uncommitted line, clears the valid flags, sets a sticky flag and waits for the next
+       swath start.
+     - bench run ``framing`` (a word lost and a word added, in row 7 and in an earlier row)
+   * - 6
+     - Partial accumulators of one swath are completed by row 7 of the next and give lines that
+       mix two swaths.
+     - high
+     - Valid flags cleared at every swath start. ``lane_en`` is applied at a swath start.
+     - bench run ``framing`` (swaths separated by one idle cycle and by many)
+   * - 7
+     - With ``LANE_EN`` zero after reset, "every enabled lane has a line" holds, so the
+       controller reads empty FIFOs and sends stale data.
+     - medium
+     - A line starts only when ``LANE_EN`` is not zero. Disabled lanes get no ``rd_start`` and
+       add zero.
+     - bench run ``enables`` (``LANE_EN`` zero, one lane masked)
+   * - 8
+     - The single-port calibration SRAMs are read every lane cycle in a swath, so an APB access
+       either corrupts a correction or stalls ``apb_pready`` for the whole swath.
+     - medium
+     - Calibration access is refused with ``PSLVERR`` while the lane reads calibration.
+     - bench run ``apb``
+   * - 9
+     - Writes between a swap request and the swap land in the bank that is about to become
+       active. Between swaths there is no line boundary at all.
+     - medium
+     - The swap happens at the first cycle between lines, at once when idle. A pending bit is
+       shown and shadow writes are refused meanwhile.
+     - bench run ``apb`` (writes during a pending swap, recipe per line across a swap)
+   * - 10
+     - The first plan ran three partial sums, the weights, the cfg bus and each lane's read data
+       along the spine: about 617 signals against about 413 tracks in 12 um.
+     - high
+     - One eastward partial sum, region table split by column with only the code on the spine,
+       cfg read data as an OR chain: about 230 signals.
+     - top global route at placement with the spine's congestion recorded in runs/; floorplan
+       check
+   * - 11
+     - A 20 um east column gives the 16.72 um map SRAM no pin access, and a 24-region table
+       would overfill it.
+     - high
+     - Region table in the spine. The column width follows the map SRAM with its halo and pin
+       access (about 24 um), maps north of the spine with pins facing west.
+     - top floorplan and placement, utilization per region, macro check
+   * - 12
+     - A lane core-side flop at 500 ps insertion meets the lane figure but lies 150 ps from a
+       top flop at 350 ps, over the 100 ps skew limit.
+     - medium
+     - ``clk_core`` at most 350 ps at top flops and within 100 ps across both levels. The pin
+       sits above the channel between columns 2 and 3, and the trunk runs on M6 and M7.
+     - flat clock report after the tree, both levels
+   * - 13
+     - Mirrored lanes keep their sensor pins at one x while the south pin groups sit in two
+       halves of the column, so one bus per column jogs and the two routes differ.
+     - medium
+     - A 4 um strip along the south edge carries the jogs and the port buffers. The plan states
+       both route lengths.
+     - routed port timing of all eight sensor groups
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Six lanes at 32,760 with weight 2735 give six 20-bit products of 349,994. Their sum,
+       2,099,964, does not fit four 21-bit fields of an 84-bit partial sum, wraps to 2,812 and
+       gives 352 where 65,535 is right.
+     - high
+     - The partial sum carries 22 bits per pixel (88 bits). The largest eight-lane sum,
+       4,192,256, fits.
+     - Python model test; bench run ``rows`` (saturation cases)
+   * - S2
+     - A lane disabled for one swath misses one parity toggle, so after it is enabled again every
+       line has unequal tags and is discarded.
+     - high
+     - A disabled lane still tracks swath starts and toggles its parity. It ignores only the
+       pixel data.
+     - bench run ``enables`` (a lane disabled for one swath)
+   * - S3
+     - ``LANE_EN`` cleared in mid-swath leaves one committed line in every FIFO. If ``LANE_EN``
+       is set again before the next swath, that old line goes out under the new position.
+     - high
+     - Clearing ``lane_en`` stops the lane at once and empties its FIFO once a read in progress
+       has ended. Only enabling waits for a swath start.
+     - bench run ``enables``
+   * - S4
+     - ``rst_sensor_n`` during a line read either hangs a controller that counts ``rd_valid``
+       or sends the rest of the line as good data.
+     - high
+     - The controller always completes 64 words and ``out_last``, uses zero for a missing word,
+       and sets the damaged flag in the next header. The lane resets its read side with the FIFO.
+     - bench run ``damaged``
+   * - S5
+     - Calibration access judged by ``LANE_EN`` alone is accepted while the lane still reads its
+       SRAMs. Judged by the lane's applied enable, it is refused in every gap between swaths.
+     - medium
+     - A disable reaches the lane at once, and the lane itself accepts a calibration access only
+       while it reads no calibration.
+     - bench run ``apb``
+
+Weaknesses found by reasoning
+-----------------------------
+
+- Lanes release ``rst_sensor_n`` on their own lane clocks, up to one cycle apart. A swath start
+  inside that cycle leaves the lanes on different swath parities, and every later line is
+  discarded as misaligned until the next ``rst_sensor_n``. The interface note asks for the
+  release to fall at least four lane cycles away from a swath start. No fix is in the design.

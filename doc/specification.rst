@@ -1,0 +1,346 @@
+Inselberg-LSA specification
+===========================
+
+Inselberg-LSA assembles one 256-column stripe of the darkfield image from eight pupil sectors.
+Each of eight lanes corrects, integrates and weights one sector's 256 x 8 TDI sub-array, and the
+top sums the eight weighted sectors into one output line every 512 lane cycles. The processor
+uses 16 of these blocks. We build it in ASAP7 as a top level, ``lsa``, with eight copies of one
+hardened lane partition, ``lsa_lane``. It holds 75 SRAM macros and about 177,000 placed cells,
+and every clock runs at its full rate from the first run.
+
+Ports, registers, number formats and every rule that is visible from outside are in the
+interface note (``Interface``). This note covers the units behind them, the clocking, the
+memories, the floorplan and the derivation of the main sizes and margins.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Copies
+     - Estimate
+     - Cell ceiling
+   * - Top
+     - ``lsa``
+     - 1
+     - 17,000 cells, 3 macros
+     - 34,000
+   * - Lane partition
+     - ``lsa_lane``
+     - 8 (``u_lane0`` to ``u_lane7``)
+     - 20,000 cells, 9 macros
+     - 40,000
+
+The lane has no parameters, so the eight copies share one netlist, LEF, Liberty and GDS. The top
+has one sizing parameter, ``REGIONS`` (8 to 24), the number of regions in the region table.
+
+Lane
+----
+
+Sensor side, on the lane clock:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - S0
+     - input register for ``sensor_data``, ``sensor_valid`` and ``sensor_sol``
+   * - S1
+     - framing: word column, row, line-time index, swath parity, swath start, framing check and
+       commit decision; calibration read address (the word column)
+   * - S2
+     - calibration read data; offset subtract with clamp at 0
+   * - S3 to S4
+     - gain multiply (12 x 16), round and saturate to 12 bits; accumulator read address
+   * - S5
+     - accumulator read data; add the corrected row (or pass it alone for row 0)
+   * - S6
+     - accumulator write (rows 0 to 6) or FIFO write (row 7)
+
+The stage count is the RTL's to refine. The rules that bind are those of the interface note.
+
+The eight line accumulators hold 64 words of four 16-bit sums each. They live in four 128 x 64
+register files, two accumulators in each. Accumulator a sits in register file a / 2 at addresses
+64 (a mod 2) + c for word column c. A row writes back into the same accumulator that it read, 64
+cycles apart in the word column order, so a read and a write of one address never meet. Row 7 of
+line-time t and row 0 of t+1 share an accumulator 64 cycles apart, which is safe only because
+row 7 does not write. Eight 12-bit pixels sum to at most 32,760, so 16 bits never overflow.
+
+Each accumulator has a valid flag in flops. Row 0 sets it. It is cleared for all eight at every
+swath start, on a framing error and while the lane is disabled.
+
+The line FIFO is a 64 x 64 register file with its write port on the lane clock and its read port
+on ``clk_core``. It holds exactly one line. The write side owns a one-bit line pointer and the
+read side another, each passed to the other side through a two-flop synchronizer (a one-bit Gray
+count). The write side fills the FIFO only when both pointers are equal, and flips its pointer
+when the line is committed. The read side sees a line when they differ, and flips its pointer
+after the last word of the line has been read. The line tag is held in a register on the write
+side, written before the commit and not written again until the read side has released the line,
+so the read side takes it as held data.
+
+The FIFO's two sides are reset as one unit. Each side is held in reset by its own reset or by
+the other side's reset, brought across by a synchronizer, and is released only when both have
+been seen clear. The lane's ``cfg`` handshake uses the same pair of resets.
+
+Core side, on ``clk_core``: the read controller, the weight multiply and the ``rd_data``
+register (see Latency), the lane end of the ``cfg`` handshake, and the synchronizers of the lane
+status flags. The multiply of the 16-bit line value by the 12-bit weight is split into partial
+products and a final add in two stages.
+
+Calibration registers are served on the lane clock, between the ``cfg`` synchronizers, from the
+four 64 x 28 single-port SRAMs. An access is accepted only while the lane reads no calibration,
+so the SRAMs never see two requests in one cycle.
+
+Top
+---
+
+- Line controller: admits lines (interface note, Line controller), reads the map row, issues
+  ``rd_start`` to the enabled lanes, columns 2 and 3 one and two cycles after columns 0 and 1,
+  and completes every line to 64 words.
+- Recipe map: two 256 x 64 single-port SRAMs, active and shadow, exchanged by the swap. The map
+  row's eight entries are read into a 64-code register before the lanes are started.
+- Region table: two banks of ``REGIONS`` x 8 x 12-bit weights in flops, split by column. The
+  slice for sectors 2j and 2j+1 sits in the spine above column j and turns the 8-bit region code
+  into the two lanes' ``rd_weight``. Only the code runs along the spine.
+- Adder chain: each column adds its two lanes, then one partial sum of four 22-bit pixels runs
+  east and takes in one column per cycle. The east end rounds by 3 bits and saturates to 16.
+- Output buffer: one 128 x 64 register file with two line slots, each with its header in flops,
+  and a two-entry output register in front of ``out_data``.
+- APB slave on ``pclk``, with the local registers, the handshake into ``clk_core``, the status
+  synchronizers and ``apb_irq``.
+- Configuration hub on ``clk_core``: serves ``STATUS``, ``SWAP``, map and region table accesses
+  and passes lane accesses to the shared ``cfg`` bus. Lane read data returns as an OR chain.
+
+Latency
+-------
+
+The requirement is 11 core cycles from a lane's first FIFO read to the first summed word at the
+port, with a free buffer slot and ``out_ready`` high. We count cycles from cycle 0, in which
+``rd_start`` is high for columns 0 and 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle ends with
+     - Register
+     - Place
+   * - 0
+     - FIFO read address and enable
+     - lane
+   * - 1
+     - FIFO read data (register file output)
+     - lane
+   * - 2
+     - weight partial products
+     - lane
+   * - 3
+     - product, ``rd_data``
+     - lane
+   * - 4
+     - sum of the two lanes of each column
+     - spine above each column
+   * - 5
+     - partial sum of columns 0 and 1
+     - spine, column 1
+   * - 6
+     - partial sum with column 2
+     - spine, column 2
+   * - 7
+     - sum with column 3, round, saturate
+     - spine, east end
+   * - 8
+     - output buffer write
+     - east column
+   * - 9
+     - output buffer read, header beat on the port
+     - east column
+   * - 10
+     - first data word on ``out_data``
+     - port
+
+The first data word is on the port in cycle 11, which meets the limit with no cycle to spare.
+Columns 2 and 3 start one and two cycles later, so their column sums meet the chain without delay
+registers. The map look-up and the weight selection run ahead of the reads and do not count.
+An assertion in the line controller checks the count on every line that meets no contention.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Modes
+     - Reaches
+   * - ``clk_core``
+     - 1.0 ns
+     - hs, hr
+     - top, lane core sides
+   * - ``clk_hs``
+     - 1.0 ns
+     - hs, hr
+     - lane clock muxes
+   * - ``clk_hr``
+     - 1.6 ns
+     - hs, hr
+     - lane clock muxes
+   * - ``pclk``
+     - 10 ns
+     - hs, hr
+     - APB slave
+   * - ``scan_clk``
+     - 10 ns
+     - shift
+     - every flop
+
+Each lane makes its own lane clock. ``clk_hs`` and ``clk_hr`` each pass a test mux that selects
+``scan_clk`` under ``test_mode``, and then a glitch-free mux built from two clock gates. Each
+gate's enable is a flop on its own source clock, set only after the other gate's enable has been
+seen low through a two-flop synchronizer, and the select ``clk_sel`` is synchronized into both
+source domains. The gated clocks meet in an OR gate. Under ``test_mode`` the HS gate is held open
+by its test enable and the HR gate is held shut, so the lane clock is ``scan_clk``.
+
+A switch closes the old gate after a whole pulse and opens the new one a whole synchronizer time
+later. The shortest low time is then the new period less half the old one plus one new period:
+1.2 ns from HR to HS and 1.1 ns from HS to HR, against the 450 ps limit.
+
+``rst_sensor_n`` resets both gate enables to closed, in each source domain, so the lane clock
+stops while the reset is held and the selected branch reopens after release. The lane's own reset
+synchronizer then holds the lane in reset for two more lane cycles, which clears the pipeline
+with the clock running.
+
+The lane's ``clk_core`` and the top's ``clk_core`` and ``pclk`` each pass their own test mux.
+
+The instance names that the constraints use:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance (in ``lsa_lane``)
+     - Cell or wrapper
+   * - ``u_clock.u_test_hs``, ``u_clock.u_test_hr``
+     - test muxes of ``clk_hs`` and ``clk_hr``
+   * - ``u_clock.u_gate_hs``, ``u_clock.u_gate_hr``
+     - clock gates of the glitch-free mux
+   * - ``u_clock.u_join``
+     - the OR gate; its output is the lane clock
+   * - ``u_test_core``
+     - test mux of the lane's ``clk_core``
+
+Modes:
+
+- ``hs``: every clock but ``scan_clk``, ``test_mode`` 0, lane clock from ``clk_hs`` (case
+  analysis on the OR gate's HR input).
+- ``hr``: the same with the lane clock from ``clk_hr``.
+- ``shift``: ``scan_clk`` only, ``test_mode`` 1, ``scan_en`` 1.
+
+The clock groups are asynchronous, except ``clk_hs`` and ``clk_hr``, which are logically
+exclusive behind the mux. Every crossing goes through a two-flop synchronizer or is data held
+stable under a synchronized handshake, and is bounded by a maximum delay of one period of the
+faster clock.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a synchronizer in each domain that it
+clears, at each level. Flops use a synchronous reset from the synchronized signal, because the
+ASAP7 scan flops have no asynchronous reset. The synchronizers use the kit's flop with
+asynchronous reset, and are left out of the scan chains. Under ``test_mode`` every synchronized
+reset follows its port directly, so scan controls it.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Wrapper
+     - Ports and clocks
+     - Size (um)
+     - Power at IR (mW)
+   * - lane ``u_cal0`` to ``u_cal3``
+     - ``fakeram7_64x28``
+     - ``lsa_ram_64x28``
+     - single port, lane clock
+     - 14.63 x 6.00
+     - 0.6
+   * - lane ``u_acc0`` to ``u_acc3``
+     - ``fakeregfile_128x64``
+     - ``lsa_rf_128x64``
+     - 1R1W, lane clock
+     - 8.36 x 33.60
+     - 2.0
+   * - lane ``u_fifo``
+     - ``fakeregfile_64x64``
+     - ``lsa_rf_64x64``
+     - write lane clock, read ``clk_core``
+     - 8.36 x 28.00
+     - 1.2
+   * - top ``u_map0``, ``u_map1``
+     - ``fakeram_256x64``
+     - ``lsa_ram_256x64``
+     - single port, ``clk_core``
+     - 16.72 x 42.00
+     - 2.5
+   * - top ``u_outbuf``
+     - ``fakeregfile_128x64``
+     - ``lsa_rf_128x64``
+     - 1R1W, ``clk_core``
+     - 8.36 x 33.60
+     - 2.0
+
+Each wrapper holds the macro as ``u_macro``. We keep our own behavioural model of every macro,
+because the platform ships none, or one with other ports, for these sizes. The models give read
+data one cycle after the address and do not write through. The macros have typical timing only
+(218 ps clock to output), so they carry the 10% derate. All their pins are on one edge in M4.
+
+Floorplan
+---------
+
+The die is about 332 x 237 um (1.40:1). Four columns of two lanes sit west of an east column of
+about 24 um. A horizontal spine runs through the middle at the full width of the lane columns.
+Column j holds lane 2j south of the spine (R0) and lane 2j+1 north of it (MX), so every lane faces
+the spine with its interface edge. The spine lies between lanes, so it is a channel and is held
+to 12 um, as are the 4 um channels between columns.
+
+- Lanes are about 74 x 108 um, from about 2,600 um2 of cells and 1,709 um2 of macros at 54%.
+  The figure is derived again from the first synthesis.
+- South edge, west to east: sensor groups 0 to 3, ``clk_hs`` and ``clk_hr``, sensor groups 4 to
+  7, ``pos_value``, ``out_*``. Column j's groups lie under column j, lane 2j's in the west half.
+  A strip of about 4 um between the south edge and the lanes holds the sensor port buffers and
+  the bus jogs. Both buses of a column rise on M7 over the south lane.
+- North edge: ``clk_core`` above the channel between columns 2 and 3, then ``pclk``, scan, resets
+  and test, and the APB group at the east end.
+- ``clk_hs`` and ``clk_hr`` rise in the centre channel to the spine and branch as a balanced tree
+  to the eight lane clock pins.
+- East column: the two map SRAMs north of the spine, pin edges facing west; the line controller
+  at the spine; the output buffer south of it; output and position logic at the south end; the
+  APB slave at the north end.
+- Inside a lane: the interface edge holds the input register, the FIFO, the core side and the
+  clock muxes; the calibration SRAMs and the correction pipeline come next, and the four
+  accumulator register files lie along the far edge, pin edges facing the logic.
+- Lanes route to M6. M7 over them belongs to the top. The top routes to M7.
+
+Power
+-----
+
+One supply pair, VDD and VSS. Lanes build M1 and M2 rails with M5 and M6 straps and expose M6
+pins. The top builds its own rails and straps in its regions, joins the lanes from M7, and adds
+an M8 and M9 mesh. The static drop limit of 3% per rail is shared as 1.0% inside a lane and 2.0%
+at the top.
+
+Test
+----
+
+Full scan with chains inside each partition: two per lane (lane clock tree and ``clk_core``
+tree) and two at the top, 18 in all, each on its own ``scan_in`` and ``scan_out`` pin. Chains are
+stitched by placement, with a lockup latch wherever a chain changes clock tree. Clock gates are
+wrapper instances with the gate's test enable on ``scan_en``.
