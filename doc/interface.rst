@@ -84,7 +84,7 @@ Block ports
    * - ``scan_en``
      - in
      - ``scan_clk``
-     - scan shift enable, also the test enable of every clock gate
+     - scan shift enable, also the test enable of every functional clock gate
    * - ``scan_in[17:0]``, ``scan_out[17:0]``
      - in/out
      - ``scan_clk``
@@ -103,7 +103,9 @@ swath. ``sensor_sol`` is high on word 0 of row 0 of every line-time and low on e
 - A swath starts with a valid word that follows an idle cycle and carries ``sensor_sol``.
 - A swath ends with the first idle cycle. It must end at a line-time boundary, which is when the
   next word would be word 0 of row 0.
-- The PHY must keep ``clk_sel`` changes (``RATE`` writes) to the idle time between swaths.
+- Software must keep ``RATE`` changes to the idle time between swaths, and at least 20 ns apart,
+  counting the change that ``rst_apb_n`` makes. Two changes closer than one switch of the clock
+  mux could open both of its gates.
 
 Each lane checks framing while it is enabled. A framing error is any of:
 

@@ -51,18 +51,25 @@ Sensor side, on the lane clock:
    * - S0
      - input register for ``sensor_data``, ``sensor_valid`` and ``sensor_sol``
    * - S1
-     - framing: word column, row, line-time index, swath parity, swath start, framing check and
-       commit decision; calibration read address (the word column)
+     - framing: word column, row, line-time index, swath parity, swath start, framing check,
+       push, overflow and commit decisions; calibration read address (the word column)
    * - S2
-     - calibration read data; offset subtract with clamp at 0
-   * - S3 to S4
-     - gain multiply (12 x 16), round and saturate to 12 bits; accumulator read address
+     - calibration read data registered
+   * - S3
+     - offset subtract with clamp at 0
+   * - S4
+     - gain multiply as a carry-save product
    * - S5
-     - accumulator read data; add the corrected row (or pass it alone for row 0)
+     - final add, round and saturate to 12 bits; accumulator read address
    * - S6
+     - accumulator read data registered
+   * - S7
+     - add the corrected row (or pass it alone for row 0)
+   * - S8
      - accumulator write (rows 0 to 6) or FIFO write (row 7)
 
-The stage count is the RTL's to refine. The rules that bind are those of the interface note.
+The push and overflow decisions are taken at word 0 of row 7 in S1, and the write pointer flips
+one cycle after the last row 7 write. The rules that bind are those of the interface note.
 
 The eight line accumulators hold 64 words of four 16-bit sums each. They live in four 128 x 64
 register files, two accumulators in each. Accumulator a sits in register file a / 2 at addresses
