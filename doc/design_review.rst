@@ -25,7 +25,7 @@ First review
      - high
      - Accumulator (t - r) mod 8. Row 0 opens, row 7 pushes without writing back, so the row 7
        to row 0 hand-over 64 cycles apart is safe.
-     - Python model tests; bench run ``rows`` (a distinct value per row and line-time, and the
+     - Python model tests; bench run ``vectors`` (a distinct value per row and line-time, and the
        hand-over)
    * - 2
      - ``rst_sensor_n`` alone clears the FIFO write pointer while the read pointer keeps its
@@ -135,7 +135,7 @@ Second review
      - high
      - The partial sum carries 22 bits per pixel (88 bits). The largest eight-lane sum,
        4,192,256, fits.
-     - Python model test; bench run ``rows`` (saturation cases)
+     - Python model test; bench run ``vectors`` (saturation cases)
    * - S2
      - A lane disabled for one swath misses one parity toggle, so after it is enabled again every
        line has unequal tags and is discarded.

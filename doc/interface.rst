@@ -111,10 +111,14 @@ Each lane checks framing while it is enabled. A framing error is any of:
 
 - ``sensor_sol`` on a word that is not word 0 of row 0,
 - a word at word 0 of row 0 without ``sensor_sol``,
-- an idle cycle at any other position than a line-time boundary.
+- an idle cycle at any other position than a line-time boundary,
+- a valid word after an idle cycle without ``sensor_sol``, once the lane has seen a swath start
+  since it was enabled.
 
 On a framing error the lane drops the line that is not yet committed, marks every accumulator
-empty, sets its sticky framing flag, and ignores its input until the next swath start.
+empty, sets its sticky framing flag, and ignores its input until the next swath start. The other
+lanes may still hold a committed line of that swath. The first line of the next swath then meets
+unequal tags and is discarded with the alignment flag, and the lanes are aligned again after it.
 
 Output stream
 -------------
@@ -139,7 +143,7 @@ Header beat:
      - line tag (swath parity in bit 51, line-time index in [50:48])
    * - [52]
      - drop: at least one line was discarded for lack of a free buffer slot since the previous
-       header
+       header was formed (at the previous admitted line's start)
    * - [53]
      - alignment: at least one line was discarded for unequal tags since the previous header
    * - [54]
@@ -185,7 +189,8 @@ Line commit
 Row 7's 64 words enter the FIFO as they finish. The line is committed, and becomes visible to the
 core side, only when the word after row 7 carries ``sensor_sol`` at word 0 of row 0, or the input
 goes idle there. The FIFO holds one line. If the write side still sees the previous line in the
-FIFO when row 7 begins, the whole new line is dropped and the sticky overflow flag is set.
+FIFO when row 7 of a line that would be pushed begins, the whole new line is dropped and the
+sticky overflow flag is set.
 
 Lane enable
 -----------
@@ -238,7 +243,8 @@ APB3 on ``pclk``. Addresses are byte addresses of 32-bit words, and byte strobes
 Registers marked local answer in the first access cycle. All other addresses are carried into
 ``clk_core`` (and on into the lane clock for a lane) by a request and acknowledge handshake, and
 ``apb_pready`` stays low until the answer is back. Unmapped addresses answer with ``PSLVERR``,
-read data zero and no effect.
+read data zero and no effect. Reserved bits read as zero and ignore writes. Writes to read-only
+registers are ignored and answered normally.
 
 .. list-table::
    :header-rows: 1
@@ -358,15 +364,42 @@ While a reset is in effect:
 - ``rst_apb_n``: ``apb_pready`` is low, ``apb_pslverr`` and ``apb_irq`` are low, and no transfer
   is accepted.
 
-After each reset ends, the first access or transfer is served normally: an APB access in the
-first ``pclk`` cycle, a sensor swath start in the first lane cycle, and a line start in the first
-``clk_core`` cycle.
+A reset ends for a port when its release has passed every synchronizer between the reset pin
+and that port. From the rising edge of the pin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Reset
+     - Port or access
+     - Ends after
+   * - ``rst_apb_n``
+     - APB
+     - the pin rises; a transfer that starts while the slave is still leaving reset is held with
+       ``apb_pready`` low and then served
+   * - ``rst_core_n``
+     - output stream, line start
+     - 4 ``clk_core`` cycles
+   * - ``rst_core_n``
+     - APB access to ``clk_core`` registers and lanes
+     - 4 ``pclk`` cycles (40 ns)
+   * - ``rst_sensor_n``
+     - sensor input (swath start)
+     - 8 lane cycles, since the lane clock mux and then the lane's own synchronizer must release
+   * - ``rst_sensor_n``
+     - APB access to lane registers
+     - 8 lane cycles and 4 ``pclk`` cycles
+
+The first access or transfer after a reset ends is served normally. An access that is cut by a
+reset is answered with ``PSLVERR`` or held until the slave leaves reset, and whether a write that
+was cut takes effect is not defined.
 
 Swath parity after ``rst_sensor_n``: the lanes release their resets on their own lane clocks, so
 two lanes can disagree by one cycle. If a swath start falls within that cycle, the lanes disagree
 on the swath parity, every later line is discarded with the alignment flag set, and only another
-``rst_sensor_n`` clears it. Release ``rst_sensor_n`` while the sensor input is idle, or at least
-four lane cycles away from a swath start.
+``rst_sensor_n`` clears it. Release ``rst_sensor_n`` while the sensor input is idle, or so that
+the first swath start comes at least 12 lane cycles after the pin rises.
 
 Where requests meet
 -------------------

@@ -1,0 +1,2 @@
+set top_mode hs
+source [file join [file dirname [info script]] lsa.sdc]

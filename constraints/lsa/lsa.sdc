@@ -1,0 +1,173 @@
+# CLOCKS
+
+set functional [expr {$top_mode in {hs hr}}]
+
+if {$functional} {
+    create_clock -name clk_core -period 1000 [get_ports clk_core]
+    create_clock -name clk_hs -period 1000 [get_ports clk_hs]
+    create_clock -name clk_hr -period 1600 [get_ports clk_hr]
+    create_clock -name pclk -period 10000 [get_ports pclk]
+    set_clock_uncertainty -setup 30 [get_clocks {clk_core clk_hs}]
+    set_clock_uncertainty -setup 48 [get_clocks clk_hr]
+    set_clock_uncertainty -setup 300 [get_clocks pclk]
+    set_clock_uncertainty -hold 10 [get_clocks {clk_core clk_hs clk_hr pclk}]
+} else {
+    create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+    set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+    set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+}
+
+# DERATES
+
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+foreach macro {fakeram_256x64 fakeregfile_128x64} {
+    set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$macro]
+    set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$macro]
+}
+
+# MODE
+
+# Functional modes hold the test muxes on their functional clocks and the
+# scan muxes on functional data. The shift mode does the opposite.
+if {$functional} {
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+} else {
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# The lanes' Liberty view has arcs on every clock pin, while the test muxes
+# inside each lane pass only the functional clocks when test_mode is 0 and
+# only scan_clk when it is 1. The clocks that the lanes' test muxes block in
+# a mode are held low here so that the view's arcs follow the same choice.
+if {$functional} {
+    set_case_analysis 0 [get_ports scan_clk]
+} else {
+    set_case_analysis 0 [get_ports {clk_core clk_hs clk_hr pclk}]
+}
+
+# No lane register holds cfg_rdata bits 31:28, and the lane ties them low.
+# The view has no arc to them, so they are held low here too.
+set_case_analysis 0 [get_pins {u_lane*/cfg_rdata[28] u_lane*/cfg_rdata[29] u_lane*/cfg_rdata[30] u_lane*/cfg_rdata[31]}]
+
+# CLOCK GROUPS
+
+# The core, sensor and APB clocks come from unrelated sources. -allow_paths
+# keeps the paths between them, so the set_max_delay bounds under CROSSINGS
+# hold.
+if {$functional} {
+    set_clock_groups -asynchronous -allow_paths -group clk_core -group {clk_hs clk_hr} -group pclk
+}
+
+# DRIVERS AND LOADS
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# SENSOR INTERFACE
+
+set sensor_inputs [get_ports sensor*]
+set lane_clock [dict get {hs clk_hs hr clk_hr shift scan_clk} $top_mode]
+set sensor_budget [dict get {hs 350 hr 560 shift 560} $top_mode]
+set outside [at_mean_arrival $lane_clock]
+set_input_delay {*}$outside -max $sensor_budget $sensor_inputs
+set_input_delay {*}$outside -min 0 $sensor_inputs
+
+# POSITION AND OUTPUT STREAM
+
+set core_clock [expr {$functional ? "clk_core" : "scan_clk"}]
+set outside [at_mean_arrival $core_clock]
+
+set_input_delay {*}$outside -max 500 [get_ports pos_*]
+set_input_delay {*}$outside -min 0 [get_ports pos_*]
+
+set_input_delay {*}$outside -max 450 [get_ports out_ready]
+set_input_delay {*}$outside -min 0 [get_ports out_ready]
+set_output_delay {*}$outside -max 450 [get_ports {out_data* out_valid out_last}]
+set_output_delay {*}$outside -min 0 [get_ports {out_data* out_valid out_last}]
+
+# APB
+
+set apb_clock [expr {$functional ? "pclk" : "scan_clk"}]
+set outside [at_mean_arrival $apb_clock]
+set apb_inputs [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq}]
+set_input_delay {*}$outside -max 4000 $apb_inputs
+set_input_delay {*}$outside -min 0 $apb_inputs
+set_output_delay {*}$outside -max 4000 $apb_outputs
+set_output_delay {*}$outside -min 0 $apb_outputs
+
+# SCAN
+
+# Chains 0 to 15 are the lanes' own, the lane clock chain first, and chains 16
+# and 17 are the top's, stitched over the clk_core and pclk trees. In the
+# functional modes the chain ports carry no data but stay wired to the end
+# flops, so they take the half-period budget against their chains' clocks.
+if {$functional} {
+    for {set chain 0} {$chain < 18} {incr chain} {
+        if {$chain >= 16} {
+            set clocks {clk_core pclk}
+        } elseif {$chain % 2} {
+            set clocks clk_core
+        } else {
+            set clocks $lane_clock
+        }
+        set add {}
+        foreach clock $clocks {
+            set outside [at_mean_arrival $clock]
+            set_input_delay {*}$outside {*}$add -max 500 [get_ports "scan_in\[$chain\]"]
+            set_input_delay {*}$outside -add_delay -min 0 [get_ports "scan_in\[$chain\]"]
+            set_output_delay {*}$outside {*}$add -max 500 [get_ports "scan_out\[$chain\]"]
+            set_output_delay {*}$outside -add_delay -min 0 [get_ports "scan_out\[$chain\]"]
+            set add -add_delay
+        }
+    }
+} else {
+    set outside [at_mean_arrival scan_clk]
+    set_input_delay {*}$outside -max 4000 [get_ports scan_in*]
+    set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+    set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
+    set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+}
+
+# CROSSINGS
+
+# The APB handshake, the status flags and the configuration registers cross
+# between pclk and clk_core, and RATE and LANE_EN also reach the synchronizers
+# inside the lanes. Each crossing passes a two-flop synchronizer or is data
+# held under a synchronized handshake. It is bounded by one period of the
+# faster clock and its hold check is dropped.
+if {$functional} {
+    set_max_delay -ignore_clock_latency 1000 -from [get_clocks pclk] -to [get_clocks {clk_core clk_hs}]
+    set_max_delay -ignore_clock_latency 1600 -from [get_clocks pclk] -to [get_clocks clk_hr]
+    set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_core] -to [get_clocks pclk]
+    set_false_path -hold -from [get_clocks pclk] -to [get_clocks {clk_core clk_hs clk_hr}]
+    set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
+}
+
+# The lanes' view times the sensor and lane chain pins against both clk_hs
+# and clk_hr, because the mux that picks one of them lies inside the lane. The
+# check against the unselected clock is no real path. It is bounded like a
+# crossing rather than cut, since a clock group would also hide the bound
+# that sign-off requires between two clocks that meet only inside a block.
+if {$functional} {
+    set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_hs] -to [get_clocks clk_hr]
+    set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_hr] -to [get_clocks clk_hs]
+    set_false_path -hold -from [get_clocks clk_hs] -to [get_clocks clk_hr]
+    set_false_path -hold -from [get_clocks clk_hr] -to [get_clocks clk_hs]
+}
+
+# ASYNCHRONOUS INPUTS
+
+# The resets are asserted asynchronously and released through synchronizers
+# in every domain that they clear. Each is bounded by the fastest clock that
+# releases it, and its hold check is dropped.
+set fast_resets [get_ports {rst_core_n rst_sensor_n}]
+set_max_delay -ignore_clock_latency [expr {$functional ? 1000 : 10000}] -from $fast_resets
+set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_apb_n]
+set_false_path -hold -from [get_ports {rst_core_n rst_sensor_n rst_apb_n}]

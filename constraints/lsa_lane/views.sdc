@@ -1,0 +1,2 @@
+set lane_mode views
+source [file join [file dirname [info script]] lsa_lane.sdc]
