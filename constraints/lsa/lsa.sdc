@@ -168,6 +168,10 @@ if {$functional} {
 # in every domain that they clear. Each is bounded by the fastest clock that
 # releases it, and its hold check is dropped.
 set fast_resets [get_ports {rst_core_n rst_sensor_n}]
+
+# An arrival of zero lets the timer start the bounded paths at the pin;
+# without it the first synchronizer stages are left unconstrained.
+set_input_delay -clock [expr {$functional ? "clk_core" : "scan_clk"}] 0 [get_ports {rst_core_n rst_sensor_n rst_apb_n}]
 set_max_delay -ignore_clock_latency [expr {$functional ? 1000 : 10000}] -from $fast_resets
 set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_apb_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_sensor_n rst_apb_n}]

@@ -147,5 +147,9 @@ if {$functional} {
 # takes them, and their hold check is dropped.
 set asynchronous_inputs [get_ports {rst_sensor_n rst_core_n clk_sel lane_en}]
 set input_bound [expr {$functional ? 1000 : 10000}]
+
+# An arrival of zero lets the timer start the bounded paths at the pin;
+# without it their first synchronizer stages are left unconstrained.
+set_input_delay -clock [expr {$functional ? "clk_core" : "scan_clk"}] 0 $asynchronous_inputs
 set_max_delay -ignore_clock_latency $input_bound -from $asynchronous_inputs
 set_false_path -hold -from $asynchronous_inputs

@@ -1,0 +1,124 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN ?= lsa_lane
+FLOW_HOME ?= /opt/orfs/flow
+
+include flow/platform.mk
+include flow/$(DESIGN).mk
+
+BUILD_DIR  := build/$(DESIGN)
+REPORT_DIR := $(BUILD_DIR)/reports
+LOG_DIR    := $(BUILD_DIR)/logs
+SDC_DIR    ?= constraints/$(DESIGN)
+THREADS    := 4
+
+MACRO_LEFS := $(foreach cell,$(MACRO_CELLS),$(LEF_DIR)/$(cell).lef)
+MACRO_LIBS := $(foreach cell,$(MACRO_CELLS),$(LIB_DIR)/$(cell).lib)
+
+export DESIGN FLOW_HOME BUILD_DIR REPORT_DIR SDC_DIR THREADS RTL_FILES MACRO_CELLS MACRO_LEFS MACRO_LIBS
+export CLOCK_PERIOD_PS CORE_UTILIZATION CORE_ASPECT MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_LAYER
+export MODES PLACE_MODE SCAN_ROOTS SCAN_NO_END PLACE_DENSITY ABSTRACT_MODE SLVT_SHARE_PCT SLVT_KEEP_SLACK_PS
+export TMPDIR := /tmp
+
+YOSYS    := yosys
+PYTHON   ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+
+# run a tool with its log kept, and fail on its exit status
+run = mkdir -p $(LOG_DIR) $(REPORT_DIR) && $(1) 2>&1 | tee $(LOG_DIR)/$(2).log > /dev/null \
+  || { tail -n 30 $(LOG_DIR)/$(2).log; exit 1; }
+
+SDC_FILES := $(wildcard $(SDC_DIR)/*.sdc $(SDC_DIR)/*.tcl)
+
+.PHONY: openroad all synth scan floorplan pdn place timing abstract image check-floorplan test-check-floorplan \
+  test-place-checks clean
+all: place timing abstract image check-floorplan
+
+synth: $(BUILD_DIR)/synth.v
+scan: $(BUILD_DIR)/1_scan.odb
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+pdn: $(BUILD_DIR)/3_pdn.odb
+place: $(BUILD_DIR)/4_place.odb
+timing: $(REPORT_DIR)/4_place_timing.txt
+abstract: $(BUILD_DIR)/abstract/$(DESIGN).lef $(BUILD_DIR)/abstract/$(DESIGN)_ss.lib $(BUILD_DIR)/abstract/$(DESIGN)_ff.lib
+image: $(REPORT_DIR)/4_place.png
+
+# SYNTHESIS
+$(BUILD_DIR)/synth.v: flow/synth.tcl flow/platform.mk flow/$(DESIGN).mk $(RTL_FILES)
+	mkdir -p $(BUILD_DIR)
+	$(call run,OUT_DIR=$(BUILD_DIR) $(YOSYS) -c flow/synth.tcl,1_synth)
+	$(PYTHON) flow/synth_report.py $(REPORT_DIR)/synth_stat.txt | tee $(REPORT_DIR)/synth_summary.txt
+
+# SCAN FLOP REPLACEMENT
+$(BUILD_DIR)/1_scan.odb: $(BUILD_DIR)/synth.v flow/scan.tcl flow/common.tcl
+	$(call run,$(OPENROAD) flow/scan.tcl,1_scan)
+
+# FLOORPLAN, MACROS, PINS, TAPS
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_scan.odb flow/$(DESIGN)/floorplan.tcl flow/common.tcl
+	$(call run,$(OPENROAD) flow/$(DESIGN)/floorplan.tcl,2_floorplan)
+
+# POWER GRID
+$(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/2_floorplan.odb flow/$(DESIGN)/pdn.tcl
+	$(call run,$(OPENROAD) flow/$(DESIGN)/pdn.tcl,3_pdn)
+
+# PLACEMENT
+$(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/3_pdn.odb flow/place.tcl flow/common.tcl $(SDC_FILES)
+	$(call run,$(OPENROAD) flow/place.tcl,4_place)
+
+# TIMING, ONE SESSION A MODE
+$(REPORT_DIR)/4_place_timing.txt: $(BUILD_DIR)/4_place.odb flow/timing.tcl flow/common.tcl $(SDC_FILES)
+	mkdir -p $(LOG_DIR)
+	status=0; \
+	for mode in $(MODES); do \
+	  TIMING_MODE=$$mode STAGE=4_place $(OPENROAD) flow/timing.tcl > $(LOG_DIR)/4_place_timing_$$mode.log 2>&1 \
+	    || { tail -n 3 $(LOG_DIR)/4_place_timing_$$mode.log; status=1; }; \
+	done; \
+	cat $(foreach mode,$(MODES),$(REPORT_DIR)/4_place_$(mode)_summary.txt) > $(REPORT_DIR)/4_place_timing.all; \
+	cat $(REPORT_DIR)/4_place_timing.all; \
+	[ $$status = 0 ] && mv $(REPORT_DIR)/4_place_timing.all $@
+
+# ABSTRACT FOR THE TOP, ONE SESSION A CORNER
+$(BUILD_DIR)/abstract/$(DESIGN).lef: $(BUILD_DIR)/4_place.odb flow/abstract.tcl
+	$(call run,ABSTRACT_CORNER=lef $(OPENROAD) flow/abstract.tcl,5_abstract_lef)
+
+$(BUILD_DIR)/abstract/$(DESIGN)_%.lib: $(BUILD_DIR)/4_place.odb flow/abstract.tcl $(SDC_FILES)
+	$(call run,ABSTRACT_CORNER=$* $(OPENROAD) flow/abstract.tcl,5_abstract_$*)
+
+# LAYOUT PICTURE
+# OpenROAD's save_image wrote nothing here without a display (GUI-0078), so KLayout draws
+# the picture from the DEF.
+$(REPORT_DIR)/4_place.png: $(BUILD_DIR)/4_place.odb flow/image.tcl flow/image.py
+	$(call run,$(OPENROAD) flow/image.tcl,4_place_def)
+	$(call run,$(PYTHON) flow/image.py $(BUILD_DIR)/4_place.def $@,4_place_image)
+	test -s $@
+
+# FLOORPLAN CHECKS
+# The floorplan's own rules on 2_floorplan.odb, the scan and threshold rules on 4_place.odb.
+# Each rule prints PASS or FAIL, and any FAIL fails the target.
+check-floorplan: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/4_place.odb
+	for stage in floorplan place; do \
+	  odb=$$( [ $$stage = floorplan ] && echo $(BUILD_DIR)/2_floorplan.odb || echo $(BUILD_DIR)/4_place.odb ); \
+	  CHECK_STAGE=$$stage CHECK_ODB=$$odb CHECK_SETTINGS=flow/$(DESIGN).mk \
+	    $(OPENROAD) scripts/check_floorplan.tcl > $(LOG_DIR)/check_floorplan_$$stage.log 2>&1 \
+	    && status=0 || status=1; \
+	  grep -E "^(PASS|FAIL|INFO)" $(LOG_DIR)/check_floorplan_$$stage.log; \
+	  [ $$status = 0 ] || exit 1; \
+	done
+
+# The check must pass a good floorplan and fail a bad setting and a turned macro.
+test-check-floorplan: $(BUILD_DIR)/2_floorplan.odb
+	scripts/test_check_floorplan.sh $(DESIGN) $(BUILD_DIR)/2_floorplan.odb
+
+# Placement must stop on an unmatched constraint, an unconstrained endpoint, overlapping
+# macros and an unconnected supply pin.
+test-place-checks: $(BUILD_DIR)/3_pdn.odb
+	scripts/test_place_checks.sh $(DESIGN) $(BUILD_DIR)/3_pdn.odb $(SDC_DIR)
+
+# any OpenROAD script with the flow's settings, e.g. make openroad SCRIPT=/tmp/probe.tcl
+openroad:
+	$(OPENROAD) $(SCRIPT)
+
+clean:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,124 @@
+set_thread_count $::env(THREADS)
+
+# LIBERTY WARNINGS
+# The kit's own suppression (STA-1212), the few arcs that the fast RVT library lacks
+# against the slow one (STA-1111), and the macro views, read once into each corner (STA-1140).
+suppress_message STA 1212
+suppress_message STA 1111
+suppress_message STA 1140
+
+set design $::env(DESIGN)
+set build_dir $::env(BUILD_DIR)
+set report_dir $::env(REPORT_DIR)
+
+# Slow and fast corners. The macros ship one typical view, used at both.
+proc read_libraries {} {
+  define_corners ss ff
+  foreach lib [concat $::env(SS_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner ss $lib
+  }
+  foreach lib [concat $::env(FF_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner ff $lib
+  }
+}
+
+# One corner alone, for views whose clock-to-output must not mix corners
+proc read_corner_libraries { corner } {
+  set libs [string toupper $corner]_LIBS
+  foreach lib [concat $::env($libs) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+  }
+}
+
+proc read_physical {} {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+}
+
+proc read_mode { mode } {
+  read_sdc $::env(SDC_DIR)/$mode.sdc
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# Any warning while reading the SDC fails the stage: a name that matches nothing, an
+# option that does not apply, a missing clock.
+proc read_mode_checked { mode } {
+  utl::teeStringBegin
+  read_mode $mode
+  set log [utl::teeStringEnd]
+  set warnings [regexp -all -inline {\[WARNING [A-Z]+-[0-9]+\][^\n]*} $log]
+  if { [llength $warnings] > 0 } {
+    error "mode $mode: [llength $warnings] warnings in the constraints, first: [lindex $warnings 0]"
+  }
+}
+
+# OpenSTA passes no edge through an integrated clock gate whose test enable is held at 1
+# (scan_en in the shift mode), which leaves the registers behind it untimed. Holding that
+# pin at 0 in the flow's own analysis lets the clock through as an enabled gate would;
+# sign-off times these registers unaided.
+proc open_held_clock_gates {} {
+  suppress_message STA 1521
+  foreach gate [get_cells -filter "ref_name=~ICG*"] {
+    set pin [get_pins [get_full_name $gate]/SE]
+    if { [sta::pin_sim_logic_value $pin] == "1" } {
+      set_case_analysis 0 $pin
+      puts "clock gate [get_full_name $gate]: test enable held at 1, timed as enabled"
+    }
+  }
+}
+
+# Unconstrained endpoints, unclocked registers, loops and generated clock faults fail the
+# stage. The other findings of check_setup are printed for review.
+proc check_constraints {} {
+  check_setup -verbose -no_input_delay -no_output_delay -multiple_clock
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
+  set log [utl::teeStringEnd]
+  if { [regexp {Warning: [^\n]*} $log finding] } {
+    error "check_setup: $finding"
+  }
+}
+
+proc macro_insts {} {
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      lappend macros $inst
+    }
+  }
+  return $macros
+}
+
+proc write_checkpoint { name } {
+  write_db $::build_dir/$name.odb
+}
+
+# Chain of a flop: the index in SCAN_ROOTS of the clock source that its clock pin traces
+# back to through buffers, inverters and clock gates, or -1.
+proc scan_chain_of { inst } {
+  set iterm [$inst findITerm CLK]
+  while { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
+    set driver ""
+    foreach candidate [[$iterm getNet] getITerms] {
+      if { [$candidate isOutputSignal] } {
+        set driver $candidate
+      }
+    }
+    if { $driver == "" } {
+      return -1
+    }
+    set source [$driver getInst]
+    set index [lsearch -exact $::env(SCAN_ROOTS) [regsub {\.u_cell$} [$source getName] ""]]
+    if { $index >= 0 } {
+      return $index
+    }
+    switch -glob [[$source getMaster] getName] {
+      ICG* { set iterm [$source findITerm CLK] }
+      BUF* - INV* - CKINV* - HB* { set iterm [$source findITerm A] }
+      default { return -1 }
+    }
+  }
+  return -1
+}

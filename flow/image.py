@@ -1,0 +1,37 @@
+import os
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+def_file, png_file = sys.argv[1], sys.argv[2]
+lef_files = [os.environ["TECH_LEF"]] + os.environ["SC_LEFS"].split() + os.environ["MACRO_LEFS"].split()
+
+options = db.LoadLayoutOptions()
+config = options.lefdef_config
+config.lef_files = lef_files
+config.read_lef_with_def = False
+# cells from their LEF geometry, there being no GDS here
+config.macro_resolution_mode = 1
+
+view = lay.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("text-visible", "false")
+view.set_config("inst-visible", "false")
+view.load_layout(def_file, options, True)
+view.max_hier()
+
+# SHOWN LAYERS
+# Cell outlines, macro obstructions, pins and the M5 and M6 straps, without the rails
+layout = view.active_cellview().layout()
+shown = {"OUTLINE", "M4", "M5", "M6"}
+for properties in view.each_layer():
+    name = layout.get_info(properties.layer_index()).name if properties.layer_index() >= 0 else ""
+    base = name.split(".")[0]
+    properties.visible = base in shown or name.endswith("PIN")
+    if base in {"M5", "M6"} and not name.endswith("PIN"):
+        properties.transparent = True
+        properties.dither_pattern = 5
+view.zoom_fit()
+view.save_image(png_file, 1400, 2000)
+print(f"wrote {png_file}")

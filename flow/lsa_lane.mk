@@ -1,0 +1,38 @@
+# SOURCES
+RTL_FILES ?= $(if $(wildcard designs/lsa_lane.json), \
+  $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/lsa_lane.json"))["files"]))'), \
+  $(wildcard rtl/common/*.sv) $(wildcard rtl/lane/*.sv))
+
+MACRO_CELLS := fakeram7_64x28 fakeregfile_128x64 fakeregfile_64x64
+
+# SYNTHESIS
+CLOCK_PERIOD_PS := 1000
+
+# FLOORPLAN
+# The core is sized from the scan netlist at 54% (cells, taps and macros over the core),
+# with the height 1.46 times the width, the shape that the top's floorplan gives a lane.
+CORE_UTILIZATION := 54
+CORE_ASPECT      := 1.46
+MIN_ROUTING_LAYER := M2
+MAX_ROUTING_LAYER := M6
+PIN_LAYER        := M5
+
+# TIMING
+MODES      := hs hr shift
+PLACE_MODE := hs
+
+# SCAN
+# Chain 0 takes the flops of the lane clock tree, chain 1 those of the clk_core tree.
+SCAN_ROOTS := u_clock.u_join u_test_core
+SCAN_NO_END := *stage1_meta*
+
+# PLACEMENT
+# SLVT cells beyond the share go back to LVT, those with the most slack first, and
+# none with less than the kept slack.
+PLACE_DENSITY      := 0.60
+SLVT_SHARE_PCT     := 35
+SLVT_KEEP_SLACK_PS := 100
+
+# ABSTRACT
+# The views mode leaves test_mode and scan_en free and sets no driving cell.
+ABSTRACT_MODE := views
