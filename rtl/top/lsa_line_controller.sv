@@ -1,0 +1,257 @@
+// Line controller: admission, map row read, lane start sequence and line flags.
+module lsa_line_controller (
+  input  logic            clock,
+  input  logic            rst_n,
+  input  logic            scan_en,
+  input  logic [7:0]      lane_en,            // LANE_EN on pclk
+  input  logic [4:0]      map_shift,          // MAP_SHIFT on pclk
+
+  // LANES
+  input  logic [7:0]      rd_avail,
+  input  logic [7:0][3:0] rd_tag,
+  input  logic [31:0]     pos_value,
+
+  // ACTIVE MAP BANK
+  output logic            map_read,
+  output logic [7:0]      map_address,
+  input  logic [63:0]     map_data,
+
+  // COLUMNS
+  output logic [3:0]      launch,
+  output logic [7:0]      lane_mask,
+  output logic [7:0]      code,
+  input  logic            line_missing,
+
+  // OUTPUT BUFFER
+  input  logic            slot_free,
+  output logic            claim,
+  output logic [54:0]     header,
+  output logic            write_go,
+
+  // HUB
+  output logic            line_busy,
+  output logic            event_align,
+  output logic            event_drop,
+  output logic            event_damaged,
+
+  // LATENCY CHECK
+  input  logic [7:0]      lane_start,
+  input  logic            output_clear,
+  input  logic            out_valid,
+  input  logic            out_ready,
+  input  logic            out_header
+);
+
+  // Steps count cycles from the admission. The map row is read in steps 2 to
+  // 9, its data lands in steps 3 to 10, and code k leaves in step 11 + k, which
+  // puts rd_start of columns 0 and 1 in step 14 (cycle 0 of the read). The
+  // output buffer write of word 0 is cycle 8 of the read, and column 3 has
+  // seen its last word by step 84.
+  localparam logic [6:0] STEP_DECIDE = 7'd1;
+  localparam logic [6:0] STEP_MAP_FIRST = 7'd2;
+  localparam logic [6:0] STEP_MAP_LAST = 7'd9;
+  localparam logic [6:0] STEP_FILL_FIRST = 7'd3;
+  localparam logic [6:0] STEP_CODE_FIRST = 7'd10;
+  localparam logic [6:0] STEP_LAUNCH = 7'd12;
+  localparam logic [6:0] STEP_WRITE = 7'd21;
+  localparam logic [6:0] STEP_LAST = 7'd84;
+
+  logic [7:0]       enable_seen;
+  logic [4:0]       shift_seen;
+  logic [7:0]       avail_q;
+  logic [7:0][3:0]  tag_q;
+  logic [3:0]       tag_ones;
+  logic [3:0]       tag_zeros;
+  logic             admit;
+  logic             sample_clock;
+  logic [31:0]      pos_q;
+  logic [3:0]       line_tag_q;
+  logic             tags_equal_q;
+  logic             free_q;
+  logic [6:0]       step_q;
+  logic             decide;
+  logic             send;
+  logic             send_q;
+  logic [15:0]      line_number_q;
+  logic             pending_drop;
+  logic             pending_align;
+  logic             pending_damaged;
+  logic [4:0]       row_q;
+  logic [2:0]       map_index;
+  logic [5:0]       code_index;
+  logic [7:0][63:0] entry_q;
+
+  // CONFIGURATION
+  lsa_sync #(.WIDTH(8)) u_lane_en_sync (
+    .clk(clock),
+    .d  (lane_en),
+    .q  (enable_seen)
+  );
+
+  lsa_sync #(.WIDTH(5)) u_map_shift_sync (
+    .clk(clock),
+    .d  (map_shift),
+    .q  (shift_seen)
+  );
+
+  // LANE STATE
+  always_ff @(posedge clock) begin
+    avail_q <= rd_avail;
+    tag_q <= rd_tag;
+  end
+
+  // ADMISSION
+  // Tags are equal when every tag bit is one, or zero, in all enabled lanes.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      tag_ones[b] = 1'b1;
+      tag_zeros[b] = 1'b1;
+      for (int k = 0; k < 8; k++) begin
+        tag_ones[b] = tag_ones[b] && (tag_q[k][b] || !enable_seen[k]);
+        tag_zeros[b] = tag_zeros[b] && (!tag_q[k][b] || !enable_seen[k]);
+      end
+    end
+  end
+
+  assign admit = !line_busy && (enable_seen != 8'd0) && ((avail_q & enable_seen) == enable_seen);
+
+  lsa_clock_gate u_gate_sample (
+    .clk        (clock),
+    .enable     (admit),
+    .test_enable(scan_en),
+    .gclk       (sample_clock)
+  );
+
+  always_ff @(posedge sample_clock) begin
+    pos_q <= pos_value;
+    lane_mask <= enable_seen;
+    line_tag_q <= tag_ones;
+    tags_equal_q <= (tag_ones | tag_zeros) == 4'hF;
+    free_q <= slot_free;
+  end
+
+  // LINE SEQUENCE
+  always_ff @(posedge clock) begin
+    if (!rst_n) begin
+      line_busy <= 1'b0;
+      step_q <= 7'd0;
+    end else if (admit) begin
+      line_busy <= 1'b1;
+      step_q <= 7'd1;
+    end else if (line_busy) begin
+      line_busy <= step_q != STEP_LAST;
+      step_q <= (step_q == STEP_LAST) ? 7'd0 : step_q + 7'd1;
+    end
+  end
+
+  // DECISION
+  assign decide = line_busy && (step_q == STEP_DECIDE);
+  assign send = decide && tags_equal_q && free_q;
+  assign claim = send;
+  assign event_align = decide && !tags_equal_q;
+  assign event_drop = decide && tags_equal_q && !free_q;
+  assign event_damaged = line_busy && (step_q == STEP_LAST) && send_q && line_missing;
+
+  assign header = {pending_damaged, pending_align, pending_drop, line_tag_q, line_number_q, pos_q};
+
+  always_ff @(posedge clock) begin
+    if (!rst_n) begin
+      send_q <= 1'b0;
+      line_number_q <= 16'd0;
+      pending_drop <= 1'b0;
+      pending_align <= 1'b0;
+      pending_damaged <= 1'b0;
+    end else begin
+      if (decide) begin
+        send_q <= send;
+        line_number_q <= line_number_q + 16'd1;
+      end
+      if (send) begin
+        pending_drop <= 1'b0;
+        pending_align <= 1'b0;
+        pending_damaged <= 1'b0;
+      end
+      if (event_drop) begin
+        pending_drop <= 1'b1;
+      end
+      if (event_align) begin
+        pending_align <= 1'b1;
+      end
+      if (event_damaged) begin
+        pending_damaged <= 1'b1;
+      end
+    end
+  end
+
+  // MAP ROW READ
+  always_ff @(posedge clock) begin
+    if (decide) begin
+      row_q <= 5'(pos_q >> shift_seen);
+    end
+  end
+
+  assign map_index = 3'(step_q - STEP_MAP_FIRST);
+  assign map_read = line_busy && (step_q >= STEP_MAP_FIRST) && (step_q <= STEP_MAP_LAST);
+  assign map_address = {row_q, map_index};
+
+  // CODE REGISTER
+  // Each map entry lands in its own 64-bit row, loaded once per line.
+  for (genvar e = 0; e < 8; e++) begin : gen_entry
+    logic        entry_enable;
+    logic        entry_clock;
+    logic [63:0] entry_row_q;
+
+    assign entry_enable = line_busy && (step_q == STEP_FILL_FIRST + 7'(e));
+
+    lsa_clock_gate u_gate_entry (
+      .clk        (clock),
+      .enable     (entry_enable),
+      .test_enable(scan_en),
+      .gclk       (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_row_q <= map_data;
+    end
+
+    assign entry_q[e] = entry_row_q;
+  end
+
+  assign code_index = 6'(step_q - STEP_CODE_FIRST);
+
+  always_ff @(posedge clock) begin
+    code <= entry_q[code_index[5:3]][8*code_index[2:0] +: 8];
+  end
+
+  // LANE START
+  // Columns 2 and 3 start one and two cycles after columns 0 and 1.
+  always_ff @(posedge clock) begin
+    if (!rst_n) begin
+      launch <= 4'd0;
+    end else begin
+      launch[0] <= line_busy && (step_q == STEP_LAUNCH);
+      launch[1] <= line_busy && (step_q == STEP_LAUNCH);
+      launch[2] <= line_busy && (step_q == STEP_LAUNCH + 7'd1);
+      launch[3] <= line_busy && (step_q == STEP_LAUNCH + 7'd2);
+    end
+  end
+
+  assign write_go = line_busy && (step_q == STEP_WRITE) && send_q;
+
+  // LATENCY CHECK
+  // A line sent into an idle output shows its first data beat at most 11
+  // cycles after its first rd_start, while out_ready stays high.
+  property first_beat_latency;
+    @(posedge clock) disable iff (!rst_n)
+      ($past((lane_start != 8'd0) && ($past(lane_start) == 8'd0) && ($past(lane_start, 2) == 8'd0)
+             && send_q && output_clear, 10)
+       && out_ready && $past(out_ready, 1) && $past(out_ready, 2) && $past(out_ready, 3)
+       && $past(out_ready, 4) && $past(out_ready, 5) && $past(out_ready, 6)
+       && $past(out_ready, 7) && $past(out_ready, 8) && $past(out_ready, 9)
+       && $past(out_ready, 10))
+      |=> (out_valid && !out_header);
+  endproperty
+
+  assert property (first_beat_latency);
+
+endmodule
