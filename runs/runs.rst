@@ -1,0 +1,36 @@
+Runs
+====
+
+One row for each flow run that decided something. Setup WNS is at the slow corner (SS,
+0.63 V, 100 C) and hold WNS at the fast corner, both with 5% derates and the locked
+uncertainty, in the worst of the modes hs, hr and shift unless noted. Before the clock tree
+the clocks are ideal. A dash means the stage was not reached, so the figure does not exist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - lane-place-1
+     - 1ad0d6a
+     - ``lsa_lane``
+     - placement
+     - +68.1 (hs, hr); +5,518 (shift)
+     - 0
+     - -11.3 (ideal clocks, before hold repair)
+     - -
+     - -
+     - die 71.7 x 105.3 um, 18,558 cells, 54.4%
+
+Records
+-------
+
+- ``lane_place_1.rst``: first lane placement at full size.
