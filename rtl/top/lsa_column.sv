@@ -207,7 +207,7 @@ module lsa_column #(
     assign partial_out = partial_q;
   end else begin : gen_chain_last
     logic [3:0][20:0] column_q;
-    logic [3:0][21:0] total;
+    logic [21:0]      total [4];
     logic [63:0]      pixel_q;
 
     // ROUND AND SATURATE

@@ -79,7 +79,12 @@ module lsa_line_controller (
   logic [4:0]       row_q;
   logic [2:0]       map_index;
   logic [5:0]       code_index;
-  logic [7:0][63:0] entry_q;
+  logic [63:0]      entry_q [8];
+  logic             first_start;
+  logic [1:0]       start_idle_q;      // no rd_start one and two cycles ago
+  logic [9:0]       first_start_q;
+  logic [9:0]       ready_history_q;
+  logic             beat_due_q;
 
   // CONFIGURATION
   lsa_sync #(.WIDTH(8)) u_lane_en_sync (
@@ -103,13 +108,11 @@ module lsa_line_controller (
   // ADMISSION
   // Tags are equal when every tag bit is one, or zero, in all enabled lanes.
   always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      tag_ones[b] = 1'b1;
-      tag_zeros[b] = 1'b1;
-      for (int k = 0; k < 8; k++) begin
-        tag_ones[b] = tag_ones[b] && (tag_q[k][b] || !enable_seen[k]);
-        tag_zeros[b] = tag_zeros[b] && (!tag_q[k][b] || !enable_seen[k]);
-      end
+    tag_ones = 4'hF;
+    tag_zeros = 4'hF;
+    for (int k = 0; k < 8; k++) begin
+      tag_ones = tag_ones & (tag_q[k] | {4{!enable_seen[k]}});
+      tag_zeros = tag_zeros & (~tag_q[k] | {4{!enable_seen[k]}});
     end
   end
 
@@ -240,18 +243,20 @@ module lsa_line_controller (
 
   // LATENCY CHECK
   // A line sent into an idle output shows its first data beat at most 11
-  // cycles after its first rd_start, while out_ready stays high.
-  property first_beat_latency;
-    @(posedge clock) disable iff (!rst_n)
-      ($past((lane_start != 8'd0) && ($past(lane_start) == 8'd0) && ($past(lane_start, 2) == 8'd0)
-             && send_q && output_clear, 10)
-       && out_ready && $past(out_ready, 1) && $past(out_ready, 2) && $past(out_ready, 3)
-       && $past(out_ready, 4) && $past(out_ready, 5) && $past(out_ready, 6)
-       && $past(out_ready, 7) && $past(out_ready, 8) && $past(out_ready, 9)
-       && $past(out_ready, 10))
-      |=> (out_valid && !out_header);
-  endproperty
+  // cycles after its first rd_start, while out_ready stays high. Icarus has
+  // neither $past nor implication, so the history is kept in registers that
+  // only the assertion reads and synthesis removes. An unknown condition
+  // before reset skips the check.
+  assign first_start = (lane_start != 8'd0) && (start_idle_q == 2'b11) && send_q && output_clear;
 
-  assert property (first_beat_latency);
+  always_ff @(posedge clock) begin
+    start_idle_q <= {start_idle_q[0], lane_start == 8'd0};
+    first_start_q <= {first_start_q[8:0], first_start};
+    ready_history_q <= {ready_history_q[8:0], out_ready};
+    beat_due_q <= rst_n && first_start_q[9] && out_ready && (ready_history_q == 10'h3FF);
+    if (rst_n && beat_due_q) begin
+      assert (out_valid && !out_header);
+    end
+  end
 
 endmodule
