@@ -182,7 +182,8 @@ class Lane:
     def reset_sensor(self):
         self.running = False
         self.active = False
-        self.previous_idle = False
+        # A lane leaves reset as if its input had been idle, so a first word with sol starts a swath.
+        self.previous_idle = True
         self.parity = 0
         self.column = 0
         self.row = 0
@@ -280,10 +281,10 @@ class Lane:
         """One lane cycle of the sensor port."""
         if not valid:
             if self.active and self.running:
+                # The swath ends, and the lane goes on checking: a word without sol after the idle is an error.
                 if self.column == 0 and self.row == 0:
                     if self.pending_commit:
                         self._commit()
-                    self.active = False
                 else:
                     self._framing_error()
             else:

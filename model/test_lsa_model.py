@@ -253,6 +253,26 @@ def test_swaths_separated_by_one_idle_cycle_do_not_mix():
     assert not lane.framing
 
 
+def test_word_without_sol_after_a_swath_end_is_a_framing_error():
+    lane = Lane(0)
+    lane.set_enable(True)
+    words = [None] + list(swath_words(9, identify)) + [None]
+    follow = list(swath_words(9, identify))
+    follow[0] = (True, False, follow[0][2])
+    lines = take_lines(lane, words + follow + [None])
+    assert [line.tag for line in lines] == [make_tag(1, 7), make_tag(1, 8)]
+    assert lane.framing
+
+
+def test_word_without_sol_after_idle_is_ignored_before_any_swath_start():
+    lane = Lane(0)
+    lane.set_enable(True)
+    words = list(swath_words(2, identify))[5:] + [None] + list(swath_words(8, identify)) + [None]
+    lines = take_lines(lane, words)
+    assert [line.tag for line in lines] == [make_tag(1, 7)]
+    assert not lane.framing
+
+
 # FIFO
 
 def test_overflow_drops_the_whole_line():

@@ -6,6 +6,7 @@ module lsa_tb;
   localparam realtime HS_HALF = 0.5;
   localparam realtime HR_HALF = 0.8;
   localparam realtime PCLK_HALF = 5.0;
+  localparam realtime SCAN_HALF = 5.0;
 
   logic clk_core = 0;
   logic clk_hs = 0;
@@ -25,6 +26,12 @@ module lsa_tb;
   initial begin
     #1.3;
     forever #(PCLK_HALF) pclk = ~pclk;
+  end
+
+  // scan_clk rises 0.5 ns after pclk, so the APB master on pclk also serves a slave that test_mode puts on scan_clk
+  initial begin
+    #1.8;
+    forever #(SCAN_HALF) scan_clk = ~scan_clk;
   end
 
   // DUT PORTS
@@ -124,8 +131,13 @@ module lsa_tb;
   localparam realtime SENSOR_RESET_MIN = 20.0;
   localparam realtime APB_RESET_MIN = 40.0;
 
-  // Lane cycles after rst_sensor_n release before a swath start must be served
-  localparam int SENSOR_WAKE = 4;
+  // Reset ends, counted from the rising pin (interface note, Resets): the sensor input in lane cycles, APB access
+  // to clk_core registers in pclk cycles, and lane registers after both
+  localparam int SENSOR_WAKE = 8;
+  localparam int CORE_WAKE_PCLK = 4;
+
+  // Least distance in lane cycles from the rise of rst_sensor_n to the first sol, unless the input is idle
+  localparam int SENSOR_SOL_GAP = 12;
 
   // Loop bounds held in variables keep Verilator from unrolling the long loops
   int lane_limit = LANES;
@@ -133,6 +145,7 @@ module lsa_tb;
   int pixel_limit = PIXELS;
   int entry_limit = 8;
   int code_used_limit = 3;
+  int map_code_limit = 3;
   int subset_limit = 256;
 
   // RUN CONTROL
@@ -222,7 +235,7 @@ module lsa_tb;
   // STIMULUS
   Stimulus stimulus;
   bit drive_hr;
-  int wake_count [LANES];
+  int sensor_edges;               // lane clock edges since rst_sensor_n rose
   bit sensor_in_reset;
   int marker_seen [int];
   event marker_event;
@@ -585,11 +598,9 @@ module lsa_tb;
     sensor_valid[k] = valid;
     sensor_sol[k] = sol;
     sensor_data[k] = valid ? entry[47:0] : {$urandom, $urandom};
-    if (wake_count[k] > 0 && !sensor_in_reset) begin
-      wake_count[k]--;
-      if (wake_count[k] == 0)
-        lane_model[k].alive = 1;
-    end
+    // The word driven now is taken at the next lane clock edge
+    if (!sensor_in_reset && sensor_edges + 1 >= SENSOR_WAKE)
+      lane_model[k].alive = 1;
     void'(lane_model[k].step(valid, sol, entry[47:0], $realtime));
     if (entry[63]) begin
       pos_pending = 1;
@@ -607,7 +618,6 @@ module lsa_tb;
       sensor_valid[k] = 0;
       sensor_sol[k] = 0;
       sensor_data[k] = 0;
-      wake_count[k] = 0;
     end
     forever begin
       if (drive_hr)
@@ -618,6 +628,19 @@ module lsa_tb;
         drive_lane(k);
     end
   end
+
+  function automatic void count_sensor_edge();
+    if (!sensor_in_reset && sensor_edges < SENSOR_WAKE)
+      sensor_edges++;
+  endfunction
+
+  always @(posedge clk_hs)
+    if (!drive_hr)
+      count_sensor_edge();
+
+  always @(posedge clk_hr)
+    if (drive_hr)
+      count_sensor_edge();
 
   task automatic wait_marker(int id);
     while (!marker_seen.exists(id))
@@ -1145,10 +1168,8 @@ module lsa_tb;
   function automatic void sensor_reset_assert();
     rst_sensor_n = 0;
     sensor_in_reset = 1;
-    for (int k = 0; k < lane_limit; k++) begin
+    for (int k = 0; k < lane_limit; k++)
       lane_model[k].reset_sensor();
-      wake_count[k] = 0;
-    end
     // A line whose read may be under way is completed with zeros; one not yet started may never start.
     // The scoreboard starts a line at its commit, about 30 ns ahead of the first rd_start.
     foreach (started[n]) begin
@@ -1166,8 +1187,7 @@ module lsa_tb;
   function automatic void sensor_reset_release();
     rst_sensor_n = 1;
     sensor_in_reset = 0;
-    for (int k = 0; k < lane_limit; k++)
-      wake_count[k] = SENSOR_WAKE;
+    sensor_edges = 0;
   endfunction
 
   task automatic apb_reset(realtime length);
@@ -1259,20 +1279,20 @@ module lsa_tb;
     apb_check(ADDR_SWAP, 32'h0000_0001, 0);
   endtask
 
-  // Recipe: codes 0 to 2 weighted (code 1 at 2735), codes of REGIONS or above weigh zero
-  localparam int CODES_USED = 3;
-
+  // Recipe: codes 0 to 2 weighted (code 1 at 2735), or every region once the whole table was written, and codes
+  // of REGIONS or above, which weigh zero.
+  // One word in eight gets a zero weight, so most calibrated columns are seen in most lines.
   function automatic logic [63:0] map_value(int bank, int row, int entry);
     logic [63:0] value;
     for (int j = 0; j < 8; j++) begin
       int unsigned h;
       h = mix(seed, 32'(bank * 4096 + row * 64 + entry), 32'(j), 32'd77);
-      if (h[7:5] == 0)
+      if (h[7:4] == 0)
         value[8*j +: 8] = 8'(regions + int'(h[1:0]));
-      else if (h[7:5] == 1)
+      else if (h[7:4] == 1)
         value[8*j +: 8] = 8'hFF;
       else
-        value[8*j +: 8] = 8'(h[4:0] % CODES_USED);
+        value[8*j +: 8] = 8'(int'(h[12:8]) % map_code_limit);
     end
     return value;
   endfunction

@@ -139,7 +139,8 @@ package lsa_tb_pkg;
       alive = 0;
       running = 0;
       active = 0;
-      previous_idle = 0;
+      // A lane leaves reset as if its input had been idle, so a first word with sol starts a swath
+      previous_idle = 1;
       parity = 0;
       column = 0;
       row = 0;
@@ -278,10 +279,10 @@ package lsa_tb_pkg;
         return 0;
       if (!valid) begin
         if (active && running) begin
+          // The swath ends here, but the lane goes on checking: a word without sol after the idle is an error
           if (column == 0 && row == 0) begin
             if (pending_commit)
               commit(now);
-            active = 0;
           end else begin
             framing_error();
           end
@@ -351,7 +352,8 @@ package lsa_tb_pkg;
       endcase
     endfunction
 
-    // One swath on every lane; mutate 1 loses a word, 2 adds one, 3 puts an idle cycle before it, on the lanes of mask
+    // One swath on every lane; mutate 1 loses a word, 2 adds one, 3 puts an idle cycle before it, 4 puts an idle
+    // cycle before it and clears its sol, on the lanes of mask
     function void add_swath(int linetimes, int pattern, int mutate, logic [7:0] mask, int mutate_t, int mutate_row,
                             int mutate_column);
       int swath;
@@ -376,8 +378,10 @@ package lsa_tb_pkg;
           here = mask[k] && t == mutate_t && r == mutate_row && c == mutate_column;
           if (here && mutate == 1)
             continue;
-          if (here && mutate == 3)
+          if (here && (mutate == 3 || mutate == 4))
             queue[k].push_back(64'd0);
+          if (here && mutate == 4)
+            entry[48] = 0;
           queue[k].push_back(entry);
           if (here && mutate == 2)
             queue[k].push_back({14'd0, 1'b1, 1'b0, data});

@@ -18,6 +18,52 @@ task automatic apb_first(logic [15:0] address, bit write, logic [31:0] data, bit
     fail($sformatf("%s: the first access after the reset (%h) answered PSLVERR %0d", what, address, error));
 endtask
 
+// An access that starts before its reset has ended may be held and served, or refused with read data zero
+task automatic apb_early(logic [15:0] address, string what);
+  logic [31:0] rdata;
+  bit error;
+  bit aborted;
+  int cycles;
+  apb_transfer(address, 0, 0, 1, rdata, error, cycles, aborted);
+  if (aborted)
+    fail({what, ": an access right after the reset was never answered"});
+  else if (error && rdata != 0)
+    fail($sformatf("%s: an access right after the reset was refused with read data %h", what, rdata));
+endtask
+
+// The first cycle after a reset ends for APB accesses, from the rise of its pin (interface note, Resets).
+// The setup phase then meets the next pclk edge.
+task automatic wait_core_access();
+  repeat (CORE_WAKE_PCLK) @(posedge pclk);
+  #(1.0);
+endtask
+
+task automatic wait_lane_access();
+  wait (sensor_edges >= SENSOR_WAKE);
+  repeat (CORE_WAKE_PCLK) @(posedge pclk);
+  #(1.0);
+endtask
+
+// Release rst_sensor_n just after the edge that drives a word, so lane cycle n after the release takes the word
+// driven n - 1 edges later
+task automatic sensor_release_aligned();
+  if (drive_hr)
+    @(negedge clk_hr);
+  else
+    @(negedge clk_hs);
+  #(0.2);
+  sensor_reset_release();
+endtask
+
+// Whether a release of rst_sensor_n where word w of a swath is driven keeps the next sol far enough away
+function automatic bit release_clear_of_sol(int word, int linetimes);
+  int ahead;
+  if (word >= linetimes * LINE_WORDS)
+    return 1;
+  ahead = (LINE_WORDS - word % LINE_WORDS) % LINE_WORDS;
+  return ahead >= SENSOR_SOL_GAP;
+endfunction
+
 function automatic logic [15:0] lane_address(int lane, int word);
   return ADDR_LANE + 16'(lane * 'h1000) + 16'(word * 4);
 endfunction
@@ -89,7 +135,7 @@ task automatic test_workload();
   realtime span;
   int cycles_per_line;
   int lost;
-  init_block(COLUMNS_SPREAD);
+  init_block(COLUMNS_SPREAD, 0, 4);
   enable_lanes(8'hFF);
   workload_start = $realtime;
   // Random pixels in every column, for the activity; the beats of uncalibrated columns are checked where
@@ -248,7 +294,16 @@ task automatic test_resets();
         core_quiet = 0;
       end
     join_none
-    apb_first(ADDR_STATUS, 0, 0, 0, $sformatf("rst_core_n at phase %0d", id - 10));
+    // The first access once the reset has ended, to STATUS and to a lane, and an access that starts at the release
+    if (id >= 12) begin
+      apb_early(ADDR_STATUS, $sformatf("rst_core_n at phase %0d", id - 10));
+    end else begin
+      wait_core_access();
+      if (id == 10)
+        apb_first(ADDR_STATUS, 0, 0, 0, "rst_core_n in rows 1 to 6");
+      else
+        apb_first(lane_address(5, LANE_STATUS_WORD), 0, 0, 0, "rst_core_n in row 7");
+    end
   end
   settle();
   check_status("after core resets");
@@ -265,37 +320,76 @@ task automatic test_resets();
   #(2.0);
   apb_read(lane_address(0, LANE_STATUS_WORD), rdata, 1);
   sensor_reset_release();
-  apb_first(lane_address(0, LANE_STATUS_WORD), 0, 0, 0, "rst_sensor_n rows");
+  apb_early(lane_address(0, LANE_STATUS_WORD), "rst_sensor_n in rows 1 to 6");
   settle();
   expect_lines(lines_before, 1, "swath with rst_sensor_n at line-time 8");
 
-  // A swath start four lane cycles after the release, the least distance allowed
+  // Released while the input is idle: the swath start in the first lane cycle after the reset ends, and the
+  // first lane access after it ends
   sensor_reset_assert();
   #(SENSOR_RESET_MIN + 5.0);
-  sensor_reset_release();
-  queue_idle(SENSOR_WAKE);
+  sensor_release_aligned();
+  queue_idle(SENSOR_WAKE - 2);
   queue_swath(8);
   queue_idle(40);
   lines_before = lines_sent;
+  wait_lane_access();
+  apb_first(lane_address(3, LANE_STATUS_WORD), 0, 0, 0, "rst_sensor_n while idle");
   settle();
-  expect_lines(lines_before, 1, "swath starting four lane cycles after rst_sensor_n");
+  expect_lines(lines_before, 1, "swath starting in the first lane cycle after rst_sensor_n ends");
   if (lines_sent == lines_before) begin
     // Bring the lanes and the scoreboard back in step with a release far from any swath start
     sensor_reset(SENSOR_RESET_MIN);
     #(100.0);
   end
 
+  // A swath start in the last lane cycle before the reset ends is ignored by every lane
+  sensor_reset_assert();
+  #(SENSOR_RESET_MIN + 5.0);
+  sensor_release_aligned();
+  queue_idle(SENSOR_WAKE - 3);
+  queue_swath(8);
+  queue_idle(40);
+  lines_before = lines_sent;
+  settle();
+  expect_lines(lines_before, 0, "swath starting one lane cycle before rst_sensor_n ends");
+
   // rst_sensor_n while row 7 is written: that line is lost
   queue_idle(16);
   base = queue_end();
   queue_swath(9);
-  mark_at(21, base, 8, 7, 30);
+  mark_at(21, base, 8, 7, 16);
   queue_idle(40);
   lines_before = lines_sent;
   wait_marker(21);
   sensor_reset(SENSOR_RESET_MIN + 5.0);
   settle();
   expect_lines(lines_before, 1, "swath with rst_sensor_n in row 7");
+
+  // Both resets while lanes 0 to 6 hold a line that waits for lane 7, and rst_core_n released first. While the
+  // FIFOs are held in reset no lane offers a line, whichever lane is enabled alone.
+  queue_idle(16);
+  base = queue_end();
+  queue_swath(12, PATTERN_MIXED, 3, 8'h80, 8, 2, 10);
+  mark_at(22, base, 10, 2, 0);
+  queue_idle(40);
+  lines_before = lines_sent;
+  wait_marker(22);
+  core_reset_assert();
+  sensor_reset_assert();
+  #(CORE_RESET_MIN);
+  core_reset_release();
+  #(6.0);
+  core_quiet = 0;
+  for (int k = 0; k < lane_limit; k++)
+    apb_write(ADDR_LANE_EN, 32'(1 << k));
+  apb_write(ADDR_LANE_EN, 32'hFF);
+  sensor_reset_release();
+  settle();
+  expect_lines(lines_before, 1, "swath with both resets while lines wait for lane 7");
+  lines_before = lines_sent;
+  swath_and_settle(8);
+  expect_lines(lines_before, 1, "swath after both resets");
   check_status("after sensor resets");
 
   // rst_apb_n in rows 1 to 6: lanes stop at once, the first access after it is served
@@ -360,7 +454,10 @@ task automatic test_reset_min();
     queue_idle(16 + random_below(40));
     base = queue_end();
     queue_swath(9);
-    at = random_below(9 * LINE_WORDS);
+    // A release of rst_sensor_n keeps the next sol at least SENSOR_SOL_GAP lane cycles away
+    do
+      at = random_below(9 * LINE_WORDS);
+    while (combo[1] && !release_clear_of_sol(at + int'(SENSOR_RESET_MIN / (2.0 * HS_HALF)), 9));
     mark_at(100 + n, base, at / LINE_WORDS, (at / WORDS) % ROWS, at % WORDS);
     queue_idle(40);
     wait_marker(100 + n);
@@ -499,6 +596,21 @@ task automatic test_framing();
   swath_and_settle(9);
   expect_lines(lines_before, 2, "swath after the framing errors");
 
+  // Lane 3 goes idle at the boundary before line-time 9 and goes on without sol. The other lanes still hold
+  // line-time 9, so the first line of the next swath is discarded for its tags.
+  lines_before = lines_sent;
+  queue_idle(16);
+  queue_swath(10, PATTERN_MIXED, 4, 8'h08, 9, 0, 0);
+  queue_idle(40);
+  settle();
+  expect_lines(lines_before, 2, "word without sol after an idle cycle on lane 3");
+  check_lane_status(3, "word without sol after an idle cycle on lane 3");
+  lines_before = lines_sent;
+  swath_and_settle(9);
+  expect_lines(lines_before, 1, "swath after the framing error on lane 3");
+  check_status("swath after the framing error on lane 3");
+  clear_status();
+
   // A short swath, one idle cycle, a swath, many idle cycles, a swath
   lines_before = lines_sent;
   queue_idle(16);
@@ -515,6 +627,25 @@ task automatic test_framing();
 endtask
 
 // 7: RST_SENSOR_N RELEASE AROUND A MID-SWATH SOL, WITH LANE SKEW
+// A release offset cycles after lane 0's sol is driven: lane k takes its sol in lane cycle skew[k] - offset + 1
+// after the release. Every lane must see it before the pin rises or at least SENSOR_SOL_GAP cycles after it,
+// since a lane that takes a sol as its first word starts a swath and the lanes would disagree on the parity.
+function automatic int release_offset(int skew [LANES]);
+  int least;
+  int most;
+  int allowed [$];
+  least = skew[0];
+  most = skew[0];
+  for (int k = 1; k < lane_limit; k++) begin
+    least = (skew[k] < least) ? skew[k] : least;
+    most = (skew[k] > most) ? skew[k] : most;
+  end
+  for (int offset = -16; offset <= 8; offset++)
+    if (offset >= most + 1 || least - offset + 1 >= SENSOR_SOL_GAP)
+      allowed.push_back(offset);
+  return allowed[random_below(allowed.size())];
+endfunction
+
 task automatic test_release();
   int skew [LANES];
   int base;
@@ -539,8 +670,8 @@ task automatic test_release();
     wait_marker(40 + n);
     sensor_reset_assert();
     wait_marker(50 + n);
-    // Lane 0's sol of line-time 9 is driven 16 cycles after the marker
-    offset = random_below(17) - 8;
+    // Lane 0's sol of line-time 9 is driven 16 cycles after the marker, lane k's skew[k] cycles later
+    offset = release_offset(skew);
     repeat (16 + offset) @(negedge clk_hs);
     #(0.2);
     note($sformatf("rst_sensor_n released %0d lane cycles from a mid-swath sol", offset));
@@ -640,25 +771,31 @@ task automatic test_apb();
       fail($sformatf("local register %h answered after %0d access cycles, PSLVERR %0d", locals[n], cycles, error));
   end
 
-  // Every register
+  // Every register; reserved bits read as zero, and writes to read-only bits are ignored and answered normally
   apb_write(ADDR_LANE_EN, 32'hA5);
-  apb_check(ADDR_LANE_EN, 32'hFF, 32'hA5);
+  apb_check(ADDR_LANE_EN, 32'hFFFF_FFFF, 32'hA5);
   apb_write(ADDR_LANE_EN, 32'hFFFF_FFFF);
-  apb_check(ADDR_LANE_EN, 32'hFF, 32'hFF);
+  apb_check(ADDR_LANE_EN, 32'hFFFF_FFFF, 32'hFF);
   apb_write(ADDR_LANE_EN, 0);
   apb_write(ADDR_RATE, 1);
-  apb_check(ADDR_RATE, 32'h1, 32'h1);
-  apb_write(ADDR_RATE, 0);
-  apb_write(ADDR_MAP_SHIFT, 32'h1F);
-  apb_check(ADDR_MAP_SHIFT, 32'h1F, 32'h1F);
+  apb_check(ADDR_RATE, 32'hFFFF_FFFF, 32'h1);
+  apb_write(ADDR_RATE, 32'hFFFF_FFFE);
+  apb_check(ADDR_RATE, 32'hFFFF_FFFF, 0);
+  apb_write(ADDR_MAP_SHIFT, 32'hFFFF_FFFF);
+  apb_check(ADDR_MAP_SHIFT, 32'hFFFF_FFFF, 32'h1F);
   apb_write(ADDR_MAP_SHIFT, 32'h0);
-  apb_write(ADDR_IRQ_EN, 32'h1F);
-  apb_check(ADDR_IRQ_EN, 32'h1F, 32'h1F);
+  apb_write(ADDR_IRQ_EN, 32'hFFFF_FFFF);
+  apb_check(ADDR_IRQ_EN, 32'hFFFF_FFFF, 32'h1F);
   check_irq("no flag set");
-  apb_write(ADDR_IRQ_EN, 32'h0);
+  apb_write(ADDR_IRQ_EN, 32'hFFFF_FFE0);
+  apb_check(ADDR_IRQ_EN, 32'hFFFF_FFFF, 0);
+  apb_write(ADDR_ID, 32'hFFFF_FFFF);
+  apb_check(ADDR_ID, 32'hFFFF_FFFF, {8'h4C, 8'h53, 8'(regions), 8'h01});
   apb_write(ADDR_STATUS, 32'hFFFF_FFFF);
   apb_check(ADDR_STATUS, 32'hFFFF_FFFF, 0);
-  apb_check(ADDR_SWAP, 32'h1, 0);
+  apb_write(ADDR_SWAP, 32'hFFFF_FFFE);
+  apb_check(ADDR_SWAP, 32'hFFFF_FFFF, 0);
+  apb_check(ADDR_STATUS, 32'hFFFF_FFFF, 0);
 
   write_map_entry(0, 64'h0123_4567_89AB_CDEF);
   write_map_entry(255, 64'hFEDC_BA98_7654_3210);
@@ -666,10 +803,10 @@ task automatic test_apb();
   apb_check(ADDR_MAP + 4, 32'hFFFF_FFFF, 32'h0123_4567);
   apb_check(ADDR_MAP + 16'h7F8, 32'hFFFF_FFFF, 32'h7654_3210);
   apb_check(ADDR_MAP + 16'h7FC, 32'hFFFF_FFFF, 32'hFEDC_BA98);
-  write_weight(0, 0, 32'hFFF);
+  apb_write(ADDR_REGION, 32'hFFFF_FFFF);
   write_weight(regions - 1, 7, 32'h5A5);
-  apb_check(ADDR_REGION, 32'hFFF, 32'hFFF);
-  apb_check(ADDR_REGION + 16'(4 * (8 * (regions - 1) + 7)), 32'hFFF, 32'h5A5);
+  apb_check(ADDR_REGION, 32'hFFFF_FFFF, 32'hFFF);
+  apb_check(ADDR_REGION + 16'(4 * (8 * (regions - 1) + 7)), 32'hFFFF_FFFF, 32'h5A5);
 
   unmapped = '{16'h001C, 16'h0FFC, 16'h1800, 16'h1FFC, 16'(ADDR_REGION + 32 * regions), 16'h7FFC,
                lane_address(3, 'h101), lane_address(6, 'h3FF)};
@@ -681,10 +818,39 @@ task automatic test_apb();
   apb_check(ADDR_REGION + 16'(4 * (8 * (regions - 1) + 7)), 32'hFFF, 32'h5A5);
 
   for (int k = 0; k < lane_limit; k++) begin
-    write_calibration(k, 255, 'h123, 'hFEDC);
-    apb_check(lane_address(k, 255), 32'h0FFF_FFFF, {4'd0, 16'hFEDC, 12'h123});
-    apb_check(lane_address(k, LANE_STATUS_WORD), 32'h7, 0);
+    apb_write(lane_address(k, 255), 32'hFFED_C123);
+    apb_check(lane_address(k, 255), 32'hFFFF_FFFF, 32'h0FED_C123);
+    apb_write(lane_address(k, LANE_STATUS_WORD), 32'hFFFF_FFFF);
+    apb_check(lane_address(k, LANE_STATUS_WORD), 32'hFFFF_FFFF, 0);
   end
+
+  // Region table: every entry of both banks with its own value, each bank read back after the other was written
+  for (int pass = 0; pass < 4; pass++) begin
+    for (int r = 0; r < regions; r++)
+      for (int s = 0; s < lane_limit; s++)
+        if (pass < 2)
+          write_weight(r, s, region_test_value(1 - active_bank, r, s));
+        else
+          apb_check(ADDR_REGION + 16'(4 * (8 * r + s)), 32'hFFFF_FFFF, region_test_value(1 - active_bank, r, s));
+    apb_write(ADDR_SWAP, 1);
+    wait_swap_done();
+  end
+
+  // Calibration SRAMs: an address walk with a word of its own at each address, in every lane and pixel
+  for (int pass = 0; pass < 2; pass++)
+    for (int k = 0; k < lane_limit; k++)
+      for (int i = 0; i < pixel_limit; i++)
+        for (int bit_index = -1; bit_index < 6; bit_index++) begin
+          int address;
+          int unsigned h;
+          address = 64 * i + ((bit_index < 0) ? 0 : (1 << bit_index));
+          h = mix(seed, 32'(k), 32'(address), 32'd55);
+          if (pass == 0)
+            write_calibration(k, address, int'(h[11:0]), int'(h[27:12]));
+          else
+            apb_check(lane_address(k, address), 32'hFFFF_FFFF, {4'd0, h[27:0]});
+        end
+  map_code_limit = regions;
 
   // Traffic set-up; the swaps below make both banks live in turn
   program_recipe(1, 1);
@@ -757,7 +923,49 @@ task automatic test_apb();
   swath_and_settle(9);
   expect_lines(lines_before, 2, "swath after the sweep");
   check_status("apb");
+  scan_mode();
 endtask
+
+// Under test_mode every flop runs on scan_clk and every synchronized reset follows its pin, so right after the
+// pin rises a local register answers in its first access cycle, and clk_core registers and lanes are served
+task automatic scan_mode();
+  logic [31:0] rdata;
+  bit error;
+  bit aborted;
+  int cycles;
+  core_reset_assert();
+  sensor_reset_assert();
+  apb_reset_assert();
+  #(APB_RESET_MIN);
+  test_mode = 1;
+  #(APB_RESET_MIN);
+  core_reset_release();
+  sensor_reset_release();
+  @(negedge pclk);
+  rst_apb_n = 1;
+  apb_transfer(ADDR_ID, 0, 0, 1, rdata, error, cycles, aborted);
+  if (aborted || error || cycles != 1)
+    fail($sformatf("test_mode: ID right after rst_apb_n answered after %0d access cycles, PSLVERR %0d", cycles, error));
+  apb_check(ADDR_STATUS, 32'hFFFF_FFFF, 0);
+  apb_check(lane_address(6, LANE_STATUS_WORD), 32'hFFFF_FFFF, 0);
+  apb_write(ADDR_MAP_SHIFT, 32'd9);
+  apb_check(ADDR_MAP_SHIFT, 32'hFFFF_FFFF, 32'd9);
+
+  // Back to the functional clocks from a full reset
+  core_reset_assert();
+  sensor_reset_assert();
+  apb_reset_assert();
+  #(APB_RESET_MIN);
+  test_mode = 0;
+  power_on();
+  check_identity();
+endtask
+
+function automatic int region_test_value(int bank, int region, int sector);
+  int unsigned h;
+  h = mix(seed, 32'(bank), 32'(region * 8 + sector), 32'd33);
+  return int'(h[11:0]);
+endfunction
 
 // 10: RST_SENSOR_N DURING A LINE READ
 task automatic test_damaged();
