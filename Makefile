@@ -5,6 +5,13 @@ SHELL := bash
 DESIGN ?= lsa_lane
 FLOW_HOME ?= /opt/orfs/flow
 
+# Defaults that a level's settings may replace. They are assigned here, not taken from the
+# environment, so that a block built from the top's make sees none of the top's values.
+BLOCKS            :=
+SYNTH_PARAMETERS  :=
+SCAN_FIRST_CHAIN  := 0
+DELIVERABLES      := abstract
+
 include flow/platform.mk
 include flow/$(DESIGN).mk
 
@@ -17,9 +24,17 @@ THREADS    := 4
 MACRO_LEFS := $(foreach cell,$(MACRO_CELLS),$(LEF_DIR)/$(cell).lef)
 MACRO_LIBS := $(foreach cell,$(MACRO_CELLS),$(LIB_DIR)/$(cell).lib)
 
+# Hardened blocks enter the level as their abstracts, a LEF and one Liberty view a corner.
+block_views = $(foreach block,$(BLOCKS),build/$(block)/abstract/$(block)$(1))
+BLOCK_LEFS    := $(call block_views,.lef)
+BLOCK_SS_LIBS := $(call block_views,_ss.lib)
+BLOCK_FF_LIBS := $(call block_views,_ff.lib)
+BLOCK_TT_LIBS := $(call block_views,_tt.lib)
+
 export DESIGN FLOW_HOME BUILD_DIR REPORT_DIR SDC_DIR THREADS RTL_FILES MACRO_CELLS MACRO_LEFS MACRO_LIBS
 export CLOCK_PERIOD_PS CORE_UTILIZATION CORE_ASPECT MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_LAYER
 export MODES PLACE_MODE SCAN_ROOTS SCAN_NO_END PLACE_DENSITY ABSTRACT_MODE SLVT_SHARE_PCT SLVT_KEEP_SLACK_PS
+export BLOCKS BLOCK_LEFS BLOCK_SS_LIBS BLOCK_FF_LIBS BLOCK_TT_LIBS SYNTH_PARAMETERS SCAN_FIRST_CHAIN
 export TMPDIR := /tmp
 
 YOSYS    := yosys
@@ -32,9 +47,9 @@ run = mkdir -p $(LOG_DIR) $(REPORT_DIR) && $(1) 2>&1 | tee $(LOG_DIR)/$(2).log >
 
 SDC_FILES := $(wildcard $(SDC_DIR)/*.sdc $(SDC_DIR)/*.tcl)
 
-.PHONY: openroad all synth scan floorplan pdn place timing abstract image check-floorplan test-check-floorplan \
-  test-place-checks clean
-all: place timing abstract image check-floorplan
+.PHONY: openroad all synth scan floorplan pdn place timing abstract congestion image check-floorplan \
+  test-check-floorplan test-place-checks clean FORCE
+all: place timing $(DELIVERABLES) image check-floorplan
 
 synth: $(BUILD_DIR)/synth.v
 scan: $(BUILD_DIR)/1_scan.odb
@@ -42,11 +57,23 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
 place: $(BUILD_DIR)/4_place.odb
 timing: $(REPORT_DIR)/4_place_timing.txt
-abstract: $(BUILD_DIR)/abstract/$(DESIGN).lef $(BUILD_DIR)/abstract/$(DESIGN)_ss.lib $(BUILD_DIR)/abstract/$(DESIGN)_ff.lib
+abstract: $(BUILD_DIR)/abstract/$(DESIGN).lef $(BUILD_DIR)/abstract/$(DESIGN)_ss.lib $(BUILD_DIR)/abstract/$(DESIGN)_ff.lib \
+  $(BUILD_DIR)/abstract/$(DESIGN)_tt.lib
+congestion: $(REPORT_DIR)/5_groute_congestion.txt
 image: $(REPORT_DIR)/4_place.png
 
+# HARDENED BLOCKS
+# Each block's own make brings its abstract up to date. The block's settings take their
+# sources and constraints from the environment when given, and the command line's
+# variables (a scratch BUILD_DIR, for one) would reach it through MAKEFLAGS and the
+# environment, so both are kept from it.
+BLOCK_VIEWS := $(BLOCK_LEFS) $(BLOCK_SS_LIBS) $(BLOCK_FF_LIBS) $(BLOCK_TT_LIBS)
+$(BLOCK_VIEWS): MAKEOVERRIDES :=
+$(BLOCK_VIEWS): FORCE
+	env -u RTL_FILES -u SDC_DIR -u BUILD_DIR $(MAKE) --no-print-directory DESIGN=$(word 2,$(subst /, ,$@)) abstract
+
 # SYNTHESIS
-$(BUILD_DIR)/synth.v: flow/synth.tcl flow/platform.mk flow/$(DESIGN).mk $(RTL_FILES)
+$(BUILD_DIR)/synth.v: flow/synth.tcl flow/platform.mk flow/$(DESIGN).mk $(RTL_FILES) $(BLOCK_SS_LIBS)
 	mkdir -p $(BUILD_DIR)
 	$(call run,OUT_DIR=$(BUILD_DIR) $(YOSYS) -c flow/synth.tcl,1_synth)
 	$(PYTHON) flow/synth_report.py $(REPORT_DIR)/synth_stat.txt | tee $(REPORT_DIR)/synth_summary.txt
@@ -56,7 +83,7 @@ $(BUILD_DIR)/1_scan.odb: $(BUILD_DIR)/synth.v flow/scan.tcl flow/common.tcl
 	$(call run,$(OPENROAD) flow/scan.tcl,1_scan)
 
 # FLOORPLAN, MACROS, PINS, TAPS
-$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_scan.odb flow/$(DESIGN)/floorplan.tcl flow/common.tcl
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_scan.odb flow/$(DESIGN)/floorplan.tcl flow/common.tcl $(BLOCK_LEFS)
 	$(call run,$(OPENROAD) flow/$(DESIGN)/floorplan.tcl,2_floorplan)
 
 # POWER GRID
@@ -64,11 +91,13 @@ $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/2_floorplan.odb flow/$(DESIGN)/pdn.tcl
 	$(call run,$(OPENROAD) flow/$(DESIGN)/pdn.tcl,3_pdn)
 
 # PLACEMENT
-$(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/3_pdn.odb flow/place.tcl flow/common.tcl $(SDC_FILES)
+$(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/3_pdn.odb flow/place.tcl flow/common.tcl $(SDC_FILES) $(BLOCK_SS_LIBS) \
+  $(BLOCK_FF_LIBS)
 	$(call run,$(OPENROAD) flow/place.tcl,4_place)
 
 # TIMING, ONE SESSION A MODE
-$(REPORT_DIR)/4_place_timing.txt: $(BUILD_DIR)/4_place.odb flow/timing.tcl flow/common.tcl $(SDC_FILES)
+$(REPORT_DIR)/4_place_timing.txt: $(BUILD_DIR)/4_place.odb flow/timing.tcl flow/common.tcl $(SDC_FILES) \
+  $(BLOCK_SS_LIBS) $(BLOCK_FF_LIBS)
 	mkdir -p $(LOG_DIR)
 	status=0; \
 	for mode in $(MODES); do \
@@ -78,6 +107,11 @@ $(REPORT_DIR)/4_place_timing.txt: $(BUILD_DIR)/4_place.odb flow/timing.tcl flow/
 	cat $(foreach mode,$(MODES),$(REPORT_DIR)/4_place_$(mode)_summary.txt) > $(REPORT_DIR)/4_place_timing.all; \
 	cat $(REPORT_DIR)/4_place_timing.all; \
 	[ $$status = 0 ] && mv $(REPORT_DIR)/4_place_timing.all $@
+
+# GLOBAL ROUTE AFTER PLACEMENT
+# The congestion report and the signal count across the spine at each column boundary
+$(REPORT_DIR)/5_groute_congestion.txt: $(BUILD_DIR)/4_place.odb flow/global_route.tcl flow/common.tcl
+	$(call run,$(OPENROAD) flow/global_route.tcl,5_groute)
 
 # ABSTRACT FOR THE TOP, ONE SESSION A CORNER
 $(BUILD_DIR)/abstract/$(DESIGN).lef: $(BUILD_DIR)/4_place.odb flow/abstract.tcl
@@ -122,3 +156,10 @@ openroad:
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# CONTINUOUS INTEGRATION
+# The README's test command: function checks, the lane flow through placement, early
+# sign-off of both levels and the project's own short tests.
+.PHONY: ci
+ci:
+	scripts/ci.sh

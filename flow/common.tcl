@@ -11,28 +11,34 @@ set design $::env(DESIGN)
 set build_dir $::env(BUILD_DIR)
 set report_dir $::env(REPORT_DIR)
 
-# Slow and fast corners. The macros ship one typical view, used at both.
+# A list from the environment, empty where the level does not set it
+proc env_list { name } {
+  return [expr { [info exists ::env($name)] ? $::env($name) : "" }]
+}
+
+# Slow and fast corners. The macros ship one typical view, used at both. Hardened blocks
+# have a view for each corner.
 proc read_libraries {} {
   define_corners ss ff
-  foreach lib [concat $::env(SS_LIBS) $::env(MACRO_LIBS)] {
+  foreach lib [concat $::env(SS_LIBS) $::env(MACRO_LIBS) [env_list BLOCK_SS_LIBS]] {
     read_liberty -corner ss $lib
   }
-  foreach lib [concat $::env(FF_LIBS) $::env(MACRO_LIBS)] {
+  foreach lib [concat $::env(FF_LIBS) $::env(MACRO_LIBS) [env_list BLOCK_FF_LIBS]] {
     read_liberty -corner ff $lib
   }
 }
 
 # One corner alone, for views whose clock-to-output must not mix corners
 proc read_corner_libraries { corner } {
-  set libs [string toupper $corner]_LIBS
-  foreach lib [concat $::env($libs) $::env(MACRO_LIBS)] {
+  set corner [string toupper $corner]
+  foreach lib [concat $::env(${corner}_LIBS) $::env(MACRO_LIBS) [env_list BLOCK_${corner}_LIBS]] {
     read_liberty $lib
   }
 }
 
 proc read_physical {} {
   read_lef $::env(TECH_LEF)
-  foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
+  foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS) [env_list BLOCK_LEFS]] {
     read_lef $lef
   }
 }
@@ -71,14 +77,51 @@ proc open_held_clock_gates {} {
 
 # Unconstrained endpoints, unclocked registers, loops and generated clock faults fail the
 # stage. The other findings of check_setup are printed for review.
+# A hardened block's view has checks against every clock pin, also against those that its
+# own test muxes shut in the mode. Its clock pins held constant by case analysis are
+# therefore not unclocked, and its inputs are constrained when a clock of the mode times
+# them. Every other finding fails.
 proc check_constraints {} {
   check_setup -verbose -no_input_delay -no_output_delay -multiple_clock
   utl::teeStringBegin
   check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
   set log [utl::teeStringEnd]
-  if { [regexp {Warning: [^\n]*} $log finding] } {
+  set finding ""
+  set block_pins 0
+  foreach line [split $log "\n"] {
+    if { [regexp {^Warning: (.*)} $line -> warning] } {
+      set listed 0
+      if { ![regexp {unclocked|unconstrained} $warning] } {
+        set finding $warning
+        break
+      }
+    } elseif { [regexp {^  (\S+)$} $line -> name] } {
+      if { [block_pin_timed $name] } {
+        incr block_pins
+      } else {
+        set finding "$warning, first $name"
+        break
+      }
+    }
+  }
+  if { $block_pins > 0 } {
+    puts "check_setup: $block_pins pins of hardened blocks timed against the mode's clocks only"
+  }
+  if { $finding != "" } {
     error "check_setup: $finding"
   }
+}
+
+proc block_pin_timed { name } {
+  set pin [get_pins -quiet $name]
+  if { $pin == "" || [lsearch -exact [env_list BLOCKS] [get_property [get_cells -of_objects $pin] ref_name]] < 0 } {
+    return 0
+  }
+  if { [get_property $pin is_register_clock] } {
+    return [expr { [sta::pin_sim_logic_value $pin] in {0 1} }]
+  }
+  set slack [get_property $pin slack_max]
+  return [expr { $slack != "" && [string is double $slack] && abs($slack) < 1e20 }]
 }
 
 proc macro_insts {} {

@@ -6,6 +6,8 @@ import klayout.lay as lay
 
 def_file, png_file = sys.argv[1], sys.argv[2]
 lef_files = [os.environ["TECH_LEF"]] + os.environ["SC_LEFS"].split() + os.environ["MACRO_LEFS"].split()
+# KLayout takes relative LEF paths from the DEF's folder.
+lef_files += [os.path.abspath(lef) for lef in os.environ.get("BLOCK_LEFS", "").split()]
 
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
@@ -33,5 +35,7 @@ for properties in view.each_layer():
         properties.transparent = True
         properties.dither_pattern = 5
 view.zoom_fit()
-view.save_image(png_file, 1400, 2000)
+box = layout.top_cell().dbbox()
+size = (2000, 1400) if box.width() > box.height() else (1400, 2000)
+view.save_image(png_file, *size)
 print(f"wrote {png_file}")

@@ -78,8 +78,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A level's chains take the scan ports from SCAN_FIRST_CHAIN on; those below belong to
+# its blocks.
+set first_chain [expr { [info exists ::env(SCAN_FIRST_CHAIN)] ? $::env(SCAN_FIRST_CHAIN) : 0 }]
 set report [open $report_dir/scan_chains.txt w]
-foreach flops $chains index [lsearch -all $::env(SCAN_ROOTS) *] {
+foreach flops $chains position [lsearch -all $::env(SCAN_ROOTS) *] {
+  set index [expr { $first_chain + $position }]
   set scan_in [$block findBTerm "scan_in\[$index\]"]
   set scan_out [$block findBTerm "scan_out\[$index\]"]
   lassign [location $scan_in] x y

@@ -20,6 +20,7 @@ corner_libs = $(foreach vt,$(VT_LIST), \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 SS_LIBS := $(call corner_libs,SS)
 FF_LIBS := $(call corner_libs,FF)
+TT_LIBS := $(call corner_libs,TT)
 DFF_LIB := $(LIB_DIR)/asap7sc7p5t_SEQ_$(VT_FIRST)_SS_nldm_220123.lib
 
 # DFFHQx4 has no scan twin, and the fractional-drive cells crowd the pins.
@@ -31,5 +32,5 @@ BUF_CELL := BUFx2_ASAP7_75t_$(VT_TAG)
 TAP_CELL := TAPCELL_ASAP7_75t_$(VT_TAG)
 SITE     := asap7sc7p5t
 
-export PLATFORM_DIR TECH_LEF SC_LEFS SS_LIBS FF_LIBS DFF_LIB DONT_USE
+export PLATFORM_DIR TECH_LEF SC_LEFS SS_LIBS FF_LIBS TT_LIBS DFF_LIB DONT_USE
 export TIE_HI TIE_LO BUF_CELL TAP_CELL SITE

@@ -42,8 +42,9 @@ foreach inst [$block getInsts] {
 
 # REPORT
 set report [open $report_dir/scan.txt w]
+set first_chain [expr { [info exists ::env(SCAN_FIRST_CHAIN)] ? $::env(SCAN_FIRST_CHAIN) : 0 }]
 foreach root $::env(SCAN_ROOTS) count $chained {
-  puts $report "chain [lsearch $::env(SCAN_ROOTS) $root] ($root tree): $count scan flops"
+  puts $report "chain [expr { $first_chain + [lsearch $::env(SCAN_ROOTS) $root] }] ($root tree): $count scan flops"
 }
 foreach inst [$block getInsts] {
   if { [string match DFF* [[$inst getMaster] getName]] } {

@@ -5,15 +5,19 @@ set out_dir $::env(OUT_DIR)
 set report_dir $::env(REPORT_DIR)
 set libs [concat $::env(SS_LIBS) $::env(MACRO_LIBS)]
 
-# KIT CELLS AND MACROS AS BLACK BOXES
-foreach lib $libs {
+# KIT CELLS, MACROS AND HARDENED BLOCKS AS BLACK BOXES
+# A block enters by its abstract's Liberty view, so its RTL is not read here.
+foreach lib [concat $libs $::env(BLOCK_SS_LIBS)] {
   read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
 
 # ELABORATION
 set slang_args [list --top $design -D SYNTHESIS --ignore-assertions --compat=vcs]
-foreach cell $::env(MACRO_CELLS) {
+foreach cell [concat $::env(MACRO_CELLS) $::env(BLOCKS)] {
   lappend slang_args --blackboxed-module $cell
+}
+foreach parameter $::env(SYNTH_PARAMETERS) {
+  lappend slang_args -G $parameter
 }
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init

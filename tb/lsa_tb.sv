@@ -7,6 +7,7 @@ module lsa_tb;
   localparam realtime HR_HALF = 0.8;
   localparam realtime PCLK_HALF = 5.0;
   localparam realtime SCAN_HALF = 5.0;
+  localparam realtime HR_DRIVE_DELAY = 0.4;
 
   logic clk_core = 0;
   logic clk_hs = 0;
@@ -236,6 +237,7 @@ module lsa_tb;
   Stimulus stimulus;
   bit drive_hr;
   int sensor_edges;               // lane clock edges since rst_sensor_n rose
+  event sensor_driven;
   bit sensor_in_reset;
   int marker_seen [int];
   event marker_event;
@@ -584,7 +586,8 @@ module lsa_tb;
   endtask
 
   // SENSOR DRIVERS
-  // Words change on the falling edge of the selected sensor clock, half a cycle before the lane samples them.
+  // Words change on the falling edge of clk_hs, half a cycle before the lane samples them. On clk_hr they change
+  // 0.4 ns after the falling edge, so that a lane clocked on the wrong edge takes other words after a reset.
   function automatic void drive_lane(int k);
     logic [63:0] entry;
     bit valid;
@@ -620,12 +623,15 @@ module lsa_tb;
       sensor_data[k] = 0;
     end
     forever begin
-      if (drive_hr)
+      if (drive_hr) begin
         @(negedge clk_hr);
-      else
+        #(HR_DRIVE_DELAY);
+      end else begin
         @(negedge clk_hs);
+      end
       for (int k = 0; k < lane_limit; k++)
         drive_lane(k);
+      ->sensor_driven;
     end
   end
 

@@ -44,13 +44,15 @@ task automatic wait_lane_access();
   #(1.0);
 endtask
 
-// Release rst_sensor_n just after the edge that drives a word, so lane cycle n after the release takes the word
-// driven n - 1 edges later
-task automatic sensor_release_aligned();
-  if (drive_hr)
-    @(negedge clk_hr);
+// Release rst_sensor_n just after the sensor words change, or just after a rising edge of the lane clock. Lane
+// cycle n after the release then takes the (n - 1)th or the nth word queued after the release.
+task automatic sensor_release_aligned(bit rising);
+  if (rising && drive_hr)
+    @(posedge clk_hr);
+  else if (rising)
+    @(posedge clk_hs);
   else
-    @(negedge clk_hs);
+    @(sensor_driven);
   #(0.2);
   sensor_reset_release();
 endtask
@@ -177,10 +179,23 @@ task automatic test_rate();
   swath_and_settle(8);
   expect_lines(lines_before, 1, "hs swath");
 
-  // rst_core_n alone in an hr swath: the lane clocks stay on clk_hr and lines resume
+  // On clk_hr a swath start in the last lane cycle before rst_sensor_n ends is ignored, with the release just
+  // after a rising edge, and one in the first lane cycle after it is served, with the release after a falling edge
   apb_write(ADDR_RATE, 1);
   #(100.0);
-  queue_idle(16);
+  sensor_reset_assert();
+  #(SENSOR_RESET_MIN + 5.0);
+  sensor_release_aligned(1);
+  queue_idle(SENSOR_WAKE - 2);
+  queue_swath(1);
+  queue_idle(40);
+  wait_sensor_drained();
+  sensor_reset_assert();
+  #(SENSOR_RESET_MIN + 5.0);
+  sensor_release_aligned(0);
+  queue_idle(SENSOR_WAKE - 2);
+
+  // rst_core_n alone in an hr swath: the lane clocks stay on clk_hr and lines resume
   base = queue_end();
   queue_swath(11);
   mark_at(1, base, 8, 3, 0);
@@ -328,7 +343,7 @@ task automatic test_resets();
   // first lane access after it ends
   sensor_reset_assert();
   #(SENSOR_RESET_MIN + 5.0);
-  sensor_release_aligned();
+  sensor_release_aligned(0);
   queue_idle(SENSOR_WAKE - 2);
   queue_swath(8);
   queue_idle(40);
@@ -346,7 +361,7 @@ task automatic test_resets();
   // A swath start in the last lane cycle before the reset ends is ignored by every lane
   sensor_reset_assert();
   #(SENSOR_RESET_MIN + 5.0);
-  sensor_release_aligned();
+  sensor_release_aligned(0);
   queue_idle(SENSOR_WAKE - 3);
   queue_swath(8);
   queue_idle(40);

@@ -1,6 +1,6 @@
 // Inselberg-LSA top level: eight lanes, the spine columns and the east column.
 module lsa #(
-  parameter int REGIONS = 16
+  parameter int REGIONS = 8
 ) (
   input  logic        clk_core,
   input  logic        clk_hs,

@@ -1,0 +1,38 @@
+# SOURCES
+# The lanes are hardened blocks: synthesis takes them from their abstract, not their RTL.
+BLOCKS := lsa_lane
+RTL_FILES ?= $(filter-out rtl/lane/%, \
+  $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/lsa.json"))["files"]))'))
+
+MACRO_CELLS := fakeram_256x64 fakeregfile_128x64
+
+# SYNTHESIS
+# Top parameters as name=value, e.g. SYNTH_PARAMETERS=REGIONS=16 (the RTL default is 8)
+CLOCK_PERIOD_PS := 1000
+
+# FLOORPLAN
+# The die is set by the lane columns. Utilization is counted over the top's own regions
+# (spine, east column and south strip), from cells, taps and the three SRAMs.
+CORE_UTILIZATION := 52
+MIN_ROUTING_LAYER := M2
+MAX_ROUTING_LAYER := M7
+PIN_LAYER        := M5
+
+# TIMING
+MODES      := hs hr shift
+PLACE_MODE := hs
+
+# SCAN
+# Chains 0 to 15 are the lanes' own. Chain 16 takes the flops of the clk_core tree,
+# chain 17 those of the pclk tree.
+SCAN_FIRST_CHAIN := 16
+SCAN_ROOTS := u_test_core u_test_pclk
+SCAN_NO_END := *stage1_meta*
+
+# PLACEMENT
+PLACE_DENSITY      := 0.60
+SLVT_SHARE_PCT     := 35
+SLVT_KEEP_SLACK_PS := 100
+
+# The top delivers a congestion picture in place of an abstract.
+DELIVERABLES := congestion
