@@ -29,8 +29,19 @@ the clocks are ideal. A dash means the stage was not reached, so the figure does
      - -
      - -
      - die 71.7 x 105.3 um, 18,558 cells, 54.4%
+   * - top-place-1
+     - 4dff7bd (RTL 81e8388), REGIONS 16
+     - ``lsa``
+     - global route (5 rip-up rounds)
+     - -44.6 (hs, hr); +5,202 (shift)
+     - -44.6
+     - -100.7 (lane views before their tree)
+     - 89,477 (spine 11,717)
+     - -
+     - die 327.6 x 228.7 um, 27,342 cells and 8 lanes, 52.0% of the top's regions
 
 Records
 -------
 
 - ``lane_place_1.rst``: first lane placement at full size.
+- ``top_place_1.rst``: first top placement and global route; REGIONS chosen, spine overflow.

@@ -5,6 +5,16 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# Settings that make exports to its recipes would reach every level's make from here, so
+# the levels are started with the environment that a shell gives them.
+for name in $(sed -n 's/^export //p' Makefile flow/*.mk | sed 's/:=.*//'); do
+    case $name in
+        FLOW_HOME|TMPDIR) ;;
+        *) unset "$name" ;;
+    esac
+done
+unset MAKEFLAGS MAKELEVEL MFLAGS
+
 LOG_DIR=build/ci
 rm -rf "$LOG_DIR"
 mkdir -p "$LOG_DIR"
