@@ -39,9 +39,20 @@ the clocks are ideal. A dash means the stage was not reached, so the figure does
      - 89,477 (spine 11,717)
      - -
      - die 327.6 x 228.7 um, 27,342 cells and 8 lanes, 52.0% of the top's regions
+   * - top-place-2
+     - 4dff7bd, REGIONS 8
+     - ``lsa``
+     - global route (5 rip-up rounds)
+     - +11.2 (hs, hr); +5,046 (shift)
+     - 0
+     - -101.1 (lane views before their tree)
+     - spine 5,418, lanes 30,678
+     - -
+     - die 322.7 x 228.7 um, 20,918 cells and 8 lanes, 47.7% of the top's regions
 
 Records
 -------
 
 - ``lane_place_1.rst``: first lane placement at full size.
 - ``top_place_1.rst``: first top placement and global route; REGIONS chosen, spine overflow.
+- ``top_place_2.rst``: the top at REGIONS 8, the utilization miss and the remaining overflow.

@@ -7,27 +7,34 @@ sensor clock, and the top sums the eight weighted sectors on a 1.0 GHz core cloc
 output line every 512 lane cycles. It is built in ASAP7 as a top level (`lsa`) with eight copies
 of one hardened lane partition (`lsa_lane`), 75 SRAM macros in all.
 
-<img src="runs/pictures/lsa_lane_place.png" width="210" alt="placed lane partition">
+<img src="runs/pictures/lsa_place.png" width="420" alt="placed top level">
 
-The placed lane partition (run lane-place-1): accumulator register files along the far edge,
-calibration SRAMs at the sides, the line FIFO and every pin on the spine edge at the top.
+The placed top (run top-place-2): eight lanes in four columns facing the horizontal spine, the
+east column with the two map SRAMs and the output buffer, and the top's logic in the spine, the
+east column and the south strip. The placed lane is in `runs/pictures/lsa_lane_place.png`.
 
-**Status: not signed off.** Both levels are in RTL with a passing bench for most runs; the lane
-is placed; the top floorplan and placement are in progress; nothing is routed yet.
+**Status: not signed off.** The RTL of both levels passes its bench, coverage and mutants.
+Both levels are placed at full size; the top's global route still overflows in the spine and
+over the lanes, so nothing is routed and no `signoff` run of the whole flow has been made.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Lane cells | about 20,000 (ceiling 40,000) | 18,025 synthesized, 18,558 placed | lane-place-1, 1ad0d6a |
-| Top cells (REGIONS = 16) | about 17,000 (ceiling 34,000) | not yet placed | |
-| Lane setup WNS at placement, SS | within 50 ps of 0 (80 ps for `clk_hr`) | +68.1 ps hs, +68.1 ps hr, +5,518 ps shift | lane-place-1, 1ad0d6a |
-| Lane utilization at floorplan | 54% | 54.0% | lane-place-1, 1ad0d6a |
-| SLVT share | at most 35% of cells | 35.0% (lane) | lane-place-1, 1ad0d6a |
-| Throughput | 512 lane cycles per line, no line dropped | 512, 0 (bench run workload) | bench, 02a8d5d |
-| FIFO read to first output word | 11 core cycles | assertion in the line controller; 11 measured | bench, 486de37 |
-| Timing at sign-off, both levels, hs, hr, shift | 0 ps slack | not run | |
-| Clock skew, insertion, IR drop, DRC, LVS | see the specification | not run (no clock tree or routing yet) | |
+| Top cells, lanes aside | about 17,000 (ceiling 34,000) | 19,835 synthesized, 20,918 placed at REGIONS 8 (27,342 at 16) | top-place-2, 4dff7bd |
+| Lane setup WNS at placement, SS | within 50 ps of 0 (80 ps for `clk_hr`) | +68.1 ps hs and hr, +5,518 ps shift | lane-place-1, 1ad0d6a |
+| Top setup WNS at placement, SS | within 50 ps of 0 | +11.2 ps hs and hr, +5,046 ps shift | top-place-2, 4dff7bd |
+| Utilization at floorplan | 54% lanes, 52% top | 54.0% lane, 47.7% top (miss) | lane-place-1, top-place-2 |
+| Spine and channels between lanes | at most 12 um | 11.88 um spine, 3.98 um channels | top-place-2, 4dff7bd |
+| Global route overflow, top | none | 5,418 in the spine, 30,678 over the lanes (miss) | top-place-2, 4dff7bd |
+| SLVT share | at most 35% of cells | 35.0% lane, 22.9% top | lane-place-1, top-place-1 |
+| Throughput | 512 lane cycles per line, no line dropped | 512, 0 (bench run workload) | CI bench, 70c6e7e |
+| FIFO read to first output word | 11 core cycles | assertion in the line controller, held in every bench run | CI bench, 70c6e7e |
+| Coverage | 90% lines and branches | 99.0% lines, 99.3% branches | signoff coverage, RTL of 70c6e7e |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | CI mutants, 70c6e7e |
+| Lane clock pulses over 40 switches | none under 450 ps | shortest 500 ps, 41 of 41 lines intact (RTL) | clock-mux test, 81e8388 |
+| Timing at sign-off, skew, insertion, IR drop, DRC, LVS | see the specification | not run (no clock tree or routing yet) | |
 
 `signoff/pending` lists every check that is known to miss, with its figure.
 
@@ -57,9 +64,9 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, used where it l
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks of both levels, the lane flow through placement with its checks, early sign-off of both levels, the model tests and the four-state test |
+| `make ci` | the test command (about 10 minutes on 15 cores): function checks of both levels, the lane flow through placement with its checks, early sign-off of both levels, the model tests and the four-state test |
 | `make all DESIGN=lsa_lane` | the lane through placement, its abstract, picture and floorplan check |
-| `make place DESIGN=lsa` | the top through placement (needs the lane abstract) |
+| `make all DESIGN=lsa` | the top through placement and global route, after the lane and its abstract |
 | `tests/clock_mux/run.sh` | 40 lane-clock switches at random phases, about 10 minutes |
 | `tests/xprop/run.sh` | four-state check of the control outputs after reset |
 | `signoff run signoff/NAME.toml` | sign-off of one level |
