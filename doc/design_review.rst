@@ -171,4 +171,4 @@ Weaknesses found by reasoning
 - Lanes release ``rst_sensor_n`` on their own lane clocks, up to one cycle apart. A swath start
   inside that cycle leaves the lanes on different swath parities, and every later line is
   discarded as misaligned until the next ``rst_sensor_n``. The interface note asks for the
-  release to fall at least four lane cycles away from a swath start. No fix is in the design.
+  first swath start to come at least 12 lane cycles after the release. No fix is in the design.

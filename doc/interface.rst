@@ -398,8 +398,8 @@ was cut takes effect is not defined.
 Swath parity after ``rst_sensor_n``: the lanes release their resets on their own lane clocks, so
 two lanes can disagree by one cycle. If a swath start falls within that cycle, the lanes disagree
 on the swath parity, every later line is discarded with the alignment flag set, and only another
-``rst_sensor_n`` clears it. Release ``rst_sensor_n`` while the sensor input is idle, or so that
-the first swath start comes at least 12 lane cycles after the pin rises.
+``rst_sensor_n`` clears it. Release ``rst_sensor_n`` so that the first swath start comes at least
+12 lane cycles after the pin rises. An idle input at the release is not enough on its own.
 
 Where requests meet
 -------------------

@@ -860,7 +860,8 @@ module lsa_tb;
     end else begin
       check_data_beat(beat);
       if (last != (beat_index == WORDS - 1))
-        fail($sformatf("out_last is %0d on data beat %0d of line %0d", last, beat_index, current.number));
+        fail($sformatf("out_last is %0d on data beat %0d of line %0d", last, beat_index,
+                       (current == null) ? -1 : current.number));
       beat_index++;
       if (beat_index == WORDS)
         finish_line();
@@ -1110,6 +1111,9 @@ module lsa_tb;
 
   function automatic void finish_line();
     in_line = 0;
+    // A line that came out with none expected was reported at its header
+    if (current == null)
+      return;
     lines_sent++;
     outstanding--;
     last_free_time = $realtime;

@@ -179,17 +179,10 @@ task automatic test_rate();
   swath_and_settle(8);
   expect_lines(lines_before, 1, "hs swath");
 
-  // On clk_hr a swath start in the last lane cycle before rst_sensor_n ends is ignored, with the release just
-  // after a rising edge, and one in the first lane cycle after it is served, with the release after a falling edge
+  // On clk_hr a swath start in the first lane cycle after rst_sensor_n ends is served, with the release just after
+  // the words change
   apb_write(ADDR_RATE, 1);
   #(100.0);
-  sensor_reset_assert();
-  #(SENSOR_RESET_MIN + 5.0);
-  sensor_release_aligned(1);
-  queue_idle(SENSOR_WAKE - 2);
-  queue_swath(1);
-  queue_idle(40);
-  wait_sensor_drained();
   sensor_reset_assert();
   #(SENSOR_RESET_MIN + 5.0);
   sensor_release_aligned(0);
@@ -211,6 +204,16 @@ task automatic test_rate();
   expect_lines(lines_before, 3, "hr swath after rst_core_n");
   apb_check(ADDR_RATE, 32'h1, 32'h1);
   check_status("after hr swath");
+
+  // A one line-time swath that starts in the last lane cycle before rst_sensor_n ends, with the release just after
+  // a rising edge, is ignored. Had a lane taken it, its parity would show in the tag of the next line.
+  sensor_reset_assert();
+  #(SENSOR_RESET_MIN + 5.0);
+  sensor_release_aligned(1);
+  queue_idle(SENSOR_WAKE - 2);
+  queue_swath(1);
+  queue_idle(40);
+  wait_sensor_drained();
 
   apb_write(ADDR_RATE, 0);
   #(100.0);
