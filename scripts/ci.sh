@@ -43,7 +43,7 @@ function_group() {
     GROUP=function
     step lock signoff lock
     step top_function signoff_step signoff/lsa.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_lsa_function
-    step lane_function signoff_step signoff/lsa_lane.toml --only lock,design,bench -j 2 --out build/signoff/ci_lsa_lane_function
+    step lane_function signoff_step signoff/lsa_lane.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_lsa_lane_function
 }
 
 # GROUP LANE FLOW
