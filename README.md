@@ -29,10 +29,10 @@ over the lanes, so nothing is routed and no `signoff` run of the whole flow has 
 | Spine and channels between lanes | at most 12 um | 11.88 um spine, 3.98 um channels | top-place-2, 4dff7bd |
 | Global route overflow, top | none | 5,418 in the spine, 30,678 over the lanes (miss) | top-place-2, 4dff7bd |
 | SLVT share | at most 35% of cells | 35.0% lane, 22.9% top | lane-place-1, top-place-1 |
-| Throughput | 512 lane cycles per line, no line dropped | 512, 0 (bench run workload) | CI bench, 70c6e7e |
-| FIFO read to first output word | 11 core cycles | assertion in the line controller, held in every bench run | CI bench, 70c6e7e |
+| Throughput | 512 lane cycles per line, no line dropped | 512, 0 (bench run workload) | CI bench, 99a58df |
+| FIFO read to first output word | 11 core cycles | assertion in the line controller, held in every bench run | CI bench, 99a58df |
 | Coverage | 90% lines and branches | 99.0% lines, 99.3% branches | signoff coverage, RTL of 70c6e7e |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | CI mutants, 70c6e7e |
+| Mutants | 26 of 30, 14 of 20 | top 28 of 30, 18 of 20; lane 26 of 30, 17 of 20 | CI mutants, 99a58df |
 | Lane clock pulses over 40 switches | none under 450 ps | shortest 500 ps, 41 of 41 lines intact (RTL) | clock-mux test, 81e8388 |
 | Timing at sign-off, skew, insertion, IR drop, DRC, LVS | see the specification | not run (no clock tree or routing yet) | |
 
@@ -64,7 +64,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, used where it l
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (about 10 minutes on 15 cores): function checks of both levels, the lane flow through placement with its checks, early sign-off of both levels, the model tests and the four-state test |
+| `make ci` | the test command (about 13 minutes on 15 cores): function checks of both levels, the lane flow through placement with its checks, early sign-off of both levels, the model tests and the four-state test |
 | `make all DESIGN=lsa_lane` | the lane through placement, its abstract, picture and floorplan check |
 | `make all DESIGN=lsa` | the top through placement and global route, after the lane and its abstract |
 | `tests/clock_mux/run.sh` | 40 lane-clock switches at random phases, about 10 minutes |
