@@ -15,9 +15,14 @@ CTS_BLOCK_CLOCKS  :=
 CTS_OPTIONS       :=
 CTS_CLOCK_NETS    :=
 CTS_GATE_TREE_MIN :=
+CTS_BALANCE       :=
+CTS_BALANCE_ROOT  :=
 HOLD_MARGIN_SHIFT_PS :=
 ROUTE_ALLOW_CONGESTION :=
 MAX_FANOUT :=
+ROUTE_THREADS :=
+HOLD_CELLS :=
+ROUTE_ITERATIONS :=
 
 include flow/platform.mk
 include flow/$(DESIGN).mk
@@ -27,6 +32,9 @@ REPORT_DIR := $(BUILD_DIR)/reports
 LOG_DIR    := $(BUILD_DIR)/logs
 SDC_DIR    ?= constraints/$(DESIGN)
 THREADS    := 4
+# Detailed routing may take more threads where a level sets ROUTE_THREADS; each stage keeps
+# one fixed count, so that its run repeats.
+ROUTE_THREADS := $(or $(ROUTE_THREADS),$(THREADS))
 
 MACRO_LEFS := $(foreach cell,$(MACRO_CELLS),$(LEF_DIR)/$(cell).lef)
 MACRO_LIBS := $(foreach cell,$(MACRO_CELLS),$(LIB_DIR)/$(cell).lib)
@@ -41,8 +49,8 @@ BLOCK_TT_LIBS := $(call block_views,_tt.lib)
 export DESIGN FLOW_HOME BUILD_DIR REPORT_DIR SDC_DIR THREADS RTL_FILES MACRO_CELLS MACRO_LEFS MACRO_LIBS
 export CLOCK_PERIOD_PS CORE_UTILIZATION CORE_ASPECT MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_LAYER
 export CTS_BUFFERS CTS_VT CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_ROOT_CELLS CTS_BLOCK_CLOCKS CTS_OPTIONS \
-  CTS_CLOCK_NETS CTS_GATE_TREE_MIN
-export HOLD_MARGIN_PS HOLD_MARGIN_SHIFT_PS MAX_FANOUT ROUTE_ALLOW_CONGESTION ROUTE_ADJUSTMENT FINISH_FROM ABSTRACT_FROM
+  CTS_CLOCK_NETS CTS_GATE_TREE_MIN CTS_BALANCE CTS_BALANCE_ROOT
+export HOLD_CELLS ROUTE_ITERATIONS HOLD_MARGIN_PS HOLD_MARGIN_SHIFT_PS MAX_FANOUT ROUTE_ALLOW_CONGESTION ROUTE_ADJUSTMENT FINISH_FROM ABSTRACT_FROM
 export MODES PLACE_MODE SCAN_ROOTS SCAN_NO_END PLACE_DENSITY ABSTRACT_MODE SLVT_SHARE_PCT SLVT_KEEP_SLACK_PS
 export BLOCKS BLOCK_LEFS BLOCK_SS_LIBS BLOCK_FF_LIBS BLOCK_TT_LIBS SYNTH_PARAMETERS SCAN_FIRST_CHAIN
 export TMPDIR := /tmp
@@ -50,6 +58,7 @@ export TMPDIR := /tmp
 YOSYS    := yosys
 PYTHON   ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+OPENROAD_ROUTE := openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 
 # run a tool with its log kept, and fail on its exit status
 run = mkdir -p $(LOG_DIR) $(REPORT_DIR) && $(1) 2>&1 | tee $(LOG_DIR)/$(2).log > /dev/null \
@@ -109,10 +118,11 @@ SETTINGS_place     = $(PLACE_MODE) | $(PLACE_DENSITY) | $(SLVT_SHARE_PCT) | $(SL
   $(DONT_USE)
 SETTINGS_cts       = $(CTS_BUFFERS) | $(CTS_VT) | $(CTS_CLUSTER_SIZE) | $(CTS_CLUSTER_DIAMETER) | $(CTS_ROOT_CELLS)$(if \
   $(CTS_BLOCK_CLOCKS), | $(CTS_BLOCK_CLOCKS))$(if $(CTS_OPTIONS), | $(CTS_OPTIONS))$(if \
-  $(CTS_CLOCK_NETS), | $(CTS_CLOCK_NETS) $(CTS_GATE_TREE_MIN))
-SETTINGS_repair    = $(MODES) | $(HOLD_MARGIN_PS)$(if $(HOLD_MARGIN_SHIFT_PS), | $(HOLD_MARGIN_SHIFT_PS))$(if \
+  $(CTS_CLOCK_NETS), | $(CTS_CLOCK_NETS) $(CTS_GATE_TREE_MIN))$(if \
+  $(CTS_BALANCE), | balance $(CTS_BALANCE) $(CTS_BALANCE_ROOT))
+SETTINGS_repair    = $(MODES) | $(HOLD_MARGIN_PS)$(if $(HOLD_CELLS), | $(HOLD_CELLS))$(if $(HOLD_MARGIN_SHIFT_PS), | $(HOLD_MARGIN_SHIFT_PS))$(if \
   $(MAX_FANOUT), | fanout $(MAX_FANOUT))
-SETTINGS_route     = $(ROUTE_ADJUSTMENT) | $(HOLD_MARGIN_PS)$(if $(ROUTE_ALLOW_CONGESTION), | congestion allowed)
+SETTINGS_route     = $(ROUTE_ADJUSTMENT) | $(HOLD_MARGIN_PS)$(if $(HOLD_CELLS), | $(HOLD_CELLS))$(if $(ROUTE_ALLOW_CONGESTION), | congestion allowed)$(if $(ROUTE_ITERATIONS), | $(ROUTE_ITERATIONS) rounds)
 
 $(SETTINGS)/%.txt: FORCE
 	@mkdir -p $(SETTINGS)
@@ -162,7 +172,7 @@ $(REPORT_DIR)/5_groute_congestion.txt: $(BUILD_DIR)/4_place.odb flow/global_rout
 	$(call run,$(OPENROAD) flow/global_route.tcl,5_groute)
 
 # CLOCK TREE
-$(BUILD_DIR)/5_1_cts.odb: $(BUILD_DIR)/4_place.odb flow/cts.tcl $(SETTINGS)/cts.txt $(SDC_FILES)
+$(BUILD_DIR)/5_1_cts.odb: $(BUILD_DIR)/4_place.odb flow/cts.tcl flow/clock_balance.tcl $(SETTINGS)/cts.txt $(SDC_FILES)
 	$(call run,$(OPENROAD) flow/cts.tcl,5_1_cts)
 
 # TIMING REPAIR AFTER THE TREE, EVERY MODE AND CORNER
@@ -182,7 +192,7 @@ $(BUILD_DIR)/6_groute.odb: $(BUILD_DIR)/5_cts.odb flow/route.tcl $(SETTINGS)/rou
 	$(call run,$(OPENROAD) flow/route.tcl,6_1_groute)
 
 $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/6_groute.odb flow/detail_route.tcl
-	$(call run,$(OPENROAD) flow/detail_route.tcl,6_2_route)
+	$(call run,THREADS=$(ROUTE_THREADS) $(OPENROAD_ROUTE) flow/detail_route.tcl,6_2_route)
 
 # ECO ON THE ROUTED DATABASE
 # Hold and setup misses that the routed wires show, repaired with the extracted parasitics

@@ -58,6 +58,21 @@ proc report_scenes { mode } {
   puts [format "%-6s setup ss %8s ps  hold ff %8s ps" $mode [scene_slack ss max] [scene_slack ff min]]
 }
 
+# Hold repair may take the delay cells that HOLD_CELLS names (patterns of library cells),
+# which the platform's dont-use list bars with the other fractional sizes. They are freed for
+# the hold repair alone, so that no other repair uses them as buffers.
+proc hold_cells { usable } {
+  if { [env_list HOLD_CELLS] == "" } {
+    return
+  }
+  set cells [get_lib_cells $::env(HOLD_CELLS)]
+  if { $usable } {
+    unset_dont_use $cells
+  } else {
+    set_dont_use $cells
+  }
+}
+
 proc read_physical {} {
   read_lef $::env(TECH_LEF)
   foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS) [env_list BLOCK_LEFS]] {

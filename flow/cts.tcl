@@ -161,6 +161,39 @@ dict for {port pins} $block_pins {
 # The port's net now reaches the top's test mux and the blocks' root, up to 200 um apart.
 repair_clock_nets
 
+# BALANCE
+# Where CTS_BALANCE is set (a percentile), the gated subtrees, then the tree below
+# CTS_BALANCE_ROOT, then the blocks' tree are balanced by flow/clock_balance.tcl: each gated
+# subtree (a gate's net with buffers below it) to the 90th percentile of its leaf groups, the root's tree to the CTS_BALANCE
+# percentile of its groups, the blocks' registers to the same target.
+if { [env_list CTS_BALANCE] != "" } {
+  write_checkpoint 5_1_cts_built
+  source [file join [file dirname [info script]] clock_balance.tcl]
+  set_propagated_clock [all_clocks]
+  set delay_cell BUFx2_ASAP7_75t_$::env(CTS_VT)
+  set gated {}
+  foreach gate [$block getInsts] {
+    if { [string match ICG* [[$gate getMaster] getName]] } {
+      set net [[$gate findITerm GCLK] getNet]
+      if { $net != "NULL" && [llength [balance_tree_nets $net]] > 1 } {
+        lappend gated [$net getName]
+      }
+    }
+  }
+  balance_clock_groups $gated 90 10 3 $delay_cell 20
+  set root [$block findNet $::env(CTS_BALANCE_ROOT)]
+  balance_update
+  set target [balance_percentile [lmap group [balance_groups $root ""] { lindex $group 2 }] $::env(CTS_BALANCE)]
+  balance_tap_late_gates $::env(CTS_BALANCE_ROOT) $target 30 0.12
+  balance_clock_groups $::env(CTS_BALANCE_ROOT) $::env(CTS_BALANCE) 15 4 $delay_cell 20
+  balance_update
+  set target [balance_percentile [lmap group [balance_groups $root ""] { lindex $group 2 }] 50]
+  foreach port $::env(CTS_BLOCK_CLOCKS) {
+    set lib [lindex [env_list BLOCK_SS_LIBS] 0]
+    balance_block_root ${port}_blocks_root [block_insertion $lib $port] $target 15 $delay_cell 20
+  }
+}
+
 detailed_placement
 check_placement -verbose
 

@@ -48,20 +48,36 @@ CTS_CLUSTER_DIAMETER := 40
 CTS_BLOCK_CLOCKS   := clk_core
 # The tree builder balanced the 154 clock gates' subtrees against the ungated flops badly
 # either way: 241 to 755 ps at the slow corner with its insertion delays, 173 to 625 ps
-# without, and the hold repair then ran out of buffers. The trees are built without them,
-# the gates are sized up to ICGx4, and only the gates of 24 flops or more get a subtree;
-# the region table's 12-flop gates drive their flops themselves.
+# without (run top-cts-1). The trees are built without them, with levels kept alike, the
+# gates sized up to ICGx4, and only the gates of 24 flops or more get a subtree; the region
+# table's 12-flop gates drive their flops themselves. flow/clock_balance.tcl then delays the
+# early groups to the 75th percentile of the core clock's groups, moves the gates that are
+# still late up the tree, and delays the lanes' tree to the same target.
 CTS_ROOT_CELLS     := *u_gate*.u_cell ICGx4
-CTS_OPTIONS        := -no_insertion_delay
+CTS_OPTIONS        := -balance_levels -no_insertion_delay
 CTS_CLOCK_NETS     := core_clock apb_clock clk_hs clk_hr
 CTS_GATE_TREE_MIN  := 24
+CTS_BALANCE        := 75
+CTS_BALANCE_ROOT   := core_clock
 
 # ROUTING
 # Hold repair keeps 10 ps beyond the uncertainty, for the few ps by which a block's hold
-# paths read worse in flat timing. Global route keeps half of M2 and M3 for the pins' access
-# and a quarter of M4 to M7, the platform's own figure. Half of every layer left the spine,
-# whose horizontal tracks are M2, M4 and M6 only, 5,400 short of its demand.
+# paths read worse in flat timing. Half of every layer left the spine, whose horizontal
+# tracks are M2, M4 and M6 only, 5,400 short of its demand (top placement 2). After the tree
+# and its repair, five rounds of rip-up left 3,133 gcells over (2,593 on M6, mostly the
+# spine's traffic spilling over lanes 6 and 7) with half of M2 and M3 and a quarter of M4 to
+# M7 held back, 918 with 40% and 15%, and 695 with 30% and 10% (run top-route-2). The
+# middle setting keeps more room for the pins' access. Each round takes about 30 s here,
+# so global route stops after 15 and leaves the rest to the detailed router.
 HOLD_MARGIN_PS   := 10
-ROUTE_ADJUSTMENT := M2-M3 0.5 M4-M7 0.25
+# The top's column chains have adder paths of 40 ps between flops 40 to 70 ps apart at the
+# fast corner; their hold repair took 7,729 plain buffers in the hr mode alone and filled the
+# spine until one could not be placed (run top-cts-2). The delay cells do it with fewer, in
+# the functional modes only (flow/repair.tcl).
+HOLD_CELLS       := HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
+ROUTE_ADJUSTMENT := M2-M3 0.4 M4-M7 0.15
+ROUTE_ITERATIONS := 15
 ROUTE_ALLOW_CONGESTION := 1
 FINISH_FROM      := 6_route
+# Detailed routing of the whole top on eight threads
+ROUTE_THREADS    := 8

@@ -29,9 +29,15 @@ if { $mode != "shift" } {
 # A repair that runs out of buffers leaves its misses to the reports, not the stage.
 set margin [expr { $mode == "shift" && [env_list HOLD_MARGIN_SHIFT_PS] != "" ? \
   $::env(HOLD_MARGIN_SHIFT_PS) : $::env(HOLD_MARGIN_PS) }]
+# The delay cells are about four times slower at the slow corner than at the fast one. Shift
+# times no functional path for setup, and its hold repair put chains of them on the sensor
+# inputs that then missed the hr-to-hs bound by 210 ps (run top-cts-2): shift takes plain
+# buffers.
+hold_cells [expr { $mode != "shift" }]
 if { [catch { repair_timing -hold -hold_margin $margin -max_buffer_percent 30 } message] } {
   puts "repair: hold repair stopped: $message"
 }
+hold_cells 0
 if { $mode != "shift" } {
   repair_timing -setup -repair_tns 100
 }

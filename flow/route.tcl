@@ -24,11 +24,20 @@ foreach {layers adjustment} $adjustments {
 # GLOBAL ROUTE
 pin_access
 # A level with ROUTE_ALLOW_CONGESTION set goes on to detailed routing with the overflow that
-# is left, so that its first pass reaches sign-off.
-set congestion [expr { [env_list ROUTE_ALLOW_CONGESTION] != "" ? "-allow_congestion" : "" }]
+# is left after ROUTE_ITERATIONS rounds of rip-up (50 unless set), so that its first pass
+# reaches sign-off.
+# Each global_route call takes its own rip-up limit and congestion flag (50 rounds and no
+# congestion allowed where it names none). Where a level sets ROUTE_ITERATIONS, the incremental
+# calls below repeat both: without them, the top's first incremental route after repair ran
+# 25 minutes on one thread. The lane's incremental calls keep the defaults of its signed-off run.
+set congestion [list -congestion_iterations \
+  [expr { [env_list ROUTE_ITERATIONS] == "" ? 50 : $::env(ROUTE_ITERATIONS) }]]
+if { [env_list ROUTE_ALLOW_CONGESTION] != "" } {
+  lappend congestion -allow_congestion
+}
+set incremental [expr { [env_list ROUTE_ITERATIONS] == "" ? {} : $congestion }]
 set_block_class CORE
-global_route -congestion_report_file $report_dir/6_groute_congestion.rpt -congestion_iterations 50 -verbose \
-  {*}$congestion
+global_route -congestion_report_file $report_dir/6_groute_congestion.rpt -verbose {*}$congestion
 set_block_class BLOCK
 
 # REPAIR ON GLOBAL ROUTES
@@ -39,14 +48,16 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 30
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/6_groute_repair_design.rpt
+global_route -end_incremental -congestion_report_file $report_dir/6_groute_repair_design.rpt {*}$incremental
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
+hold_cells 1
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 30
+hold_cells 0
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/6_groute_repair_timing.rpt
+global_route -end_incremental -congestion_report_file $report_dir/6_groute_repair_timing.rpt {*}$incremental
 
 # ANTENNAS
 repair_antennas -iterations 5 -ratio_margin 20

@@ -27,7 +27,10 @@ set targets {
     max_channel_um 12.0
     south_order {sensor0_* sensor1_* sensor2_* sensor3_* {clk_hs clk_hr} sensor4_* sensor5_* sensor6_*
       sensor7_* pos_value* out_*}
-    north_order {clk_core pclk scan_clk rst_* test_mode scan_en scan_in* scan_out* apb_*}
+    north_order {{scan_in?0? scan_out?0? scan_in?1? scan_out?1? scan_in?2? scan_out?2? scan_in?3? scan_out?3?}
+      {scan_in?4? scan_out?4? scan_in?5? scan_out?5? scan_in?6? scan_out?6? scan_in?7? scan_out?7?}
+      {scan_in?8? scan_out?8? scan_in?9? scan_out?9? scan_in?1[0-5]? scan_out?1[0-5]?} clk_core pclk scan_clk rst_*
+      {test_mode scan_en scan_in?1[67]? scan_out?1[67]?} apb_*}
     scan_chains {16 17}
     slvt_share_pct 35.0
   }

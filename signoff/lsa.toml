@@ -22,7 +22,8 @@ sdc = ["constraints/lsa/shift.sdc"]
 
 # PORT BUDGETS
 
-# Scan ports get 40% of the shift period, and the half-period budget against their chains' clocks in the functional modes.
+# Scan ports get 40% of the shift period outside the block. In the functional modes they carry no data and get 200 ps outside
+# against their chains' clocks: a lane's own clock-to-output at a chain port is about 370 ps at the slow corner.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
@@ -32,8 +33,8 @@ output_ns = [0.0, 4.0]
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["hs", "hr"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
 
 [[timing.port]]
 name = ["*"]

@@ -107,7 +107,13 @@ set_output_delay {*}$outside -min 0 $apb_outputs
 # Chains 0 to 15 are the lanes' own, the lane clock chain first, and chains 16
 # and 17 are the top's, stitched over the clk_core and pclk trees. In the
 # functional modes the chain ports carry no data but stay wired to the end
-# flops, so they take the half-period budget against their chains' clocks.
+# flops, so they stay constrained against their chains' clocks, with 200 ps
+# outside. The lane's own clock-to-output at a chain port is about 370 ps at
+# the slow corner, its clock tree included, and the mean-arrival reference
+# credits no latency to a clock that reaches only hardened blocks: with
+# half the period outside, the lanes' chain outputs missed by up to 187 ps
+# in hs (run top-cts-2).
+set scan_outside [expr {$functional ? 200 : 4000}]
 if {$functional} {
     for {set chain 0} {$chain < 18} {incr chain} {
         if {$chain >= 16} {
@@ -120,9 +126,9 @@ if {$functional} {
         set add {}
         foreach clock $clocks {
             set outside [at_mean_arrival $clock]
-            set_input_delay {*}$outside {*}$add -max 500 [get_ports "scan_in\[$chain\]"]
+            set_input_delay {*}$outside {*}$add -max $scan_outside [get_ports "scan_in\[$chain\]"]
             set_input_delay {*}$outside -add_delay -min 0 [get_ports "scan_in\[$chain\]"]
-            set_output_delay {*}$outside {*}$add -max 500 [get_ports "scan_out\[$chain\]"]
+            set_output_delay {*}$outside {*}$add -max $scan_outside [get_ports "scan_out\[$chain\]"]
             set_output_delay {*}$outside -add_delay -min 0 [get_ports "scan_out\[$chain\]"]
             set add -add_delay
         }

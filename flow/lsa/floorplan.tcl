@@ -311,18 +311,39 @@ place_row {clk_hs clk_hr} [expr { $centre - 0.48 }] [expr { $centre + 0.48 }] 0
 set east_pins [concat [port_names pos_value*] [port_names out_data*] out_valid out_last out_ready]
 place_row $east_pins [expr { $east_x0 + 0.5 }] [expr { $die_width - 0.5 }] 0
 
-# North edge: clk_core above the channel between columns 2 and 3, then the APB clock, scan
-# clock, resets, test controls and chain ports, and the APB group at the east end.
+# North edge: the lanes' chain ports above the channels next to their columns, then
+# clk_core above the channel between columns 2 and 3, the APB clock, scan clock, resets, test
+# controls and the top's own chain ports, and the APB group at the east end.
 # The north lanes reach the core edge, so the nearest rows for these ports' buffers are in
-# the channel and the east column. The legalizer moves a cell at most 27 um (500 sites),
-# so the first group starts at the channel and the APB group ends at the east edge, both
-# at a pitch of 0.5 um, leaving the middle of column 3 free.
+# the channels and the east column. The legalizer moves a cell at most 27 um (500 sites),
+# so each group starts or lies over a channel, and the APB group ends at the east edge, all
+# at a pitch of 0.5 um. A lane's chain output has 500 ps from the lane pin in the functional
+# modes, of which the lane itself takes about 360 ps: with all chain ports together east of
+# clk_core, lane 0's output crossed 440 um of the die and missed by 226 ps (run top-cts-2).
+# Chains 0 to 3 (column 0) lie over the channel between columns 0 and 1, chains 4 to 7 over
+# the one between columns 1 and 2, and chains 8 to 15 just west of clk_core.
 set core_clock_x [expr { [lindex $column_x 3] - $channel / 2.0 }]
+proc chain_ports { chains } {
+  set names {}
+  foreach chain $chains {
+    lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+  return $names
+}
+set north_pitch 0.5
+foreach {chains centre} [list {0 1 2 3} [expr { [lindex $column_x 1] - $channel / 2.0 }] \
+  {4 5 6 7} [expr { [lindex $column_x 2] - $channel / 2.0 }]] {
+  set names [chain_ports $chains]
+  set half [expr { $north_pitch * ([llength $names] - 1) / 2.0 }]
+  place_row $names [expr { $centre - $half }] [expr { $centre + $half }] $die_height
+}
+set names [chain_ports {8 9 10 11 12 13 14 15}]
+set chain_x1 [expr { $core_clock_x - $north_pitch }]
+place_row $names [expr { $chain_x1 - $north_pitch * ([llength $names] - 1) }] $chain_x1 $die_height
 set control_pins [concat pclk scan_clk rst_core_n rst_sensor_n rst_apb_n test_mode scan_en \
-  [port_names scan_in*] [port_names scan_out*]]
+  [chain_ports {16 17}]]
 set apb_pins [concat [port_names apb_paddr*] apb_psel apb_penable apb_pwrite [port_names apb_pwdata*] \
   [port_names apb_prdata*] apb_pready apb_pslverr apb_irq]
-set north_pitch 0.5
 set control_x0 [expr { $core_clock_x + $north_pitch }]
 set apb_x1 [expr { $die_width - 0.5 }]
 place_row clk_core $core_clock_x $core_clock_x $die_height
