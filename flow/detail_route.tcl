@@ -11,7 +11,11 @@ if { ![grt::have_routes] } {
 # own layers. The layers above belong to the level that holds it.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock M4-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $report_dir/6_route_drc.rpt -droute_end_iter 64 -verbose 1
+# DETAIL_ROUTE_ITERATIONS bounds the router's passes (64 unless set). At the top the
+# violations fell from 10,485 to 126 in nine passes and then only to 61 by the 23rd, at two to
+# three minutes a pass on eight threads (run top-route-2).
+detailed_route -output_drc $report_dir/6_route_drc.rpt -verbose 1 \
+  -droute_end_iter [expr { [env_list DETAIL_ROUTE_ITERATIONS] == "" ? 64 : $::env(DETAIL_ROUTE_ITERATIONS) }]
 
 # ANTENNAS
 check_antennas -report_file $report_dir/6_route_antennas.rpt

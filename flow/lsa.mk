@@ -79,5 +79,6 @@ ROUTE_ADJUSTMENT := M2-M3 0.4 M4-M7 0.15
 ROUTE_ITERATIONS := 15
 ROUTE_ALLOW_CONGESTION := 1
 FINISH_FROM      := 6_route
-# Detailed routing of the whole top on eight threads
+# Detailed routing of the whole top on eight threads, 20 passes at most (flow/detail_route.tcl)
 ROUTE_THREADS    := 8
+DETAIL_ROUTE_ITERATIONS := 20

@@ -61,6 +61,14 @@ global_route -end_incremental -congestion_report_file $report_dir/6_groute_repai
 
 # ANTENNAS
 repair_antennas -iterations 5 -ratio_margin 20
+# At the top, the last incremental route ended with congestion left, as allowed, and the
+# router then held no routes for the estimate (EST-0005, run top-route-2): route again.
+if { ![grt::have_routes] } {
+  puts "route: no global routes after the repairs, routing again"
+  set_block_class CORE
+  global_route -congestion_report_file $report_dir/6_groute_final.rpt -verbose {*}$congestion
+  set_block_class BLOCK
+}
 check_placement -verbose
 global_connect
 

@@ -119,6 +119,16 @@ the clocks are ideal. A dash means the stage was not reached, so the figure does
      - not cleared; 626 before the tree on the earlier placement
      - -
      - 92% of the die with the lanes
+   * - top-cts-2
+     - 426a60e
+     - ``lsa``
+     - clock tree and repair (four builds)
+     - -1.8 (hs, placement estimate), last build
+     - -
+     - +8.7 (hr), last build
+     - -
+     - -
+     - top registers 472 to 547 ps (SS), 250 to 305 ps (FF) on the placement estimate; 4,327 shift hold buffers
 
 Records
 -------
@@ -134,3 +144,7 @@ Records
 - ``top_cts_1.rst``: the top's clock trees and why they leave its flops far apart.
 - ``top_route_1.rst``: M7 over the lanes opened to the global router; the top's first route
   stopped at global route.
+- ``top_cts_2.rst``: the top's tree balanced after the tree builder; delay cells for hold in
+  the functional modes; chain ports by column.
+- ``top_route_2.rst``: the top's first detailed route, GDS and sign-off run; the clock routes
+  change from one global route to the next.

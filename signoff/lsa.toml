@@ -1,5 +1,8 @@
 include = "signoff/lsa.limits.toml"
 design = "designs/lsa.json"
+# The top's layout checks read the eight lanes flat with it: every tool gets
+# three times its usual time.
+patience = 3
 
 [files]
 synth = "build/lsa/synth.v"

@@ -49,6 +49,19 @@ if {$functional} {
     set_case_analysis 0 [get_ports {clk_core clk_hs clk_hr pclk}]
 }
 
+# Each lane's clock OR gate takes the gated HS clock and the gated HR clock,
+# and the lane's own modes hold the unused input low, so that in hr no lane
+# register is clocked by clk_hs and in hs none by clk_hr. The view keeps the
+# arcs of both clock pins, so the top holds the other sensor clock low at the
+# lanes' pins in the same way. Without it, the sensor inputs of the hr mode
+# were bounded against clk_hs captures by the 1000 ps crossing bound too, and
+# their hold buffers for clk_hr missed it by up to 200 ps (run top-cts-2).
+if {$top_mode eq "hr"} {
+    set_case_analysis 0 [get_pins u_lane*/clk_hs]
+} elseif {$top_mode eq "hs"} {
+    set_case_analysis 0 [get_pins u_lane*/clk_hr]
+}
+
 # No lane register holds cfg_rdata bits 31:28, and the lane ties them low.
 # The view has no arc to them, so they are held low here too.
 set_case_analysis 0 [get_pins {u_lane*/cfg_rdata[28] u_lane*/cfg_rdata[29] u_lane*/cfg_rdata[30] u_lane*/cfg_rdata[31]}]
@@ -158,15 +171,9 @@ if {$functional} {
 
 # The lanes' view times the sensor and lane chain pins against both clk_hs
 # and clk_hr, because the mux that picks one of them lies inside the lane. The
-# check against the unselected clock is no real path. It is bounded like a
-# crossing rather than cut, since a clock group would also hide the bound
-# that sign-off requires between two clocks that meet only inside a block.
-if {$functional} {
-    set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_hs] -to [get_clocks clk_hr]
-    set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_hr] -to [get_clocks clk_hs]
-    set_false_path -hold -from [get_clocks clk_hs] -to [get_clocks clk_hr]
-    set_false_path -hold -from [get_clocks clk_hr] -to [get_clocks clk_hs]
-}
+# case analysis on the lanes' sensor clock pins above leaves one of them in
+# each functional mode, as the lane's own modes do, so no path between the
+# two clocks remains at the top; the lane bounds its own crossing between them.
 
 # ASYNCHRONOUS INPUTS
 
