@@ -1,4 +1,5 @@
 import argparse
+import os
 import re
 import sys
 
@@ -16,12 +17,13 @@ parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
 # DEF WITH THE PLATFORM'S LAYER MAP
-# The LEF files are given with their full paths, because the technology file names them
-# relative to the DEF's folder.
+# The LEF files are given with their full paths, because the reader takes them relative to
+# the DEF's folder: a block's LEF named relative to the project's root was not found, and the
+# reader drew an empty cell for the block instead.
 technology = db.Technology()
 technology.load(args.tech)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = args.lef
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
 options.lefdef_config.read_lef_with_def = False
 
 layout = db.Layout()
@@ -41,11 +43,21 @@ for path in args.gds:
     layout.read(path)
 
 # A block's layout holds the standard cells again. Those keep the layout read above, so
-# their shapes are not drawn twice, and only the block's own cell is filled.
+# their shapes are not drawn twice (SkipNewCell). The block's own cell, emptied above, is
+# marked as a ghost cell first, which the reader fills in that mode.
 block_options = db.LoadLayoutOptions()
 block_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
 for path in args.block_gds:
+    block = db.Layout()
+    block.read(path)
+    name = block.top_cell().name
+    cell = layout.cell(name)
+    if cell is None:
+        sys.exit(f"gds: {path} holds {name}, which {args.def_file} does not place")
+    cell.ghost_cell = True
     layout.read(path, block_options)
+    if layout.cell(name).is_empty():
+        sys.exit(f"gds: {name} stayed empty after reading {path}")
 
 # CHECKS
 errors = 0

@@ -122,13 +122,23 @@ the clocks are ideal. A dash means the stage was not reached, so the figure does
    * - top-cts-2
      - 426a60e
      - ``lsa``
-     - clock tree and repair (four builds)
-     - -1.8 (hs, placement estimate), last build
+     - clock tree and repair (five builds)
+     - -200.4 (hr, sensor inputs), -1.8 (hs), last build, placement estimate
+     - -14,865 (hr)
+     - +1.8 (hs); -6.7 (hr, at the end of its own repair)
      - -
-     - +8.7 (hr), last build
      - -
-     - -
-     - top registers 472 to 547 ps (SS), 250 to 305 ps (FF) on the placement estimate; 4,327 shift hold buffers
+     - top registers 472 to 547 ps (SS), 250 to 305 ps (FF) on the placement estimate; 4,595 shift hold buffers
+   * - top-route-2
+     - TOPCOMMIT
+     - ``lsa``
+     - GDS and sign-off (SIGNOFF FAIL, 19 checks passed)
+     - -74.5 (hs, hr)
+     - -891.5 (hs)
+     - -68.4 (hs, hr, FF)
+     - 41 after 15 rounds
+     - 64 after 20 passes, one clock net shorted to the supply
+     - 30,332 top cells and 8 lanes; flat clk_core skew 206.1 ps, insertion 669.3 ps
 
 Records
 -------

@@ -113,3 +113,83 @@ detours them. Hold can therefore not be settled before the final routes exist: i
 either clock nets routed first and kept, or the repair on the routed database that the ECO
 stage was meant to give. Neither exists yet; the routed top goes to sign-off with the hold
 misses that its routes give.
+
+Detailed route, GDS
+-------------------
+
+The detailed route ran 20 passes on eight threads (``DETAIL_ROUTE_ITERATIONS``): 10,485
+violations after the first, 1,417, 801, 179, then 126 from the fifth to the ninth pass and 64
+after the twentieth. An earlier attempt with the stock bound of 64 passes stood at 61 after
+23 passes and about 55 minutes and was stopped. Left (``6_route_drc.rpt``): 59 shorts, 4
+spacing and 1 end-of-line violation, all but one on M6 along the lanes' east edges (x about
+71.7, 147.5, 223.7 and 298.8 um), where top wires meet the lanes' obstructions and the
+grid's M6. Antenna check: 0 violations. The first GDS had no lane in it: KLayout took the
+lane's LEF, named relative to the project's root, relative to the DEF's folder and drew an
+empty cell (``Macro not found in LEF file: lsa_lane - creating dummy macro``). The streaming
+script now passes absolute LEF paths and marks the emptied block cell as a ghost cell so that
+the lane's layout fills it (``build/lsa/final.gds``, 207 cells; picture
+``runs/pictures/lsa_route.png``).
+
+Sign-off
+--------
+
+``signoff run signoff/lsa.toml -j 11`` on this layout (``runs/excerpts/top_route_2_signoff.txt``):
+SIGNOFF FAIL, 19 checks passed; failed gatesim, structure, routing, power, ir, drc, lvs,
+slack, clocks, electrical and record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup -74.5 ps in hs and hr at SS (41 endpoints, ``u_column1.gen_code_delay`` to
+       ``u_column0.return_rdata_out``); hold -68.4 ps at FF in hs and hr (313 endpoints, lane 3
+       into the column 1 chain), -59.4 ps in shift at FF (184 endpoints)
+   * - clocks
+     - clock-pin slew up to 454 ps at TT against 60 on the column 2 chain's flops (116 of 3,812
+       pins); port skew 53.7 ps against 50 at ``u_hub.answer_data[30]``
+   * - electrical
+     - 27 pins over the 320 ps slew limit at SS, worst ``hold3639/A`` 523 ps and the column 2
+       chain's clock pins at 456 ps
+   * - lvs
+     - one short: VDD to VSS to ``_00383_`` to ``clknet_4_12__leaf_u_column2.chain_clock``
+   * - routing
+     - the 64 violations above; 27 supply shorts on M6 and V6 at the lanes' east edges
+   * - drc
+     - M6.AUX.3 (M6 may not bend), 28 markers at x 298.84 um, on 152 of 759 windows
+   * - gatesim
+     - all 12 runs on the synthesized netlist read lane 3's framing flag (status bit 11) set
+       from 227 ns on (``register 0014 reads 00000800``); the RTL bench passes and the
+       equivalence check passes; cause not found
+   * - power, ir
+     - error: ``power.macro_mw: fakeregfile_64x64 must be a macro of the layout, with a power
+       above zero``; the locked power limits of the top name the lanes' memories, which the
+       top's layout holds only inside the hardened lanes
+   * - structure
+     - ``apb_paddr[0]``, ``apb_paddr[1]`` unread; listed under ``[[allow]]`` after this run
+       (the register map is word addressed)
+   * - record
+     - no recorded row yet; the run is repeated with ``--record``
+
+Passed: lock, placement, grid, size, design, equiv, parasitics, corners, crossings,
+exceptions, constrained, sdc, bench, macros, coverage, rtl, mutants, levels, goals.
+
+The shorted clock net explains the column 2 chain's slew: its leaf net of the chain gate
+runs into the supply on M6 at x 230 um. The flat timing of ``scripts/targets.sh lsa``
+(``runs/excerpts/top_route_2_targets.txt``): setup -550.1 ps in hs and -173.8 ps in hr at
+SS, hold -59.4 ps at FF, -100.0 ps in shift at FF; clk_core skew across both levels 206.1 ps
+(SS) and insertion at the top's flops 669.3 ps (SS), both misses; lane clocks 21.4 ps skew and
+502.7 ps insertion, both met; SLVT 14.85%; spine 11.88 um, channels 3.98 um. The worst flat
+path (``runs/excerpts/top_route_2_flat_hs_ss_worst.txt``) is a sensor input of lane 0 in hs:
+flat, the input's budget counts from the lane clock's mean arrival inside the lanes (473 ps),
+while the top's own analysis, where the lane is a view, gives a clock that reaches only
+hardened blocks no latency. The top therefore put about 600 ps of hold buffers on the sensor
+inputs (delay cells for hr, plain buffers for shift), and the lane holds another 230 ps of
+its own; flat, the path takes 1,098 ps from the pin where 550 ps are available. The two levels'
+budgets for the sensor inputs do not agree, and that has to be settled before the next route.
+
+A second run with ``--record`` and the ``[[allow]]`` for the two address bits, on the same
+layout (``runs/excerpts/top_route_2_signoff.txt`` holds its lines): SIGNOFF FAIL, 20 passed,
+structure passed, record written to ``runs/signoff.csv``; the other failures are as above.
+Both runs read the pending list as it stood before this record's rows.

@@ -68,6 +68,13 @@ model = ["tb/macros/fakeregfile_64x64.sv"]
 name = "fakeram7_64x28"
 model = ["tb/macros/fakeram7_64x28.sv"]
 
+# STRUCTURE
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every register of the map is a 32-bit word at an address that is a multiple of 4, and the APB slave decodes apb_paddr[15:2] (interface, register map)"
+
 # SCAN
 
 [[inserted]]
