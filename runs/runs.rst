@@ -130,9 +130,9 @@ the clocks are ideal. A dash means the stage was not reached, so the figure does
      - -
      - top registers 472 to 547 ps (SS), 250 to 305 ps (FF) on the placement estimate; 4,595 shift hold buffers
    * - top-route-2
-     - TOPCOMMIT
+     - 5dd539a
      - ``lsa``
-     - GDS and sign-off (SIGNOFF FAIL, 19 checks passed)
+     - GDS and sign-off (SIGNOFF FAIL, 20 checks passed)
      - -74.5 (hs, hr)
      - -891.5 (hs)
      - -68.4 (hs, hr, FF)

@@ -17,8 +17,8 @@ routed lane in `runs/pictures/lsa_lane_route.png` (run lane-route-3).
 **Status: the lane is signed off, the top is not.** The lane partition goes through the whole
 flow to GDS and its `signoff` run gives SIGNOFF PASS (run lane-route-4, commit 1913408). The
 top now goes through the whole flow too: clock tree, repair, global and detailed route, GDS
-with the eight lanes, and its first `signoff` run, which gives SIGNOFF FAIL with 19 checks
-passed (run top-route-2, commit TOPCOMMIT): setup misses by 74.5 ps and hold by 68.4 ps, the
+with the eight lanes, and its first `signoff` run, which gives SIGNOFF FAIL with 20 checks
+passed (run top-route-2, commit 5dd539a): setup misses by 74.5 ps and hold by 68.4 ps, the
 detailed route leaves 64 violations on M6 at the lanes' east edges, one of which shorts a
 clock net to the supply, the gate simulation of the top's netlist reads one lane flag wrong,
 and the power and IR checks stop on the locked power limits (`runs/top_route_2.rst`). The
@@ -30,9 +30,9 @@ its figure.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | lane-route-4, 1913408 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 19 checks passed; failed gatesim, structure (since allowed), routing, power and ir (tool errors), drc, lvs, slack, clocks, electrical, record (miss) | top-route-2, TOPCOMMIT |
-| Top setup and hold at sign-off, SS and FF | 0 ps | setup -74.5 ps (hs, hr), hold -68.4 ps (hs, hr), -59.4 ps (shift) (miss) | top-route-2, TOPCOMMIT |
-| Top DRC, LVS, routing | clean | 64 route violations and one clock-to-supply short on M6 at the lanes' east edges; 28 M6 bend markers (miss) | top-route-2, TOPCOMMIT |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 20 checks passed; failed gatesim, routing, power and ir (tool errors), drc, lvs, slack, clocks, electrical (miss) | top-route-2, 5dd539a |
+| Top setup and hold at sign-off, SS and FF | 0 ps | setup -74.5 ps (hs, hr), hold -68.4 ps (hs, hr), -59.4 ps (shift) (miss) | top-route-2, 5dd539a |
+| Top DRC, LVS, routing | clean | 64 route violations and one clock-to-supply short on M6 at the lanes' east edges; 28 M6 bend markers (miss) | top-route-2, 5dd539a |
 | Lane cells | about 20,000 (ceiling 40,000) | 18,025 synthesized, 20,884 placed after the tree and repairs | lane-route-4, 1913408 |
 | Top cells, lanes aside | about 17,000 (ceiling 34,000) | 19,835 synthesized, 20,918 placed at REGIONS 8 (27,342 at 16) | top-place-2, 4dff7bd |
 | Lane setup WNS at placement, SS | within 50 ps of 0 (80 ps for `clk_hr`) | +68.1 ps hs and hr, +5,518 ps shift | lane-place-1, 1ad0d6a |
@@ -44,16 +44,16 @@ its figure.
 | Lane power on the workload run | none set | 53.9 mW, an estimate, since the SRAMs' power comes from their views and the stated macro power | lane-route-4, 1913408 |
 | Utilization at floorplan | 54% lanes, 52% top | 54.0% lane, 47.7% top (miss) | lane-place-1, top-place-2 |
 | Spine and channels between lanes | at most 12 um | 11.88 um spine, 3.98 um channels | top-place-2, 4dff7bd |
-| Global route overflow, top | none | 41 gcells after 15 rounds, carried into detailed routing (miss) | top-route-2, TOPCOMMIT |
-| `clk_core` skew across both levels, insertion at top flops | 100 ps, 350 ps | 206.1 ps and 669.3 ps at SS, flat on the routed top (miss) | top-route-2 (scripts/targets.sh), TOPCOMMIT |
-| Lane clock skew in each lane, insertion into lanes | 80 ps, 595 ps | 21.4 ps, 502.7 ps at SS, flat on the routed top | top-route-2 (scripts/targets.sh), TOPCOMMIT |
-| Flat timing, both netlists, SS and FF | 0 ps | setup -550.1 ps (hs), -173.8 ps (hr); hold -59.4 ps (hs, hr), -100.0 ps (shift) (miss) | top-route-2 (scripts/targets.sh), TOPCOMMIT |
+| Global route overflow, top | none | 41 gcells after 15 rounds, carried into detailed routing (miss) | top-route-2, 5dd539a |
+| `clk_core` skew across both levels, insertion at top flops | 100 ps, 350 ps | 206.1 ps and 669.3 ps at SS, flat on the routed top (miss) | top-route-2 (scripts/targets.sh), 5dd539a |
+| Lane clock skew in each lane, insertion into lanes | 80 ps, 595 ps | 21.4 ps, 502.7 ps at SS, flat on the routed top | top-route-2 (scripts/targets.sh), 5dd539a |
+| Flat timing, both netlists, SS and FF | 0 ps | setup -550.1 ps (hs), -173.8 ps (hr); hold -59.4 ps (hs, hr), -100.0 ps (shift) (miss) | top-route-2 (scripts/targets.sh), 5dd539a |
 | SLVT share | at most 35% of cells | 31.2% of the signed-off lane's 20,884 cells; 14.85% of the routed top's 30,332 | lane-route-4, top-route-2 (scripts/targets.sh) |
 | Throughput | 512 lane cycles per line, no line dropped | 512, 0 (bench run workload) | CI bench, 99a58df |
 | FIFO read to first output word | 11 core cycles | assertion in the line controller, held in every bench run | CI bench, 99a58df |
 | Coverage | 90% lines and branches | top 99.0% lines, 99.3% branches; lane 100% and 100% | signoff coverage of each level, 1913408 |
 | Mutants | 26 of 30, 14 of 20 | top 28 of 30, 18 of 20; lane 26 of 30, 17 of 20 | CI mutants, 99a58df |
-| Lane clock pulses over 40 switches | none under 450 ps | shortest 500 ps, 41 of 41 lines intact (RTL); the same with all eight lanes as the signed-off lane's routed netlist (zero-delay cells, 10,855 s) | clock-mux test, 81e8388; lane-route-4 netlist, TOPCOMMIT |
+| Lane clock pulses over 40 switches | none under 450 ps | shortest 500 ps, 41 of 41 lines intact (RTL); the same with all eight lanes as the signed-off lane's routed netlist (zero-delay cells, 10,855 s) | clock-mux test, 81e8388; lane-route-4 netlist, 5dd539a |
 | Scan chains flushed | every chain | signed-off lane's final netlist: 937 and 356 flops; flat placed top: all 18 chains | scan shift test, lane-route-4 and b175cfb |
 
 ## Layout of the repository
