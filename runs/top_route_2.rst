@@ -193,3 +193,18 @@ A second run with ``--record`` and the ``[[allow]]`` for the two address bits, o
 layout (``runs/excerpts/top_route_2_signoff.txt`` holds its lines): SIGNOFF FAIL, 20 passed,
 structure passed, record written to ``runs/signoff.csv``; the other failures are as above.
 Both runs read the pending list as it stood before this record's rows.
+
+Scan shift on the final netlists
+--------------------------------
+
+``tests/scan/run.sh lsa build/lsa/final.v build/lsa_lane/final.v``
+(``runs/excerpts/top_route_2_scan_shift.txt``): all 18 chains flushed with the lengths and
+polarities of the chain report (lanes 937 and 356, top 3,678 and 125), 14,147 scan flops,
+7,756 cycles in 2,436 s of Icarus; the negative check with two scan inputs of chain 16
+swapped failed as it must.
+
+With the pending rows in place, a third run on the same layout
+(``signoff run signoff/lsa.toml --out build/signoff/lsa_open``,
+``runs/excerpts/top_route_2_signoff_open.txt``) gave::
+
+    SIGNOFF OPEN lsa (not signed off): 21 passed; open: gatesim, routing, power, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults

@@ -30,7 +30,7 @@ its figure.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | lane-route-4, 1913408 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 20 checks passed; failed gatesim, routing, power and ir (tool errors), drc, lvs, slack, clocks, electrical (miss) | top-route-2, 5dd539a |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 20 checks passed; failed gatesim, routing, power and ir (tool errors), drc, lvs, slack, clocks, electrical (miss); SIGNOFF OPEN, 21 passed, once each of these has its pending row | top-route-2, 5dd539a |
 | Top setup and hold at sign-off, SS and FF | 0 ps | setup -74.5 ps (hs, hr), hold -68.4 ps (hs, hr), -59.4 ps (shift) (miss) | top-route-2, 5dd539a |
 | Top DRC, LVS, routing | clean | 64 route violations and one clock-to-supply short on M6 at the lanes' east edges; 28 M6 bend markers (miss) | top-route-2, 5dd539a |
 | Lane cells | about 20,000 (ceiling 40,000) | 18,025 synthesized, 20,884 placed after the tree and repairs | lane-route-4, 1913408 |
@@ -54,7 +54,7 @@ its figure.
 | Coverage | 90% lines and branches | top 99.0% lines, 99.3% branches; lane 100% and 100% | signoff coverage of each level, 1913408 |
 | Mutants | 26 of 30, 14 of 20 | top 28 of 30, 18 of 20; lane 26 of 30, 17 of 20 | CI mutants, 99a58df |
 | Lane clock pulses over 40 switches | none under 450 ps | shortest 500 ps, 41 of 41 lines intact (RTL); the same with all eight lanes as the signed-off lane's routed netlist (zero-delay cells, 10,855 s) | clock-mux test, 81e8388; lane-route-4 netlist, 5dd539a |
-| Scan chains flushed | every chain | signed-off lane's final netlist: 937 and 356 flops; flat placed top: all 18 chains | scan shift test, lane-route-4 and b175cfb |
+| Scan chains flushed | every chain | signed-off lane's final netlist: 937 and 356 flops; routed top's final netlist with the lanes': all 18 chains, 14,147 scan flops (2,436 s in Icarus) | scan shift test, lane-route-4 and top-route-2, 5dd539a |
 
 ## Layout of the repository
 
