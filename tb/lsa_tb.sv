@@ -36,9 +36,11 @@ module lsa_tb;
   end
 
   // DUT PORTS
-  logic        rst_core_n;
-  logic        rst_sensor_n;
-  logic        rst_apb_n;
+  // Resets start deasserted, so power_on asserts them with an edge at time 0. Without it an asynchronous clear
+  // waits for a clock edge, and a lane's reset synchronizer on the stopped lane clock keeps its power-up value.
+  logic        rst_core_n = 1'b1;
+  logic        rst_sensor_n = 1'b1;
+  logic        rst_apb_n = 1'b1;
   logic [47:0] sensor_data [LANES];
   logic        sensor_valid [LANES];
   logic        sensor_sol [LANES];
