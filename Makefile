@@ -17,6 +17,7 @@ CTS_CLOCK_NETS    :=
 CTS_GATE_TREE_MIN :=
 CTS_BALANCE       :=
 CTS_BALANCE_ROOT  :=
+CTS_BALANCE_ALIGN :=
 HOLD_MARGIN_SHIFT_PS :=
 ROUTE_ALLOW_CONGESTION :=
 MAX_FANOUT :=
@@ -50,7 +51,7 @@ BLOCK_TT_LIBS := $(call block_views,_tt.lib)
 export DESIGN FLOW_HOME BUILD_DIR REPORT_DIR SDC_DIR THREADS RTL_FILES MACRO_CELLS MACRO_LEFS MACRO_LIBS
 export CLOCK_PERIOD_PS CORE_UTILIZATION CORE_ASPECT MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_LAYER
 export CTS_BUFFERS CTS_VT CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_ROOT_CELLS CTS_BLOCK_CLOCKS CTS_OPTIONS \
-  CTS_CLOCK_NETS CTS_GATE_TREE_MIN CTS_BALANCE CTS_BALANCE_ROOT
+  CTS_CLOCK_NETS CTS_GATE_TREE_MIN CTS_BALANCE CTS_BALANCE_ROOT CTS_BALANCE_ALIGN
 export HOLD_CELLS ROUTE_ITERATIONS DETAIL_ROUTE_ITERATIONS HOLD_MARGIN_PS HOLD_MARGIN_SHIFT_PS MAX_FANOUT ROUTE_ALLOW_CONGESTION ROUTE_ADJUSTMENT FINISH_FROM ABSTRACT_FROM
 export MODES PLACE_MODE SCAN_ROOTS SCAN_NO_END PLACE_DENSITY ABSTRACT_MODE SLVT_SHARE_PCT SLVT_KEEP_SLACK_PS
 export BLOCKS BLOCK_LEFS BLOCK_SS_LIBS BLOCK_FF_LIBS BLOCK_TT_LIBS SYNTH_PARAMETERS SCAN_FIRST_CHAIN
@@ -120,7 +121,7 @@ SETTINGS_place     = $(PLACE_MODE) | $(PLACE_DENSITY) | $(SLVT_SHARE_PCT) | $(SL
 SETTINGS_cts       = $(CTS_BUFFERS) | $(CTS_VT) | $(CTS_CLUSTER_SIZE) | $(CTS_CLUSTER_DIAMETER) | $(CTS_ROOT_CELLS)$(if \
   $(CTS_BLOCK_CLOCKS), | $(CTS_BLOCK_CLOCKS))$(if $(CTS_OPTIONS), | $(CTS_OPTIONS))$(if \
   $(CTS_CLOCK_NETS), | $(CTS_CLOCK_NETS) $(CTS_GATE_TREE_MIN))$(if \
-  $(CTS_BALANCE), | balance $(CTS_BALANCE) $(CTS_BALANCE_ROOT))
+  $(CTS_BALANCE), | balance $(CTS_BALANCE) $(CTS_BALANCE_ROOT) $(CTS_BALANCE_ALIGN))
 SETTINGS_repair    = $(MODES) | $(HOLD_MARGIN_PS)$(if $(HOLD_CELLS), | $(HOLD_CELLS))$(if $(HOLD_MARGIN_SHIFT_PS), | $(HOLD_MARGIN_SHIFT_PS))$(if \
   $(MAX_FANOUT), | fanout $(MAX_FANOUT))
 SETTINGS_detail_route = $(ROUTE_THREADS)$(if $(DETAIL_ROUTE_ITERATIONS), | $(DETAIL_ROUTE_ITERATIONS) passes)
@@ -181,7 +182,7 @@ $(BUILD_DIR)/5_1_cts.odb: $(BUILD_DIR)/4_place.odb flow/cts.tcl flow/clock_balan
 # One session a mode, shift first and the mode that sets the clock last, each from the
 # database of the one before.
 REPAIR_MODES := $(filter-out $(PLACE_MODE),$(MODES)) $(PLACE_MODE)
-$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_1_cts.odb flow/repair.tcl $(SETTINGS)/repair.txt $(SDC_FILES)
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_1_cts.odb flow/repair.tcl flow/clock_balance.tcl $(SETTINGS)/repair.txt $(SDC_FILES)
 	from=5_1_cts; \
 	for mode in $(REPAIR_MODES); do \
 	  to=$$( [ $$mode = $(PLACE_MODE) ] && echo 5_cts || echo 5_2_repair_$$mode ); \
@@ -274,7 +275,7 @@ clean:
 # Every level from its sources to GDS, the sign-off command on each, and the project's own
 # checks: targets that the command does not measure, the scan shift simulation of every
 # chain and the clock-mux test on the routed lane. It takes hours.
-.PHONY: signoff targets test-targets scan-shift
+.PHONY: signoff targets test-targets scan-shift top-power-ir test-top-power-ir
 signoff:
 	scripts/signoff.sh
 
@@ -283,6 +284,14 @@ targets:
 
 test-targets:
 	scripts/test_targets.sh
+
+# Power at the slow corner and static IR drop of the top, the lanes at their own sign-off
+# figures, where the sign-off command cannot judge the top with hardened lanes
+top-power-ir:
+	scripts/top_power_ir.sh
+
+test-top-power-ir:
+	scripts/test_top_power_ir.sh
 
 scan-shift:
 	tests/scan/run.sh $(DESIGN) $(BUILD_DIR)/final.v $(foreach block,$(BLOCKS),build/$(block)/final.v)

@@ -252,6 +252,16 @@ exclusive behind the mux. Every crossing goes through a two-flop synchronizer or
 stable under a synchronized handshake, and is bounded by a maximum delay of one period of the
 faster clock.
 
+Port budgets count from the mean clock arrival at the registers behind the ports, and the
+chip's clock tree is balanced to the insertion delay that the block publishes. At the top the
+sensor clocks reach no register of the top's own, so the budget of sensor group N, and of lane
+N's lane clock chain in ``hs`` and ``hr``, counts from lane N's ``clk_hs`` or ``clk_hr`` pin.
+The lane's Liberty view then holds the lane's own insertion delay and the setup and hold of its
+registers behind the pin. Counted from the top's clock port instead, the sensor inputs' hold
+repair had to cover the top's tree to the lanes as well. In ``shift`` the scan clock reaches the
+top's registers, its budgets count from them, and the lanes' scan clock tree is balanced so that
+the lanes' registers meet the top's.
+
 Resets
 ------
 

@@ -356,6 +356,10 @@ proc balance_block_root { root_inst_name insertion target tolerance master_name 
     set frontier $next
   }
   set median [balance_median $pins]
+  if { $median == "" } {
+    puts "clock balance blocks: no clock reaches $root_inst_name in this mode"
+    return
+  }
   set short [expr { $target - ($median + $insertion) }]
   set stages [expr { $short < $tolerance ? 0 : int(floor($short / $stage)) }]
   puts [format "clock balance blocks: %d pins at %.1f ps, registers at %.1f ps, target %.1f ps, %d buffers added" \

@@ -192,6 +192,27 @@ if { [env_list CTS_BALANCE] != "" } {
     set lib [lindex [env_list BLOCK_SS_LIBS] 0]
     balance_block_root ${port}_blocks_root [block_insertion $lib $port] $target 15 $delay_cell 20
   }
+
+  # Trees that CTS_BALANCE_ALIGN names are delayed as a whole to the same target, by a chain
+  # between the root net and its loads.
+  foreach name [env_list CTS_BALANCE_ALIGN] {
+    set net [$block findNet $name]
+    balance_update
+    set median [balance_median [balance_registers $net]]
+    set short [expr { $target - $median }]
+    set stages [expr { $short < 15 ? 0 : int(floor($short / 20)) }]
+    puts [format "clock balance %s: registers at %.1f ps, target %.1f ps, %d buffers added" \
+      $name $median $target $stages]
+    if { $stages > 0 } {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } {
+          lappend loads $iterm
+        }
+      }
+      balance_chain $loads $stages $delay_cell $delay_cell clock_balance
+    }
+  }
 }
 
 detailed_placement

@@ -43,9 +43,10 @@ CTS_VT             := L
 # Clusters of 20 within 40 um: 40 within 60 um gave BUFx8 leaves of 49 fF and 100 ps.
 CTS_CLUSTER_SIZE   := 20
 CTS_CLUSTER_DIAMETER := 40
-# The lanes' clk_core pins hang from the port on a tree of their own, apart from the top's
-# test mux and flops. The sensor clocks reach only lanes, so their trees need no split.
-CTS_BLOCK_CLOCKS   := clk_core
+# The lanes' clk_core and scan_clk pins hang from the port on a tree of their own, apart from
+# the top's test muxes and flops. The sensor clocks reach only lanes, so their trees need no
+# split. The scan clock's tree is balanced in the shift repair (flow/repair.tcl).
+CTS_BLOCK_CLOCKS   := clk_core scan_clk
 # The tree builder balanced the 154 clock gates' subtrees against the ungated flops badly
 # either way: 241 to 755 ps at the slow corner with its insertion delays, 173 to 625 ps
 # without (run top-cts-1). The trees are built without them, with levels kept alike, the
@@ -59,6 +60,10 @@ CTS_CLOCK_NETS     := core_clock apb_clock clk_hs clk_hr
 CTS_GATE_TREE_MIN  := 24
 CTS_BALANCE        := 75
 CTS_BALANCE_ROOT   := core_clock
+# The APB tree comes up to the core's target too. In the functional modes pclk meets
+# clk_core only through bounded crossings, but in shift both trees carry the scan clock, and
+# the APB registers ahead of the core's took 912 hold buffers there (run top-cts-3).
+CTS_BALANCE_ALIGN  := apb_clock
 
 # ROUTING
 # Hold repair keeps 10 ps beyond the uncertainty, for the few ps by which a block's hold

@@ -142,11 +142,14 @@ check_constraints
 # ELECTRICAL REPAIR
 # The test controls are constants in every timed mode, and repair skips constant nets, so
 # scan_en would keep one unbuffered net to every scan flop. Their case analysis is lifted
-# for the repair and set again after it.
+# for the repair and set again after it. A clock port whose blocks' tree the clock tree stage
+# builds keeps it: lifted, the scan clock, held in the placement mode, was buffered as data,
+# and one repeater drove the eight lanes' pins 363 ps late at the fast corner, so that the
+# shift mode's hold repair added 4,327 buffers (run top-route-2).
 set held {}
 foreach port [all_inputs] {
   set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
-  if { $value in {0 1} } {
+  if { $value in {0 1} && [get_name $port] ni [env_list CTS_BLOCK_CLOCKS] } {
     lappend held $port $value
     unset_case_analysis $port
   }

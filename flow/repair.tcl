@@ -12,6 +12,25 @@ set_dont_use $::env(DONT_USE)
 estimate_parasitics -placement
 check_constraints
 
+# SCAN CLOCK TO THE BLOCKS
+# Only the shift mode clocks the blocks' scan clock tree, so it is balanced here rather than
+# after the tree: the blocks' registers are brought to the median scan clock arrival at this
+# level's own registers.
+# Its port net, to the test muxes and the blocks' root, is buffered first.
+if { $mode == "shift" && "scan_clk" in [env_list CTS_BLOCK_CLOCKS] } {
+  source [file join [file dirname [info script]] clock_balance.tcl]
+  repair_clock_nets
+  detailed_placement
+  balance_update
+  set registers [lmap pin [all_registers -clock scan_clk -clock_pins] { sta::sta_to_db_pin $pin }]
+  set target [balance_median $registers]
+  set lib [lindex [env_list BLOCK_SS_LIBS] 0]
+  balance_block_root scan_clk_blocks_root [block_insertion $lib scan_clk] $target 15 \
+    BUFx2_ASAP7_75t_$::env(CTS_VT) 20
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # REPAIR
 # Hold carries a margin beyond the uncertainty, because a block's hold paths read a few ps
 # worse in flat timing than alone. Setup is repaired in the functional modes only, since

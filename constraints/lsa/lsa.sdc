@@ -84,12 +84,33 @@ source /opt/signoff/sdc.tcl
 
 # SENSOR INTERFACE
 
-set sensor_inputs [get_ports sensor*]
+# Sensor group N feeds lane N alone. The sensor clocks reach no register of this level,
+# where at_mean_arrival would count from the clock port, so in hs and hr each group counts
+# from its own lane's clock pin, from which the lane's view times its registers. From the
+# port, the sensor inputs' hold repair had to cover the top's tree to the lanes as well
+# (about 80 ps at the fast corner), with 1,950 hold cells (run top-route-2). In shift the
+# scan clock reaches the top's registers, and the lanes' tree is balanced to them.
 set lane_clock [dict get {hs clk_hs hr clk_hr shift scan_clk} $top_mode]
 set sensor_budget [dict get {hs 350 hr 560 shift 560} $top_mode]
-set outside [at_mean_arrival $lane_clock]
-set_input_delay {*}$outside -max $sensor_budget $sensor_inputs
-set_input_delay {*}$outside -min 0 $sensor_inputs
+proc lane_reference { lane clock } {
+    if {$clock eq "scan_clk"} {
+        return [at_mean_arrival $clock]
+    }
+    set pin [get_pins u_lane$lane/$clock]
+    # Read flat, the lane's pin is hierarchical and has no arrival of its own, so its one
+    # load, the lane's test mux, stands in.
+    if {[get_property $pin is_hierarchical]} {
+        set mux [dict get {clk_hs u_test_hs clk_hr u_test_hr} $clock]
+        set pin [get_pins u_lane$lane/u_clock.$mux.u_cell/A1]
+    }
+    return [list -clock $clock -reference_pin $pin]
+}
+for {set lane 0} {$lane < 8} {incr lane} {
+    set outside [lane_reference $lane $lane_clock]
+    set sensor_inputs [get_ports "sensor${lane}_*"]
+    set_input_delay {*}$outside -max $sensor_budget $sensor_inputs
+    set_input_delay {*}$outside -min 0 $sensor_inputs
+}
 
 # POSITION AND OUTPUT STREAM
 
@@ -122,10 +143,9 @@ set_output_delay {*}$outside -min 0 $apb_outputs
 # functional modes the chain ports carry no data but stay wired to the end
 # flops, so they stay constrained against their chains' clocks, with 200 ps
 # outside. The lane's own clock-to-output at a chain port is about 370 ps at
-# the slow corner, its clock tree included, and the mean-arrival reference
-# credits no latency to a clock that reaches only hardened blocks: with
-# half the period outside, the lanes' chain outputs missed by up to 187 ps
-# in hs (run top-cts-2).
+# the slow corner, its clock tree included: with half the period outside,
+# the lanes' chain outputs missed by up to 187 ps in hs (run top-cts-2). A
+# lane clock chain counts from its lane's clock pin, as the sensor inputs do.
 set scan_outside [expr {$functional ? 200 : 4000}]
 if {$functional} {
     for {set chain 0} {$chain < 18} {incr chain} {
@@ -138,7 +158,11 @@ if {$functional} {
         }
         set add {}
         foreach clock $clocks {
-            set outside [at_mean_arrival $clock]
+            if {$clock eq $lane_clock} {
+                set outside [lane_reference [expr {$chain / 2}] $clock]
+            } else {
+                set outside [at_mean_arrival $clock]
+            }
             set_input_delay {*}$outside {*}$add -max $scan_outside [get_ports "scan_in\[$chain\]"]
             set_input_delay {*}$outside -add_delay -min 0 [get_ports "scan_in\[$chain\]"]
             set_output_delay {*}$outside {*}$add -max $scan_outside [get_ports "scan_out\[$chain\]"]
