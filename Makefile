@@ -199,15 +199,18 @@ $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/6_groute.odb flow/detail_route.tcl $(SETT
 
 # ECO ON THE ROUTED DATABASE
 # Hold and setup misses that the routed wires show, repaired with the extracted parasitics
-# one mode a session, in the modes that ECO_MODES names, each followed by a new route.
+# one mode a session, in the modes that ECO_MODES names, on the kept global routes, and then
+# one detailed route of every net along them (flow/eco.tcl).
 ECO_MODES ?= $(PLACE_MODE)
-$(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_route.odb flow/eco.tcl $(SETTINGS)/repair.txt $(SDC_FILES)
+$(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_route.odb flow/eco.tcl flow/detail_route.tcl $(SETTINGS)/repair.txt \
+  $(SETTINGS)/detail_route.txt $(SDC_FILES)
 	from=6_route; \
 	for mode in $(ECO_MODES); do \
-	  to=$$( [ $$mode = $(lastword $(ECO_MODES)) ] && echo 6_eco || echo 6_eco_$$mode ); \
+	  to=6_3_eco_$$mode; \
 	  $(call run,ECO_MODE=$$mode ECO_FROM=$$from ECO_TO=$$to $(OPENROAD) flow/eco.tcl,6_3_eco_$$mode); \
 	  from=$$to; \
-	done
+	done; \
+	$(call run,ROUTE_FROM=$$from ROUTE_TO=6_eco THREADS=$(ROUTE_THREADS) $(OPENROAD_ROUTE) flow/detail_route.tcl,6_4_eco_route)
 
 # FILLERS AND OUTPUTS
 # FINISH_FROM names the routed database: the detailed route, or the last ECO on it.

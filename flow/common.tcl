@@ -184,6 +184,64 @@ proc macro_insts {} {
   return $macros
 }
 
+# A hardened block's abstract obstructs its core, and leaves free strips between the core and
+# its outline on its east and west sides. The top's router ran M6 wires along those strips at
+# the east column and ended them inside the lanes' obstructions and supply pins (runs top-route-2
+# and top-route-3). The strips are obstructed on each layer that the block obstructs, before
+# global routing, so that the global routes avoid them too: added at the detailed route alone,
+# they left 585 violations after nine passes (run top-route-3). No pin of the lane lies in them.
+proc obstruct_block_margins {} {
+  set block [ord::get_db_block]
+  set existing {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    dict set existing [list [[$box getTechLayer] getName] [$box xMin] [$box xMax]] 1
+  }
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { ![$master isBlock] } {
+      continue
+    }
+    set outline [$inst getBBox]
+    set orient [$inst getOrient]
+    if { $orient ni {R0 MX MY R180} } {
+      error "obstruct_block_margins: [$inst getName] is turned ($orient)"
+    }
+    set spans {}
+    foreach box [$master getObstructions] {
+      set layer [$box getTechLayer]
+      if { $layer == "NULL" || [$layer getType] != "ROUTING" } {
+        continue
+      }
+      if { $orient in {R0 MX} } {
+        set x0 [expr { [$outline xMin] + [$box xMin] }]
+        set x1 [expr { [$outline xMin] + [$box xMax] }]
+      } else {
+        set x0 [expr { [$outline xMax] - [$box xMax] }]
+        set x1 [expr { [$outline xMax] - [$box xMin] }]
+      }
+      set name [$layer getName]
+      if { [dict exists $spans $name] } {
+        lassign [dict get $spans $name] low high
+        set x0 [expr { min($x0, $low) }]
+        set x1 [expr { max($x1, $high) }]
+      }
+      dict set spans $name [list $x0 $x1 $layer]
+    }
+    dict for {name span} $spans {
+      lassign $span x0 x1 layer
+      foreach {left right} [list [$outline xMin] $x0 $x1 [$outline xMax]] {
+        if { $right > $left && ![dict exists $existing [list $name $left $right]] } {
+          odb::dbObstruction_create $block $layer $left [$outline yMin] $right [$outline yMax]
+          incr count
+        }
+      }
+    }
+  }
+  puts "block margins: $count routing obstructions"
+}
+
 proc write_checkpoint { name } {
   write_db $::build_dir/$name.odb
 }

@@ -83,7 +83,10 @@ HOLD_CELLS       := HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* 
 ROUTE_ADJUSTMENT := M2-M3 0.4 M4-M7 0.15
 ROUTE_ITERATIONS := 15
 ROUTE_ALLOW_CONGESTION := 1
-FINISH_FROM      := 6_route
+# The routed top is repaired by ECO in every mode, the mode that sets the clock last
+# (flow/eco.tcl), and finished from there.
+ECO_MODES        := hr shift hs
+FINISH_FROM      := 6_eco
 # Detailed routing of the whole top on eight threads, 20 passes at most (flow/detail_route.tcl)
 ROUTE_THREADS    := 8
 DETAIL_ROUTE_ITERATIONS := 20

@@ -22,6 +22,7 @@ foreach {layers adjustment} $adjustments {
 }
 
 # GLOBAL ROUTE
+obstruct_block_margins
 pin_access
 # A level with ROUTE_ALLOW_CONGESTION set goes on to detailed routing with the overflow that
 # is left after ROUTE_ITERATIONS rounds of rip-up (50 unless set), so that its first pass

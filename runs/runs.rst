@@ -139,6 +139,36 @@ the clocks are ideal. A dash means the stage was not reached, so the figure does
      - 41 after 15 rounds
      - 64 after 20 passes, one clock net shorted to the supply
      - 30,332 top cells and 8 lanes; flat clk_core skew 206.1 ps, insertion 669.3 ps
+   * - top-cts-3
+     - a6f9b5c, without the APB alignment and the new grid
+     - ``lsa``
+     - global route (stopped)
+     - hr +6.1, hs +27.6 after the repair
+     - -
+     - -5.2 (hr, FF) after the repair
+     - -
+     - -
+     - 4,132 hold cells after the repair (8,096 in top-route-2)
+   * - top-route-3
+     - a6f9b5c; ECO with the commit after it
+     - ``lsa``
+     - ECO, GDS and sign-off (SIGNOFF OPEN, 21 checks passed)
+     - -52.7 (hs, hr)
+     - -235.8 (hs)
+     - -9.3 (shift, FF); -3.6 (hs, hr)
+     - 21 after 15 rounds
+     - 7 after 20 passes, one clock net and two lane outputs shorted to the supply
+     - 3,416 hold cells after the repair; flat clk_core skew 111.7 ps, insertion 552.9 ps; IR 1.23% and 1.57%
+   * - make-signoff-1
+     - 8aeb07a
+     - both
+     - ``make signoff`` from a clean checkout
+     - lane +16.8; top -74.5, as in lane-route-4 and top-route-2
+     - -
+     - top -68.4
+     - -
+     - as in top-route-2
+     - lane SIGNOFF PASS again
 
 Records
 -------
@@ -158,3 +188,7 @@ Records
   the functional modes; chain ports by column.
 - ``top_route_2.rst``: the top's first detailed route, GDS and sign-off run; the clock routes
   change from one global route to the next.
+- ``top_route_3.rst``: where the top's hold cells came from; the scan clock's tree, the APB
+  tree aligned, the sensor budgets from the lanes' pins, the denser grid and the ECO on the
+  routed database; flat hold misses that the lane's view hides.
+- ``make_signoff_1.rst``: ``make signoff`` from a clean checkout.
