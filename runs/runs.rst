@@ -150,7 +150,7 @@ the clocks are ideal. A dash means the stage was not reached, so the figure does
      - -
      - 4,132 hold cells after the repair (8,096 in top-route-2)
    * - top-route-3
-     - a6f9b5c; ECO with the commit after it
+     - a6f9b5c; ECO with 58fef8d
      - ``lsa``
      - ECO, GDS and sign-off (SIGNOFF OPEN, 21 checks passed)
      - -52.7 (hs, hr)

@@ -19,7 +19,7 @@ flow to GDS and its `signoff` run gives SIGNOFF PASS (run lane-route-4, commit 1
 again when rebuilt by `make signoff` from a clean checkout (run make-signoff-1, commit
 8aeb07a). The top goes through the whole flow with an ECO on its routed database, and its
 `signoff` run gives SIGNOFF OPEN with 21 checks passed (run top-route-3, flow of commit
-a6f9b5c to the detailed route and of the commit after it for the ECO): setup misses by 52.7 ps
+a6f9b5c to the detailed route and of 58fef8d for the ECO): setup misses by 52.7 ps
 at 12 endpoints and hold by 9.3 ps at one, seven route violations at the east edge of lanes 6
 and 7 short one clock net and two lane outputs to the supply, and the power and IR checks stop
 on the locked power limits, where the project's own check stands in (static drop 1.23% and
@@ -34,7 +34,7 @@ lists every known miss with its figure.
 |---|---|---|---|
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | lane-route-4, 1913408 |
 | `make signoff` from a clean checkout | every step passes | lane flow and lane SIGNOFF PASS; top flow; top SIGNOFF OPEN and targets failed, as in top-route-2; both scan shift runs pass | make-signoff-1, 8aeb07a |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 21 checks passed; open: routing, drc, lvs, slack, clocks, electrical (miss), power and ir (tool errors) | top-route-3, a6f9b5c and the ECO's commit |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 21 checks passed; open: routing, drc, lvs, slack, clocks, electrical (miss), power and ir (tool errors) | top-route-3, a6f9b5c and 58fef8d |
 | Top setup and hold at sign-off, SS and FF | 0 ps | setup -52.7 ps (hs, hr, 12 endpoints); hold -3.6 ps (hs, hr), -9.3 ps (shift), one endpoint (miss) | top-route-3 |
 | Top DRC, LVS, routing | clean | 7 route violations on M6 at the east edge of lanes 6 and 7, two shorts to the supply (one a clock net), 2 M6 bend markers (miss) | top-route-3 |
 | Lane cells | about 20,000 (ceiling 40,000) | 18,025 synthesized, 20,884 placed after the tree and repairs | lane-route-4, 1913408 |
