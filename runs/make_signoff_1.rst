@@ -37,6 +37,12 @@ from their sources to GDS, runs ``signoff`` on each level and then the project's
    * - top_scan_shift
      - pass
      - 3,201
+   * - clock_mux_routed (all eight lanes as the rebuilt lane's netlist)
+     - not ended when the session's work landed, after 2.5 hours of about three
+     - -
+   * - xprop
+     - not reached
+     - -
 
 The lane rebuilt from the clean checkout gives SIGNOFF PASS again. The top's figures equal
 those of run top-route-2 to the last digit (setup -74.45 ps, hold -68.4 ps, 28 M6.AUX.3

@@ -235,8 +235,9 @@ its only markers are the two at the shorted clock net.
 Not run or open
 ---------------
 
-- The scan shift simulation on this run's final netlist was started after sign-off; its result
-  is in the README once it ends.
+- The scan shift simulation on this run's final netlist passes: all 18 chains, 14,147 scan flops,
+  3,046 s in Icarus, and the swapped-input negative check fails as it must
+  (``runs/excerpts/top_route_3_scan_shift.txt``).
 - The clock-mux test was not run again on this netlist (the lanes are unchanged).
 - The column 2 chain's clock short and the other six violations at the east edge: the flow now
   obstructs the strips before global routing, which needs a new run from global route.

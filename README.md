@@ -59,7 +59,7 @@ lists every known miss with its figure.
 | Coverage | 90% lines and branches | top 99.0% lines, 99.3% branches; lane 100% and 100% | signoff coverage of each level, 1913408 |
 | Mutants | 26 of 30, 14 of 20 | top 28 of 30, 18 of 20; lane 26 of 30, 17 of 20 | CI mutants, 99a58df |
 | Lane clock pulses over 40 switches | none under 450 ps | shortest 500 ps, 41 of 41 lines intact (RTL); the same with all eight lanes as the signed-off lane's routed netlist (zero-delay cells, 10,855 s) | clock-mux test, 81e8388; lane-route-4 netlist, 5dd539a |
-| Scan chains flushed | every chain | signed-off lane's final netlist: 937 and 356 flops; routed top's final netlist with the lanes': all 18 chains, 14,147 scan flops (2,436 s in Icarus) | scan shift test, lane-route-4 and top-route-2, 5dd539a |
+| Scan chains flushed | every chain | signed-off lane's final netlist: 937 and 356 flops; routed top's final netlist with the lanes': all 18 chains, 14,147 scan flops (3,046 s in Icarus), and the swapped-input negative check fails as it must | scan shift test, lane-route-4 and top-route-3, 58fef8d |
 
 ## Layout of the repository
 
