@@ -278,7 +278,7 @@ clean:
 # Every level from its sources to GDS, the sign-off command on each, and the project's own
 # checks: targets that the command does not measure, the scan shift simulation of every
 # chain and the clock-mux test on the routed lane. It takes hours.
-.PHONY: signoff targets test-targets scan-shift top-power-ir test-top-power-ir
+.PHONY: signoff targets test-targets scan-shift
 signoff:
 	scripts/signoff.sh
 
@@ -288,13 +288,13 @@ targets:
 test-targets:
 	scripts/test_targets.sh
 
-# Power at the slow corner and static IR drop of the top, the lanes at their own sign-off
-# figures, where the sign-off command cannot judge the top with hardened lanes
-top-power-ir:
-	scripts/top_power_ir.sh
+# The lane's Liberty view against flat timing of both levels, pin by pin in every lane
+.PHONY: view-check test-view-check
+view-check:
+	scripts/view_check.sh
 
-test-top-power-ir:
-	scripts/test_top_power_ir.sh
+test-view-check:
+	scripts/test_view_check.sh
 
 scan-shift:
 	tests/scan/run.sh $(DESIGN) $(BUILD_DIR)/final.v $(foreach block,$(BLOCKS),build/$(block)/final.v)

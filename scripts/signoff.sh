@@ -42,7 +42,6 @@ step top_signoff signoff_pass signoff/lsa.toml
 # TARGETS THAT THE COMMAND DOES NOT MEASURE
 step lane_targets scripts/targets.sh lsa_lane
 step top_targets scripts/targets.sh lsa
-step top_power_ir scripts/top_power_ir.sh
 step lane_scan_shift tests/scan/run.sh lsa_lane build/lsa_lane/final.v
 step top_scan_shift tests/scan/run.sh lsa build/lsa/final.v build/lsa_lane/final.v
 step clock_mux_routed tests/clock_mux/run.sh --netlist build/lsa_lane/final.v

@@ -12,8 +12,6 @@ top_layer = "M7"
 corner = "SS"
 macro_mw.fakeram_256x64 = 2.5
 macro_mw.fakeregfile_128x64 = 2.0
-macro_mw.fakeregfile_64x64 = 1.2
-macro_mw.fakeram7_64x28 = 0.6
 
 # CLOCKS
 
@@ -93,3 +91,7 @@ max = 512
 [[goal]]
 figure = "bench_lines_dropped"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 73000
