@@ -113,7 +113,8 @@ Top
   row's eight entries are read into a 64-code register before the lanes are started.
 - Region table: two banks of ``REGIONS`` x 8 x 12-bit weights in flops, split by column. The
   slice for sectors 2j and 2j+1 sits in the spine above column j and turns the 8-bit region code
-  into the two lanes' ``rd_weight``. Only the code runs along the spine.
+  into the two lanes' ``rd_weight``. Only the code and a copy of the active bank bit run along
+  the spine.
 - Adder chain: each column adds its two lanes, then one partial sum of four 22-bit pixels runs
   east and takes in one column per cycle. The east end rounds by 3 bits and saturates to 16.
 - Output buffer: one 128 x 64 register file with two line slots, each with its header in flops,
@@ -122,6 +123,38 @@ Top
   synchronizers and ``apb_irq``.
 - Configuration hub on ``clk_core``: serves ``STATUS``, ``SWAP``, map and region table accesses
   and passes lane accesses to the shared ``cfg`` bus. Lane read data returns as an OR chain.
+
+Recipe banks
+~~~~~~~~~~~~
+
+The configuration hub in the east column holds the active bank bit. It selects the map SRAM that
+the line controller reads and the one that APB reaches, and a swap inverts it. The hub swaps in
+the first cycle in which the line controller is between lines and the hub itself is between
+accesses (idle with no request seen, or answering), so neither a line nor a shadow access changes
+bank while it is under way. The rule as software sees it is in the interface note (Recipe bank
+swap).
+
+The region table slices do not read the hub's bit. The bit runs west along the spine through one
+register in each column (``bank_out`` of ``u_column3`` down to ``u_column0``), and each slice
+reads the copy of its own column. The copies are reset to bank 0 with the hub. No path from the
+hub's register then spans more than one column in a cycle, whereas the direct path to the region
+table read data at the west end of the spine could not meet setup at the slow corner. The copies
+form a chain rather than four loads of the hub's bit, because synthesis merges registers that
+have the same input.
+
+Column j sees a swap 4 - j cycles after the hub. We keep this lag away from the ports:
+
+- A region table access is decoded in the hub at the earliest in the second cycle after a swap,
+  and its request takes 5 - j more cycles along the ``cfg`` bus hops to column j. In each column
+  it meets a copy that changed at least two cycles before.
+- A line admitted in the swap cycle reads its map row with the new bank from its step 2. Its
+  first weights are selected in step 15, ten cycles after column 0's copy has changed.
+- A line keeps its bank to the end, because the swap waits until ``line_busy`` falls after step
+  84, and column 3 selects the line's last weight in step 80.
+
+An assertion in ``lsa`` checks that each column's copy equals the hub's bit whenever the column
+starts its lanes or serves a region table access. The testbench writes the shadow region table
+in the first cycles after a swap at a line end, and reads it right after a swap between lines.
 
 Latency
 -------

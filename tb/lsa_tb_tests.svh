@@ -1,6 +1,10 @@
 // HELPERS OF THE TESTS
 int phase_limit = 4;
 int sweep_limit = 10;
+int boundary_limit = 20;
+realtime boundary_delay = 111.0;       // marker to the first region write
+int start_limit = 5;
+realtime start_delay = 23.0;           // marker to the SWAP write
 int release_limit = 3;
 int round_limit = 3;
 int random_limit = 6;
@@ -851,6 +855,13 @@ task automatic test_apb();
         else
           apb_check(ADDR_REGION + 16'(4 * (8 * r + s)), 32'hFFFF_FFFF, region_test_value(1 - active_bank, r, s));
     apb_write(ADDR_SWAP, 1);
+
+    // With no line under way the swap is done before the SWAP write is answered, so the next
+    // access already meets the new shadow bank, in each column
+    if (pass > 0)
+      for (int s = pass % 2; s < lane_limit; s += 2)
+        apb_check(ADDR_REGION + 16'(4 * (8 * (regions - 1) + s)), 32'hFFFF_FFFF,
+                  region_test_value(1 - active_bank, regions - 1, s));
     wait_swap_done();
   end
 
@@ -933,6 +944,67 @@ task automatic test_apb();
   note($sformatf("%0d shadow writes refused while a swap was pending", refused));
   if (refused == 0)
     fail("no shadow write met a pending swap, so the refusal went unchecked");
+
+  // Region writes at a line end with a swap pending. Each swath is queued on a pclk edge, the second
+  // after one more idle cycle, and a line-time is 512 ns, so the lines end at all ten phases against
+  // pclk in 1 ns steps. The first write thus reaches the hub in each cycle from four before the line end
+  // to five after it, once for each column. A write that arrives before the swap is refused and
+  // repeated, and an accepted one must land in the new shadow bank. The delays of this sweep and the
+  // next one hold the windows on the line end and the line start only for the present line timing.
+  for (int group = 0; group < 2; group++) begin
+    @(posedge pclk);
+    queue_idle(16 + group);
+    base = queue_end();
+    queue_swath(7 + boundary_limit);
+    for (int n = 0; n < boundary_limit; n++)
+      mark_at(400 + n, base, 7 + n, 7, 40);
+    queue_idle(40);
+    for (int n = 0; n < boundary_limit; n++) begin
+      realtime marked;
+      logic [15:0] address;
+      logic [31:0] value;
+      int attempts;
+      wait_marker(400 + n);
+      marked = $realtime;
+      #(40.0);
+      apb_write(ADDR_SWAP, 1);
+      if ($realtime < marked + boundary_delay)
+        #(marked + boundary_delay - $realtime);
+      address = ADDR_REGION + 16'(4 * (8 * (group + 2) + 2 * (n / 5) + n % 2));
+      value = 32'(12'h400 + 12'(37 * n + group));
+      attempts = 0;
+      do begin
+        apb_transfer(address, 1, value, 0, rdata, error, cycles, aborted);
+        attempts++;
+      end while (error && !aborted && attempts < 20);
+      if (aborted || error)
+        fail($sformatf("region write %h after a swap: aborted %0d, still refused after %0d tries", address, aborted,
+                       attempts));
+      wait_swap_done();
+      apb_check(address, 32'hFFFF_FFFF, value);
+    end
+    settle();
+  end
+
+  // SWAP written while no line is under way, timed around a line start. With the same phases the swap
+  // falls in each cycle from five before a line is admitted to four after it, once in the admission
+  // cycle itself. Each line near a swap must match one bank or the other over all its beats.
+  for (int group = 0; group < 2; group++) begin
+    @(posedge pclk);
+    queue_idle(16 + group);
+    base = queue_end();
+    queue_swath(7 + start_limit);
+    for (int n = 0; n < start_limit; n++)
+      mark_at(500 + n, base, 7 + n, 7, 40);
+    queue_idle(40);
+    for (int n = 0; n < start_limit; n++) begin
+      wait_marker(500 + n);
+      #(start_delay);
+      apb_write(ADDR_SWAP, 1);
+      wait_swap_done();
+    end
+    settle();
+  end
 
   // The bank written in the sweep goes live, so a write refused but landed would show in the lines
   apb_write(ADDR_SWAP, 1);

@@ -92,6 +92,7 @@ module lsa #(
   // west end and 4 at the east column. The code and the cfg bus stop at
   // column 0, and the east end carries 64 pixel bits of 88.
   /* verilator lint_off UNUSEDSIGNAL */
+  logic [4:0]        bank_spine;
   logic [4:0][7:0]   code_spine;
   logic [4:0][87:0]  partial;
   logic [4:0]        bus_start;
@@ -449,6 +450,7 @@ module lsa #(
 
   // SPINE COLUMNS
   // The rounding constant of the east end (+4 per pixel) enters at the west end.
+  assign bank_spine[4] = bank;
   assign partial[0] = {4{22'd4}};
   assign return_ack[0] = 1'b0;
   assign return_err[0] = 1'b0;
@@ -460,7 +462,8 @@ module lsa #(
     .clock           (core_clock),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
-    .bank            (bank),
+    .bank_in         (bank_spine[1]),
+    .bank_out        (bank_spine[0]),
     .launch          (launch[0]),
     .lane_mask       (lane_mask[1:0]),
     .rd_start        (rd_start[1:0]),
@@ -506,7 +509,8 @@ module lsa #(
     .clock           (core_clock),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
-    .bank            (bank),
+    .bank_in         (bank_spine[2]),
+    .bank_out        (bank_spine[1]),
     .launch          (launch[1]),
     .lane_mask       (lane_mask[3:2]),
     .rd_start        (rd_start[3:2]),
@@ -552,7 +556,8 @@ module lsa #(
     .clock           (core_clock),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
-    .bank            (bank),
+    .bank_in         (bank_spine[3]),
+    .bank_out        (bank_spine[2]),
     .launch          (launch[2]),
     .lane_mask       (lane_mask[5:4]),
     .rd_start        (rd_start[5:4]),
@@ -598,7 +603,8 @@ module lsa #(
     .clock           (core_clock),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
-    .bank            (bank),
+    .bank_in         (bank_spine[4]),
+    .bank_out        (bank_spine[3]),
     .launch          (launch[3]),
     .lane_mask       (lane_mask[7:6]),
     .rd_start        (rd_start[7:6]),
@@ -636,6 +642,18 @@ module lsa #(
     .cfg_err         (cfg_err[7:6]),
     .cfg_rdata       (cfg_rdata[7:6])
   );
+
+  // BANK COPY CHECK
+  // A column's copy of the active bank must equal the hub's bank when the
+  // column starts its lanes and when it serves a region table access. Before
+  // reset the condition is unknown and the check is skipped.
+  for (genvar j = 0; j < 4; j++) begin : gen_bank_check
+    always_ff @(posedge core_clock) begin
+      if (core_rst_n && (launch[j] || (bus_start[j] && bus_region[j] && (bus_target[j][2:1] == 2'(j))))) begin
+        assert (bank_spine[j] == bank);
+      end
+    end
+  end
 
   // LINE CONTROLLER
   lsa_line_controller u_linectl (

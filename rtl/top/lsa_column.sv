@@ -6,7 +6,10 @@ module lsa_column #(
   input  logic             clock,
   input  logic             rst_n,
   input  logic             scan_en,
-  input  logic             bank,              // active recipe bank
+
+  // ACTIVE BANK SPINE
+  input  logic             bank_in,           // from the east
+  output logic             bank_out,          // to the west, this column's copy
 
   // LINE START
   input  logic             launch,            // start this column's lanes next cycle
@@ -123,6 +126,20 @@ module lsa_column #(
     end
   end
 
+  // ACTIVE BANK SPINE
+  // One register per column keeps the hub's bank register from reaching across
+  // the die in one cycle. The copies form a chain, because synthesis merges
+  // registers that load the same signal. Column j follows a swap 4 - j cycles
+  // late, but a region access decoded after the swap reaches it two cycles
+  // after its copy, and a new line's first weight ten cycles after.
+  always_ff @(posedge clock) begin
+    if (!rst_n) begin
+      bank_out <= 1'b0;
+    end else begin
+      bank_out <= bank_in;
+    end
+  end
+
   // REGION CODE SPINE
   always_ff @(posedge clock) begin
     code_out <= code_in;
@@ -149,7 +166,7 @@ module lsa_column #(
   ) u_regions (
     .clock        (clock),
     .scan_en      (scan_en),
-    .bank         (bank),
+    .bank         (bank_out),
     .line_code    (line_code),
     .access_region(bus_addr_out[4:0]),
     .access_side  (bus_target_out[0]),
