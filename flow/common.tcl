@@ -185,17 +185,18 @@ proc macro_insts {} {
 }
 
 # A hardened block's abstract obstructs its core, and leaves free strips between the core and
-# its outline on its east and west sides. The top's router ran M6 wires along those strips at
-# the east column and ended them inside the lanes' obstructions and supply pins (runs top-route-2
-# and top-route-3). The strips are obstructed on each layer that the block obstructs, before
-# global routing, so that the global routes avoid them too: added at the detailed route alone,
-# they left 585 violations after nine passes (run top-route-3). No pin of the lane lies in them.
+# its outline: 0.54 um on its east and west sides and 0.28 um on its far edge. The top's router
+# ran M6 wires along the east strips at the east column and ended them inside the lanes'
+# obstructions and supply pins (runs top-route-2 and top-route-3). Every such strip is
+# obstructed on each layer that the block obstructs, before global routing, so that the global
+# routes avoid them too: added at the detailed route alone, they left 585 violations after nine
+# passes (run top-route-3). No pin of the lane lies in them.
 proc obstruct_block_margins {} {
   set block [ord::get_db_block]
   set existing {}
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    dict set existing [list [[$box getTechLayer] getName] [$box xMin] [$box xMax]] 1
+    dict set existing [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
   }
   set count 0
   foreach inst [$block getInsts] {
@@ -221,19 +222,34 @@ proc obstruct_block_margins {} {
         set x0 [expr { [$outline xMax] - [$box xMax] }]
         set x1 [expr { [$outline xMax] - [$box xMin] }]
       }
+      if { $orient in {R0 MY} } {
+        set y0 [expr { [$outline yMin] + [$box yMin] }]
+        set y1 [expr { [$outline yMin] + [$box yMax] }]
+      } else {
+        set y0 [expr { [$outline yMax] - [$box yMax] }]
+        set y1 [expr { [$outline yMax] - [$box yMin] }]
+      }
       set name [$layer getName]
       if { [dict exists $spans $name] } {
-        lassign [dict get $spans $name] low high
+        lassign [dict get $spans $name] low high bottom top
         set x0 [expr { min($x0, $low) }]
         set x1 [expr { max($x1, $high) }]
+        set y0 [expr { min($y0, $bottom) }]
+        set y1 [expr { max($y1, $top) }]
       }
-      dict set spans $name [list $x0 $x1 $layer]
+      dict set spans $name [list $x0 $x1 $y0 $y1 $layer]
     }
     dict for {name span} $spans {
-      lassign $span x0 x1 layer
-      foreach {left right} [list [$outline xMin] $x0 $x1 [$outline xMax]] {
-        if { $right > $left && ![dict exists $existing [list $name $left $right]] } {
-          odb::dbObstruction_create $block $layer $left [$outline yMin] $right [$outline yMax]
+      lassign $span x0 x1 y0 y1 layer
+      set strips [list \
+        [list [$outline xMin] [$outline yMin] $x0 [$outline yMax]] \
+        [list $x1 [$outline yMin] [$outline xMax] [$outline yMax]] \
+        [list $x0 [$outline yMin] $x1 $y0] \
+        [list $x0 $y1 $x1 [$outline yMax]]]
+      foreach strip $strips {
+        lassign $strip left bottom right top
+        if { $right > $left && $top > $bottom && ![dict exists $existing [list $name {*}$strip]] } {
+          odb::dbObstruction_create $block $layer $left $bottom $right $top
           incr count
         }
       }
@@ -272,4 +288,28 @@ proc scan_chain_of { inst } {
     }
   }
   return -1
+}
+
+# Clock gate of a flop: the clock gate that its clock pin traces back to through buffers
+# and inverters, or NULL for a flop on the ungated part of its tree.
+proc scan_clock_gate_of { inst } {
+  set iterm [$inst findITerm CLK]
+  while { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
+    set driver ""
+    foreach candidate [[$iterm getNet] getITerms] {
+      if { [$candidate isOutputSignal] } {
+        set driver $candidate
+      }
+    }
+    if { $driver == "" } {
+      return NULL
+    }
+    set source [$driver getInst]
+    switch -glob [[$source getMaster] getName] {
+      ICG* { return $source }
+      BUF* - INV* - CKINV* - HB* { set iterm [$source findITerm A] }
+      default { return NULL }
+    }
+  }
+  return NULL
 }

@@ -43,8 +43,11 @@ CTS_BUFFERS        := x4 x8 x12f
 CTS_VT             := L
 CTS_CLUSTER_SIZE   := 16
 CTS_CLUSTER_DIAMETER := 30
-# cells that drive a whole tree, by instance pattern and size
-CTS_ROOT_CELLS := u_clock.u_gate_hs.u_cell ICGx4 u_clock.u_gate_hr.u_cell ICGx4 u_clock.u_join.u_cell OR2x6
+# cells that drive a whole tree, by instance pattern and size. The clk_core gates set the
+# lane's core insertion: ICGx1 took 34 ps at the slow corner, and the ungated registers were
+# delayed by eight buffers to meet them (run lane-route-4).
+CTS_ROOT_CELLS := u_clock.u_gate_hs.u_cell ICGx4 u_clock.u_gate_hr.u_cell ICGx4 u_clock.u_join.u_cell OR2x6 \
+  u_config_core.u_gate_config.u_cell ICGx4 u_read.u_gate_read.u_cell ICGx4
 
 # ROUTING
 # Hold repair keeps 10 ps beyond the uncertainty, for the few ps by which a block's hold

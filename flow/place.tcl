@@ -58,11 +58,42 @@ foreach {cell port} [concat $::env(TIE_HI) $::env(TIE_LO)] {
 }
 
 # SCAN STITCHING
-# Each chain is ordered by nearest neighbour from its scan_in pin. A chain may not end on
-# a synchronizer's first stage, whose output would then leave the lane unsynchronized.
+# A chain takes the flops of one clock gate together, and those on the ungated part of its
+# tree form a group of their own. From the scan_in pin it goes by nearest neighbour within
+# a group, and then on to the group whose flop lies nearest to the last one. Two gates'
+# clocks arrive up to 50 ps apart at the fast corner, and a chain that changed gates at two
+# flops in three took 1,314 hold cells (run top-route-3). Where the chain passes to the
+# next group, a lockup latch on the clock of the flop before it holds that flop's output
+# while the clock is high, which gives the next flop half a period of hold.
+# A chain may not end on a synchronizer's first stage, whose output would then leave the
+# lane unsynchronized.
 proc location { object } {
   set box [$object getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc nearest { insts x y } {
+  set best ""
+  set best_distance inf
+  foreach inst $insts {
+    lassign [location $inst] fx fy
+    set distance [expr { abs($fx - $x) + abs($fy - $y) }]
+    if { $distance < $best_distance } {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# whether one of the flops may end a chain or a group
+proc may_end { flops } {
+  foreach inst $flops {
+    if { ![string match $::env(SCAN_NO_END) [$inst getName]] } {
+      return 1
+    }
+  }
+  return 0
 }
 
 set chains {}
@@ -86,40 +117,78 @@ foreach flops $chains position [lsearch -all $::env(SCAN_ROOTS) *] {
   set index [expr { $first_chain + $position }]
   set scan_in [$block findBTerm "scan_in\[$index\]"]
   set scan_out [$block findBTerm "scan_out\[$index\]"]
-  lassign [location $scan_in] x y
-  set order {}
-  set left $flops
-  while { [llength $left] > 0 } {
-    set best 0
-    set best_distance inf
-    foreach inst $left position [lsearch -all $left *] {
-      lassign [location $inst] fx fy
-      set distance [expr { abs($fx - $x) + abs($fy - $y) }]
-      if { $distance < $best_distance } {
-        set best $position
-        set best_distance $distance
-      }
-    }
-    set inst [lindex $left $best]
-    lappend order $inst
-    set left [lreplace $left $best $best]
-    lassign [location $inst] x y
-  }
-  set last [expr { [llength $order] - 1 }]
-  while { $last > 0 && [string match $::env(SCAN_NO_END) [[lindex $order end] getName]] } {
-    set order [linsert [lrange $order 0 end-1] $last-1 [lindex $order end]]
-    incr last -1
+
+  # groups by clock gate
+  set members [dict create]
+  foreach inst $flops {
+    dict lappend members [scan_clock_gate_of $inst] $inst
   }
 
-  set previous_net [$scan_in getNet]
-  foreach inst $order {
-    [$inst findITerm SI] connect $previous_net
-    set qn [$inst findITerm QN]
-    if { [$qn getNet] == "NULL" } {
-      set net [odb::dbNet_create $block "[$inst getName]_scan_qn"]
-      $qn connect $net
+  # order
+  lassign [location $scan_in] x y
+  set groups {}
+  while { [dict size $members] > 0 } {
+    set gate [scan_clock_gate_of [nearest [concat {*}[dict values $members]] $x $y]]
+    set left [dict get $members $gate]
+    set members [dict remove $members $gate]
+    set group {}
+    while { [llength $left] > 0 } {
+      set inst [nearest $left $x $y]
+      lappend group $inst
+      set left [lsearch -all -inline -not -exact $left $inst]
+      lassign [location $inst] x y
     }
-    set previous_net [$qn getNet]
+    lappend groups $group
+  }
+
+  # group and chain ends
+  # A first stage feeds no lockup latch either: sign-off's crossing check fails a first stage
+  # that feeds a latch beside its second stage. A last group of first stages alone goes back
+  # past the group before it, and in each group a first stage at the end goes back past the
+  # flop before it.
+  set last [expr { [llength $groups] - 1 }]
+  while { $last > 0 && ![may_end [lindex $groups end]] } {
+    set groups [linsert [lrange $groups 0 end-1] $last-1 [lindex $groups end]]
+    incr last -1
+  }
+  set groups [lmap group $groups {
+    set last [expr { [llength $group] - 1 }]
+    while { $last > 0 && ![may_end [lrange $group end end]] } {
+      set group [linsert [lrange $group 0 end-1] $last-1 [lindex $group end]]
+      incr last -1
+    }
+    set group
+  }]
+
+  # stitching
+  set previous_net [$scan_in getNet]
+  set previous ""
+  set latches 0
+  foreach group $groups {
+    if { $previous != "" } {
+      set latch_master [[ord::get_db] findMaster [regsub {^[^_]+} [[$previous getMaster] getName] DLLx1]]
+      if { $latch_master == "NULL" } {
+        error "no lockup latch to match [[$previous getMaster] getName]"
+      }
+      set latch [odb::dbInst_create $block $latch_master scan_lockup_${index}_$latches]
+      $latch setLocation [[$previous getBBox] xMin] [[$previous getBBox] yMin]
+      $latch setPlacementStatus PLACED
+      [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
+      [$latch findITerm D] connect $previous_net
+      set previous_net [odb::dbNet_create $block scan_lockup_${index}_${latches}_q]
+      [$latch findITerm Q] connect $previous_net
+      incr latches
+    }
+    foreach inst $group {
+      [$inst findITerm SI] connect $previous_net
+      set qn [$inst findITerm QN]
+      if { [$qn getNet] == "NULL" } {
+        set net [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+        $qn connect $net
+      }
+      set previous_net [$qn getNet]
+    }
+    set previous [lindex $group end]
   }
   # The RTL ties scan_out low until the chain is stitched.
   set tie_net [$scan_out getNet]
@@ -130,7 +199,8 @@ foreach flops $chains position [lsearch -all $::env(SCAN_ROOTS) *] {
     odb::dbInst_destroy $tie
     odb::dbNet_destroy $tie_net
   }
-  puts $report "chain $index: [llength $order] flops, scan_in\[$index\] -> [[lindex $order 0] getName] ... [[lindex $order end] getName] -> scan_out\[$index\]"
+  puts $report "chain $index: [llength $flops] flops, [llength $groups] clock groups, $latches lockup latches,\
+    scan_in\[$index\] -> [[lindex $groups 0 0] getName] ... [$previous getName] -> scan_out\[$index\]"
 }
 close $report
 puts [exec cat $report_dir/scan_chains.txt]
@@ -198,7 +268,10 @@ close $report
 puts [exec cat $report_dir/vt.txt]
 
 # DETAILED PLACEMENT
-detailed_placement
+# A repeater that the repair puts on a long wire over the middle of a lane lies up to 36 um
+# from the nearest row in x and 53 um in y, beyond the legalizer's default reach of 500 sites
+# and 100 rows (27 um), which failed one buffer in the top's first placement at 52.5%.
+detailed_placement -max_displacement {60 60}
 optimize_mirroring
 check_placement -verbose
 

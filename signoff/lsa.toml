@@ -75,6 +75,11 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "every register of the map is a 32-bit word at an address that is a multiple of 4, and the APB slave decodes apb_paddr[15:2] (interface, register map)"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock gate's flops to the next, added with the chains in placement"
+
 # SCAN
 
 [[inserted]]

@@ -104,6 +104,11 @@ what = "constant_output"
 names = ["cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
 reason = "read data above the lane's 28-bit registers is zero, since the top ORs every lane's answer into the APB word"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock gate's flops to the next, added with the chains in placement"
+
 # CROSSINGS
 
 [[crossing]]

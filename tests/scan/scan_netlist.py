@@ -21,6 +21,7 @@ TRANSPARENT = (
     ("DHL", "D", "Q", False),
 )
 SCAN_FLOP_PREFIX = "SDF"
+LATCH_PREFIXES = ("DLL", "DHL")
 
 
 class NetlistError(Exception):
@@ -317,12 +318,13 @@ class Design:
                 yield scope, name
 
     def next_stage(self, scope, net, polarity):
-        """Scan inputs and root ports reached from a net through buffers, inverters, latches."""
-        queue = [(scope, net, polarity)]
+        """Scan inputs and root ports reached from a net through buffers, inverters, latches,
+        each with the number of latches on the way."""
+        queue = [(scope, net, polarity, 0)]
         seen = set()
         found = []
         while queue:
-            scope, net, polarity = queue.pop()
+            scope, net, polarity, latches = queue.pop()
             if (scope, net) in seen:
                 continue
             seen.add((scope, net))
@@ -333,33 +335,36 @@ class Design:
                     parent = self.module_at(scope[:-1])
                     outer = parent.instances[scope[-1]].pins.get(boundary[0])
                     if outer is not None:
-                        queue.append((scope[:-1], outer, polarity))
+                        queue.append((scope[:-1], outer, polarity, latches))
                 elif boundary[0].startswith("scan_out["):
-                    found.append(("port", scope, boundary[0], polarity))
+                    found.append(("port", scope, boundary[0], polarity, latches))
             for name, pin in module.connections.get(net, []):
                 instance = module.instances[name]
                 if instance.cell in self.modules:
                     child = self.modules[instance.cell]
                     if child.directions.get(pin.split("[")[0]) == "input":
-                        queue.append((scope + (name,), pin, polarity))
+                        queue.append((scope + (name,), pin, polarity, latches))
                     continue
                 if instance.cell.startswith(SCAN_FLOP_PREFIX):
                     if pin == "SI":
-                        found.append(("flop", scope, name, polarity))
+                        found.append(("flop", scope, name, polarity, latches))
                     continue
                 arc = transparent_arc(instance.cell)
                 if arc is not None and pin == arc[0] and arc[1] in instance.pins:
-                    queue.append((scope, instance.pins[arc[1]], polarity ^ arc[2]))
+                    latch = instance.cell.startswith(LATCH_PREFIXES)
+                    queue.append((scope, instance.pins[arc[1]], polarity ^ arc[2], latches + latch))
         return found
 
     def trace(self, chain):
-        """Flops of a chain from scan_in[chain] to scan_out[chain] and the chain's polarity."""
+        """Flops of a chain from scan_in[chain] to scan_out[chain], the chain's polarity and
+        the number of latches on it."""
         start = f"scan_in[{chain}]"
         root = self.modules[self.root]
         if root.port_bits.get(start, (None, None))[1] != "input":
             raise NetlistError(f"{self.root} has no input {start}")
         flops = []
         members = set()
+        latches = 0
         scope, net, polarity = (), start, 0
         while True:
             found = self.next_stage(scope, net, polarity)
@@ -369,11 +374,12 @@ class Design:
                     raise NetlistError(f"chain {chain} ends {where} without reaching a scan input or scan_out")
                 ends = ", ".join("/".join(item[1] + (item[2],)) for item in found[:4])
                 raise NetlistError(f"chain {chain} branches {where} to {len(found)} ends ({ends})")
-            kind, scope, name, polarity = found[0]
+            kind, scope, name, polarity, passed = found[0]
+            latches += passed
             if kind == "port":
                 if name != f"scan_out[{chain}]":
                     raise NetlistError(f"chain {chain} leaves at {name}")
-                return flops, polarity
+                return flops, polarity, latches
             if (scope, name) in members:
                 raise NetlistError(f"chain {chain} loops at {'/'.join(scope + (name,))}")
             members.add((scope, name))

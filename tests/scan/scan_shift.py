@@ -38,15 +38,17 @@ def chain_owner(level, chain):
 
 
 def read_report(path):
+    """Flops of each chain, and its lockup latches where the report gives them."""
     counts = {}
     with open(path) as handle:
         for line in handle:
             if not line.strip():
                 continue
-            match = re.match(r"chain (\d+): (\d+) flops,", line)
+            match = re.match(r"chain (\d+): (\d+) flops,(?: \d+ clock groups, (\d+) lockup latches,)?", line)
             if not match:
                 raise scan_netlist.NetlistError(f"{path}: cannot read line '{line.strip()}'")
-            counts[int(match.group(1))] = int(match.group(2))
+            latches = None if match.group(3) is None else int(match.group(3))
+            counts[int(match.group(1))] = (int(match.group(2)), latches)
     if not counts:
         raise scan_netlist.NetlistError(f"{path} lists no chain")
     return counts
@@ -90,14 +92,18 @@ class Run:
         counts = {module: read_report(path) for module, path in self.reports.items()}
         for chain in range(width):
             module, index, scope = chain_owner(self.level, chain)
-            entry = {"report": counts.get(module, {}).get(index), "scope": scope, "error": None,
-                     "flops": None, "polarity": None}
+            report, reported_latches = counts.get(module, {}).get(index, (None, None))
+            entry = {"report": report, "scope": scope, "error": None, "flops": None, "polarity": None,
+                     "latches": None}
             if entry["report"] is None:
                 entry["error"] = f"no count for chain {index} in the {module} chain report"
             try:
-                flops, polarity = self.design.trace(chain)
+                flops, polarity, latches = self.design.trace(chain)
                 entry["flops"] = flops
                 entry["polarity"] = polarity
+                entry["latches"] = latches
+                if reported_latches is not None and latches != reported_latches and entry["error"] is None:
+                    entry["error"] = f"{latches} lockup latches traced, {reported_latches} in the chain report"
                 strays = [flop for flop in flops if flop[0] != scope]
                 if strays and entry["error"] is None:
                     where = "/".join(strays[0][0] + (strays[0][1],))
@@ -243,6 +249,8 @@ class Run:
             expectation = f"expected {report if report is not None else '?'}"
             if expected_polarity is not None:
                 expectation += f" {polarity_name(expected_polarity)}"
+            if entry["latches"]:
+                expectation += f", {entry['latches']} lockup latches"
             verdict = "FAIL (" + "; ".join(reasons) + ")" if reasons else "PASS"
             line = f"chain {chain:2d}: {seen}, {expectation}, {verdict}"
             if reasons:
@@ -304,7 +312,8 @@ def main():
     parser.add_argument("level", choices=sorted(LEVELS))
     parser.add_argument("netlists", nargs="*", help="gate netlists of the level and of its blocks")
     parser.add_argument("--chains", action="append", default=[], metavar="MODULE=FILE",
-                        help="chain report of a level (default build/MODULE/reports/scan_chains.txt)")
+                        help="chain report of a level (default reports/scan_chains.txt beside its netlist, "
+                             "else build/MODULE/reports/scan_chains.txt)")
     parser.add_argument("--out", help="build folder (default build/scan_sim/LEVEL)")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, help="seconds for each netlist run (lane 1800, top 7200)")
@@ -316,8 +325,13 @@ def main():
     timeout = arguments.timeout or settings["timeout"]
     netlists = [os.path.abspath(path) for path in (arguments.netlists or
                                                     [os.path.join(ROOT, path) for path in settings["netlists"]])]
+    # A netlist's own chain report, in the reports folder beside it, comes before the level's.
     reports = {module: os.path.join(ROOT, "build", module, "reports", "scan_chains.txt")
                for module in settings["reports"]}
+    for module, path in zip(settings["reports"], netlists):
+        beside = os.path.join(os.path.dirname(path), "reports", "scan_chains.txt")
+        if os.path.isfile(beside):
+            reports[module] = beside
     for item in arguments.chains:
         module, _, path = item.partition("=")
         if module not in settings["reports"] or not path:
@@ -332,6 +346,7 @@ def main():
         print("scan_shift: FAIL")
         return 1
     print(f"scan_shift: {level}, netlists {' '.join(netlists)}")
+    print(f"chain reports: {' '.join(reports.values())}")
 
     # GOOD NETLIST AND SELF-CHECK
     # The broken copy is made from the traced good netlist, and both then simulate side by side.
