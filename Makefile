@@ -18,6 +18,7 @@ CTS_GATE_TREE_MIN :=
 CTS_BALANCE       :=
 CTS_BALANCE_ROOT  :=
 CTS_BALANCE_ALIGN :=
+CTS_BALANCE_PINS  :=
 HOLD_MARGIN_SHIFT_PS :=
 ROUTE_ALLOW_CONGESTION :=
 MAX_FANOUT :=
@@ -51,7 +52,7 @@ BLOCK_TT_LIBS := $(call block_views,_tt.lib)
 export DESIGN FLOW_HOME BUILD_DIR REPORT_DIR SDC_DIR THREADS RTL_FILES MACRO_CELLS MACRO_LEFS MACRO_LIBS
 export CLOCK_PERIOD_PS CORE_UTILIZATION CORE_ASPECT MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_LAYER
 export CTS_BUFFERS CTS_VT CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_ROOT_CELLS CTS_BLOCK_CLOCKS CTS_OPTIONS \
-  CTS_CLOCK_NETS CTS_GATE_TREE_MIN CTS_BALANCE CTS_BALANCE_ROOT CTS_BALANCE_ALIGN
+  CTS_CLOCK_NETS CTS_GATE_TREE_MIN CTS_BALANCE CTS_BALANCE_ROOT CTS_BALANCE_ALIGN CTS_BALANCE_PINS
 export HOLD_CELLS ROUTE_ITERATIONS DETAIL_ROUTE_ITERATIONS HOLD_MARGIN_PS HOLD_MARGIN_SHIFT_PS MAX_FANOUT ROUTE_ALLOW_CONGESTION ROUTE_ADJUSTMENT FINISH_FROM ABSTRACT_FROM
 export MODES PLACE_MODE SCAN_ROOTS SCAN_NO_END PLACE_DENSITY ABSTRACT_MODE SLVT_SHARE_PCT SLVT_KEEP_SLACK_PS
 export BLOCKS BLOCK_LEFS BLOCK_SS_LIBS BLOCK_FF_LIBS BLOCK_TT_LIBS SYNTH_PARAMETERS SCAN_FIRST_CHAIN
@@ -85,7 +86,7 @@ cts: $(BUILD_DIR)/5_1_cts.odb
 repair: $(BUILD_DIR)/5_cts.odb
 groute: $(BUILD_DIR)/6_groute.odb
 route: $(BUILD_DIR)/6_route.odb
-eco: $(BUILD_DIR)/6_eco.odb
+eco: $(BUILD_DIR)/6_eco.odb $(REPORT_DIR)/6_eco_timing.txt
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 final-image: $(REPORT_DIR)/final.png
@@ -121,7 +122,7 @@ SETTINGS_place     = $(PLACE_MODE) | $(PLACE_DENSITY) | $(SLVT_SHARE_PCT) | $(SL
 SETTINGS_cts       = $(CTS_BUFFERS) | $(CTS_VT) | $(CTS_CLUSTER_SIZE) | $(CTS_CLUSTER_DIAMETER) | $(CTS_ROOT_CELLS)$(if \
   $(CTS_BLOCK_CLOCKS), | $(CTS_BLOCK_CLOCKS))$(if $(CTS_OPTIONS), | $(CTS_OPTIONS))$(if \
   $(CTS_CLOCK_NETS), | $(CTS_CLOCK_NETS) $(CTS_GATE_TREE_MIN))$(if \
-  $(CTS_BALANCE), | balance $(CTS_BALANCE) $(CTS_BALANCE_ROOT) $(CTS_BALANCE_ALIGN))
+  $(CTS_BALANCE), | balance $(CTS_BALANCE) $(CTS_BALANCE_ROOT) $(CTS_BALANCE_ALIGN) $(CTS_BALANCE_PINS))
 SETTINGS_repair    = $(MODES) | $(HOLD_MARGIN_PS)$(if $(HOLD_CELLS), | $(HOLD_CELLS))$(if $(HOLD_MARGIN_SHIFT_PS), | $(HOLD_MARGIN_SHIFT_PS))$(if \
   $(MAX_FANOUT), | fanout $(MAX_FANOUT))
 SETTINGS_detail_route = $(ROUTE_THREADS)$(if $(DETAIL_ROUTE_ITERATIONS), | $(DETAIL_ROUTE_ITERATIONS) passes)
@@ -212,9 +213,17 @@ $(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_route.odb flow/eco.tcl flow/detail_route.
 	done; \
 	$(call run,ROUTE_FROM=$$from ROUTE_TO=6_eco THREADS=$(ROUTE_THREADS) $(OPENROAD_ROUTE) flow/detail_route.tcl,6_4_eco_route)
 
+# The ECO's slack on its own detailed route, extracted, beside its repair sessions' figures
+$(REPORT_DIR)/6_eco_timing.txt: $(BUILD_DIR)/6_eco.odb flow/eco_report.tcl
+	for mode in $(ECO_MODES); do \
+	  $(call run,ECO_MODE=$$mode $(OPENROAD) flow/eco_report.tcl,6_5_eco_report_$$mode); \
+	done
+	cat $(foreach mode,$(ECO_MODES),$(REPORT_DIR)/6_eco_timing_$(mode).txt) > $@
+
 # FILLERS AND OUTPUTS
 # FINISH_FROM names the routed database: the detailed route, or the last ECO on it.
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/$(FINISH_FROM).odb flow/finish.tcl
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/$(FINISH_FROM).odb flow/finish.tcl $(if $(filter 6_eco,$(FINISH_FROM)),| \
+  $(REPORT_DIR)/6_eco_timing.txt)
 	$(call run,$(OPENROAD) flow/finish.tcl,7_finish)
 
 # GDS
@@ -231,6 +240,53 @@ $(BUILD_DIR)/abstract/$(DESIGN).lef: $(BUILD_DIR)/$(ABSTRACT_FROM).odb flow/abst
 
 $(BUILD_DIR)/abstract/$(DESIGN)_%.lib: $(BUILD_DIR)/$(ABSTRACT_FROM).odb flow/abstract.tcl $(SDC_FILES)
 	$(call run,ABSTRACT_CORNER=$* $(OPENROAD) flow/abstract.tcl,5_abstract_$*)
+
+# HAND-OFF VIEWS
+# The block and its lane partition for chip integration, from the final layouts in
+# HANDOFF_TOP_FROM and HANDOFF_LANE_FROM, into HANDOFF_DIR/NAME. LEF, Liberty and SPEF come
+# from the abstract stage in a scratch folder that links the layout, which make takes as it
+# stands (-o) and never rebuilds. The top's Liberty times the lanes by the lane's hand-off
+# views. Each mode's SDC is written by OpenSTA after the mode is read on the built tree, and
+# read back in a new session, which must give the same slack (scripts/handoff_sdc.tcl).
+HANDOFF_DIR       ?= build/handoff
+HANDOFF_LANE_FROM ?= build/lsa_lane
+HANDOFF_TOP_FROM  ?= build/lsa
+HANDOFF_MODES     := hs hr shift
+HANDOFF_LANE       = $(HANDOFF_DIR)/lsa_lane/lsa_lane
+HANDOFF_LANE_VIEWS = BLOCK_LEFS=$(HANDOFF_LANE).lef BLOCK_SS_LIBS=$(HANDOFF_LANE)_ss.lib \
+  BLOCK_TT_LIBS=$(HANDOFF_LANE)_tt.lib BLOCK_FF_LIBS=$(HANDOFF_LANE)_ff.lib
+handoff_make = env -u RTL_FILES -u SDC_DIR -u BUILD_DIR $(MAKE) --no-print-directory
+
+# $(1) design, $(2) its layout folder, $(3) settings for its make
+define handoff_views
+	ls $(addprefix $(2)/final,.odb .gds .v) > /dev/null
+	rm -rf $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/work/$(1)
+	mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/work/$(1)/logs
+	ln -s $(abspath $(2))/final.odb $(HANDOFF_DIR)/work/$(1)/final.odb
+	$(handoff_make) DESIGN=$(1) BUILD_DIR=$(HANDOFF_DIR)/work/$(1) ABSTRACT_FROM=final ABSTRACT_MODE=views $(3) \
+	  -o $(HANDOFF_DIR)/work/$(1)/final.odb abstract
+	for mode in $(HANDOFF_MODES); do \
+	  for step in write check; do \
+	    log=$(HANDOFF_DIR)/work/$(1)/logs/handoff_sdc_$${mode}_$$step.log; \
+	    HANDOFF_MODE=$$mode HANDOFF_STEP=$$step $(handoff_make) DESIGN=$(1) BUILD_DIR=$(HANDOFF_DIR)/work/$(1) $(3) \
+	      $$( [ $$step = check ] && echo SDC_DIR=$(HANDOFF_DIR)/work/$(1)/sdc ) openroad SCRIPT=scripts/handoff_sdc.tcl \
+	      > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	    grep -E "^$$mode setup|^read back" $$log; \
+	  done; \
+	  cp $(HANDOFF_DIR)/work/$(1)/sdc/$$mode.sdc $(HANDOFF_DIR)/$(1)/$(1)_$$mode.sdc; \
+	done
+	cp $(addprefix $(HANDOFF_DIR)/work/$(1)/abstract/$(1),.lef _ss.lib _tt.lib _ff.lib _ss.spef _tt.spef _ff.spef) \
+	  $(HANDOFF_DIR)/$(1)/
+	cp $(2)/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	cp $(2)/final.v $(HANDOFF_DIR)/$(1)/$(1).v
+	$(PYTHON) scripts/handoff_contents.py $(HANDOFF_DIR)/$(1) $(1) | tee $(HANDOFF_DIR)/$(1)/contents.txt
+endef
+
+.PHONY: handoff
+handoff: MAKEOVERRIDES :=
+handoff:
+	$(call handoff_views,lsa_lane,$(HANDOFF_LANE_FROM),)
+	$(call handoff_views,lsa,$(HANDOFF_TOP_FROM),$(HANDOFF_LANE_VIEWS))
 
 # LAYOUT PICTURE
 # OpenROAD's save_image wrote nothing here without a display (GUI-0078), so KLayout draws

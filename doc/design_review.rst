@@ -172,3 +172,97 @@ Weaknesses found by reasoning
   inside that cycle leaves the lanes on different swath parities, and every later line is
   discarded as misaligned until the next ``rst_sensor_n``. The interface note asks for the
   first swath start to come at least 12 lane cycles after the release. No fix is in the design.
+
+Review of the first full pass
+-----------------------------
+
+The first layout of both levels to GDS (run top-route-3) was reviewed against its reports. Each
+finding is fixed at its cause where a fix is named, and the last column names the run or test
+that shows the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - ``clk_core`` reaches the top's flops at 552.9 ps at SS against 350 ps, and its skew over
+       both levels is 111.7 ps at SS and 125.0 ps at FF against 100 ps. The tree was never
+       budgeted for insertion.
+     - high
+     - A budget per segment in the specification (Clock budgets). The lane's two ``clk_core``
+       gates are sized up (lane registers 240 to 260 ps from the pin, 250 to 280 before). Two
+       tree changes were measured worse at the clock tree stage (test mux at the port, gates at
+       their flops). The trunk stays open.
+     - tree stage of run top-route-4; flat figures not yet measured on a new routed top
+   * - R-2
+     - Flat hold misses by up to 35.4 ps at FF on the sensor inputs, while the top's sign-off,
+       timed by the lane's Liberty view, sees none.
+     - high
+     - The view's session extracted the wires but never read them back, so every arc was
+       timed without wires (43 ps of the 55 ps), and the model set the derates aside (13 ps).
+       The views now read their SPEF back and time each check again with the derates, over
+       the pin slews that the top gives. The lane outputs' hold stays up to 26 ps optimistic.
+     - ``make view-check`` and ``make test-view-check``, run lane-route-5
+   * - R-3
+     - Eight sensor references for one ``clk_hs`` and one ``clk_hr`` port leave the spread of
+       the top's sensor trees out of the budget.
+     - medium
+     - One reference, the lane clock pin nearest the mean arrival, for all eight groups, and the
+       eight pins of each sensor clock balanced by the tree.
+     - run top-route-4 (sign-off and flat timing)
+   * - R-4
+     - Setup misses by 52.7 ps from the hub's bank register to the readback register at the
+       west end of the spine.
+     - high
+     - The bank passes one register per column along the spine. Column j follows a swap 4 - j
+       cycles late, which no access or line can see.
+     - bench run ``apb`` (region writes across every line-end phase, a line admitted in the
+       swap cycle) and the bank copy assertion; a fresh review of the change found no design
+       fault, only that the bench had missed those two cases
+   * - R-5
+     - Route violations, two shorts to the supply and two M6 markers in the free strip at the
+       east edge of lanes 6 and 7.
+     - high
+     - Every free strip between a lane's obstruction and its outline (east, west and far edge
+       of every lane) is obstructed before global routing.
+     - not yet shown: runs top-route-4 and top-route-5 stopped at global route, where the
+       obstructed margins raised the overflow where lanes 6 and 7 meet the east column
+   * - R-6
+     - Top utilization 47.7% against 52%, die 73,787 um2 against the goal of 73,000 um2.
+     - medium
+     - The south strip is sized from what it held (7 rows), the SRAM pin access to 3 um, and
+       the east column from the utilization.
+     - floorplan report of run top-route-4 (72,918.6 um2, 52.5%); that floorplan did not
+       route, so the die goal is still open
+   * - R-7
+     - Chain 16's input is bounded against ``pclk`` as well as ``clk_core``, so its hold cannot
+       be repaired.
+     - low
+     - Each chain port is constrained against the clock of the registers that it meets.
+     - chain 16's hold reads +34.8 ps on top-route-3's layout with the new constraints; run
+       top-route-4 after the repair
+   * - R-8
+     - 1,314 hold cells on the region table's scan paths, where chains change clock gate at two
+       flops in three.
+     - medium
+     - Chains ordered by clock gate, with a lockup latch at each change of gate.
+     - hold cells after the repair 3,417 (top-route-3) to 1,874 (top-route-4); scan shift
+       on a repaired top and on the lane's final netlist (run lane-route-5)
+   * - R-9
+     - The ECO's setup repair (+8.9 ps estimated) was lost in the detailed route after it.
+     - medium
+     - The ECO stage reports its result on its own routed and extracted layout
+       (``reports/6_eco_timing.txt``). On top-route-3's ECO it shows hr setup at -50.1 ps
+       before, +8.9 ps estimated and -52.7 ps routed. The likely cause, not yet checked, is
+       that nets which the repair creates have no parasitics in the extraction that it reads.
+     - ``reports/6_eco_timing.txt`` of top-route-3; the ECO of a new routed top not yet run
+   * - R-10
+     - The lane's bench could start its resets low from a random power-up state.
+     - low
+     - The lane is tested in the top's bench, whose resets start high since commit 2c5e62c.
+     - lane gate simulation, run lane-route-5

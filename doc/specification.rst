@@ -287,13 +287,61 @@ faster clock.
 
 Port budgets count from the mean clock arrival at the registers behind the ports, and the
 chip's clock tree is balanced to the insertion delay that the block publishes. At the top the
-sensor clocks reach no register of the top's own, so the budget of sensor group N, and of lane
-N's lane clock chain in ``hs`` and ``hr``, counts from lane N's ``clk_hs`` or ``clk_hr`` pin.
-The lane's Liberty view then holds the lane's own insertion delay and the setup and hold of its
-registers behind the pin. Counted from the top's clock port instead, the sensor inputs' hold
-repair had to cover the top's tree to the lanes as well. In ``shift`` the scan clock reaches the
+sensor clocks reach no register of the top's own, so in ``hs`` and ``hr`` one sensor budget
+counts, for all eight groups and the lanes' lane clock chains, from the lane clock pin whose
+arrival lies nearest the mean of the eight at every corner. The lane's Liberty view holds the
+lane's own insertion delay and the setup and hold of its registers behind the pin. The top's
+tree balances the eight pins of each sensor clock to the latest one, so that the spread between
+lanes stays inside the budget. Counted from the top's clock port instead, the sensor inputs'
+hold repair had to cover the top's tree to the lanes as well. In ``shift`` the scan clock reaches the
 top's registers, its budgets count from them, and the lanes' scan clock tree is balanced so that
 the lanes' registers meet the top's.
+
+Clock budgets
+~~~~~~~~~~~~~
+
+The requirements allow ``clk_core`` 350 ps of insertion at the top's flops and 100 ps of skew
+over the flops of both levels. The lanes' ``clk_core`` registers therefore must arrive at most
+100 ps after the top's earliest flop, and the top's flops at most 350 ps after the port. We split
+the path at the slow corner (SS) as below, with the fast corner (FF) at about 0.6 times the
+figure. The last column is the built tree of run top-route-3, before this budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Budget, SS
+     - Built, SS (top-route-3)
+   * - port to the top's test mux output
+     - 60 ps
+     - 148 ps
+   * - test mux to the clock gates' and ungated leaf buffers' inputs
+     - 150 ps
+     - 250 to 420 ps
+   * - gate or leaf buffer and the last level to the top's flops
+     - 120 ps
+     - 90 to 130 ps
+   * - top's flops from the port
+     - 330 to 350 ps
+     - 381 to 553 ps
+   * - port to the lanes' ``clk_core`` pins
+     - 200 ps
+     - 255 to 263 ps
+   * - lane pin to the lane's ``clk_core`` registers
+     - 230 ps
+     - 209 to 273 ps
+   * - lanes' ``clk_core`` registers from the port
+     - at most 430 ps
+     - 464 to 536 ps
+
+The top's tree is balanced to one target for all of its groups, and the lanes' pins are delayed
+to the same target less the lane's own insertion, so that the lanes' registers meet the top's.
+The built tree misses the trunk budget. The clock gates' inputs see the clock 390 to 560 ps
+after the port, because the port lies 170 um from the middle of the top's sinks, the test mux is
+moved by the tree builder to that middle and driven over the whole distance, and the gates of
+the adder chain, with 148 to 172 flops each, sit in the channels 50 um south of their flops.
+Inside the lane the two ``clk_core`` gates set the insertion, and the ungated registers are
+delayed by a chain of eight buffers to meet them.
 
 Resets
 ------
@@ -365,10 +413,15 @@ to 12 um, as are the 4 um channels between columns.
   The figure is derived again from the first synthesis.
 - South edge, west to east: sensor groups 0 to 3, ``clk_hs`` and ``clk_hr``, sensor groups 4 to
   7, ``pos_value``, ``out_*``. Column j's groups lie under column j, lane 2j's in the west half.
-  A strip of about 4 um between the south edge and the lanes holds the sensor port buffers and
-  the bus jogs. Both buses of a column rise on M7 over the south lane.
+  A strip of seven rows (1.89 um) between the south edge and the lanes holds the sensor port
+  buffers, their hold cells and the bus jogs. In run top-route-3 its 15 rows held 267 um2 of
+  cells, 22% of the strip. Both buses of a column rise on M7 over the south lane.
 - North edge: ``clk_core`` above the channel between columns 2 and 3, then ``pclk``, scan, resets
-  and test, and the APB group at the east end.
+  and test. The APB group lies over the east column, above the APB slave.
+- The east column is sized for 52.5% over the top's regions, with at least 3 um of rows in front
+  of the map SRAMs' pins (186 um2 of cells stood in the 4 um strip of run top-route-3). With
+  these two sizes the die comes to 72,919 um2, within the goal of 73,000 um2, but the global
+  route of run top-route-4 did not converge where the east column meets lanes 6 and 7.
 - ``clk_hs`` and ``clk_hr`` rise in the centre channel to the spine and branch as a balanced tree
   to the eight lane clock pins.
 - East column: the two map SRAMs north of the spine, pin edges facing west; the line controller

@@ -15,6 +15,8 @@
 #     moves the clock pin of a gate that is still late up the tree, one gate to a net.
 #   balance_block_root ROOT_BUFFER INSERTION_PS TARGET_PS TOLERANCE_PS CELL STAGE_PS
 #     delays the hardened blocks' tree so that their registers meet the same target.
+#   balance_block_pins PORT TOLERANCE_PS CELL STAGE_PS
+#     delays each early block clock pin below a port to the latest one.
 #
 # Arrivals are late arrivals of the rising edge at the slow corner, from placement parasitics.
 
@@ -389,4 +391,64 @@ proc block_insertion { lib pin } {
     lappend values $value
   }
   return [expr { ([lindex $values 0] + [lindex $values 1]) / 2.0 }]
+}
+
+# The block clock pins that a port's tree reaches, through its buffers
+proc balance_port_block_pins { port } {
+  set pins {}
+  set frontier [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while { [llength $frontier] > 0 } {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        if { [balance_is_buffer [$iterm getInst]] } {
+          lappend next [[[$iterm getInst] findITerm Y] getNet]
+        } elseif { [[[$iterm getInst] getMaster] isBlock] } {
+          lappend pins $iterm
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $pins
+}
+
+# Sensor clocks are timed against one reference pin among the blocks' pins, so each early
+# pin gets a chain of its own up to the latest. A mode may hold some pins low, and the
+# balance lifts that for its own measurement.
+proc balance_block_pins { port tolerance master_name stage } {
+  set pins [balance_port_block_pins $port]
+  set sta_pins [lmap iterm $pins {
+    sta::get_port_pin_error pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }]
+  set held {}
+  foreach pin $sta_pins {
+    if { [sta::pin_case_logic_value $pin] in {0 1} } {
+      lappend held $pin [sta::pin_case_logic_value $pin]
+      unset_case_analysis $pin
+    }
+  }
+  balance_update
+  set arrivals [lmap iterm $pins { balance_arrival $iterm }]
+  if { "" in $arrivals || [llength $pins] == 0 } {
+    error "clock balance $port: a block pin has no arrival"
+  }
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set added 0
+  foreach iterm $pins arrival $arrivals {
+    set short [expr { $latest - $arrival }]
+    set stages [expr { $short < $tolerance ? 0 : max(1, int(round($short / $stage))) }]
+    if { $stages > 0 } {
+      balance_chain [list $iterm] $stages $master_name $master_name clock_balance
+      incr added $stages
+    }
+  }
+  puts [format "clock balance %s: %d block pins from %.1f to %.1f ps, %d buffers added" $port \
+    [llength $pins] [tcl::mathfunc::min {*}$arrivals] $latest $added]
+  foreach {pin value} $held {
+    set_case_analysis $value $pin
+  }
 }

@@ -193,6 +193,10 @@ if { [env_list CTS_BALANCE] != "" } {
     balance_block_root ${port}_blocks_root [block_insertion $lib $port] $target 15 $delay_cell 20
   }
 
+  foreach port [env_list CTS_BALANCE_PINS] {
+    balance_block_pins $port 8 $delay_cell 15
+  }
+
   # Trees that CTS_BALANCE_ALIGN names are delayed as a whole to the same target, by a chain
   # between the root net and its loads.
   foreach name [env_list CTS_BALANCE_ALIGN] {

@@ -87,7 +87,7 @@ foreach inst [$block getInsts] {
     incr changed
   }
 }
-detailed_placement
+detailed_placement -max_displacement {60 60}
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] == "LOCKED" && ![[$inst getMaster] isBlock] } {
     $inst setPlacementStatus PLACED

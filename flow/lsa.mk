@@ -12,8 +12,10 @@ CLOCK_PERIOD_PS := 1000
 
 # FLOORPLAN
 # The die is set by the lane columns. Utilization is counted over the top's own regions
-# (spine, east column and south strip), from cells, taps and the three SRAMs.
-CORE_UTILIZATION := 52
+# (spine, east column and south strip), from cells, taps and the three SRAMs. At 52% the
+# die came to 73,004 um2 once the bank chain along the spine had added 31 um2 of cells, so
+# the regions are sized at 52.5%, which gives 72,919 um2 (run top-route-4).
+CORE_UTILIZATION := 52.5
 MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M7
 PIN_LAYER        := M7
@@ -30,7 +32,10 @@ SCAN_ROOTS := u_test_core u_test_pclk
 SCAN_NO_END := *stage1_meta*
 
 # PLACEMENT
-PLACE_DENSITY      := 0.60
+# With the top's regions at 52%, the global placer diverged at a target density of 0.60 and
+# 0.65 (overflow back from 0.16 to 0.9 after the first timing-driven repair) and converged at
+# 0.55.
+PLACE_DENSITY      := 0.55
 SLVT_SHARE_PCT     := 35
 SLVT_KEEP_SLACK_PS := 100
 
@@ -64,6 +69,10 @@ CTS_BALANCE_ROOT   := core_clock
 # clk_core only through bounded crossings, but in shift both trees carry the scan clock, and
 # the APB registers ahead of the core's took 912 hold buffers there (run top-cts-3).
 CTS_BALANCE_ALIGN  := apb_clock
+# The sensor ports count from one lane clock pin (the SDC's sensor_reference), so the
+# eight lanes' pins of each sensor clock are balanced to the latest. They spread by 20 ps at
+# the slow corner (run top-route-3).
+CTS_BALANCE_PINS   := clk_hs clk_hr
 
 # ROUTING
 # Hold repair keeps 10 ps beyond the uncertainty, for the few ps by which a block's hold
@@ -87,6 +96,7 @@ ROUTE_ALLOW_CONGESTION := 1
 # (flow/eco.tcl), and finished from there.
 ECO_MODES        := hr shift hs
 FINISH_FROM      := 6_eco
-# Detailed routing of the whole top on eight threads, 20 passes at most (flow/detail_route.tcl)
-ROUTE_THREADS    := 8
+# Detailed routing of the whole top on twelve threads, 20 passes at most (flow/detail_route.tcl).
+# It runs alone on the machine's 15 cores; on eight threads a pass took two to three minutes.
+ROUTE_THREADS    := 12
 DETAIL_ROUTE_ITERATIONS := 20

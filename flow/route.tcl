@@ -46,9 +46,10 @@ set_block_class BLOCK
 # The slew margin covers the routed wire's excess over the estimate: one net of 64 loads
 # read 420 ps against the limit of 320 ps after routing (lane route 2).
 estimate_parasitics -global_routing
+# A repeater on a long wire over the middle of a lane may lie 53 um from a row (flow/place.tcl).
 repair_design -slew_margin 30
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {60 60}
 global_route -end_incremental -congestion_report_file $report_dir/6_groute_repair_design.rpt {*}$incremental
 
 estimate_parasitics -global_routing
@@ -57,7 +58,7 @@ hold_cells 1
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 30
 hold_cells 0
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {60 60}
 global_route -end_incremental -congestion_report_file $report_dir/6_groute_repair_timing.rpt {*}$incremental
 
 # ANTENNAS

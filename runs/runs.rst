@@ -169,6 +169,36 @@ the clocks are ideal. A dash means the stage was not reached, so the figure does
      - -
      - as in top-route-2
      - lane SIGNOFF PASS again
+   * - lane-route-5
+     - fe9694f
+     - ``lsa_lane``
+     - GDS and sign-off, SIGNOFF PASS
+     - +22.5
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - views timed with wires and derates; chains by clock gate, 2 lockup latches
+   * - top-route-4
+     - this commit
+     - ``lsa``
+     - global route (stopped, not converging)
+     - +6.7 (hs) after the repair; -213.2 at global route, repaired to -67.3
+     - 0
+     - +3.7 (hr) after the repair; -345.8 at global route
+     - 900 at the first route (10 in top-route-3)
+     - -
+     - die 72,918.6 um2, 52.5%; 1,874 hold cells after the repair (3,417 in top-route-3)
+   * - top-route-5
+     - this commit
+     - ``lsa``
+     - global route (stopped, not converging)
+     - -12.5 (hr) after the repair
+     - -
+     - +7.6 (hr) after the repair
+     - four rounds without an end
+     - -
+     - APB pins over the east column, clock rules on
 
 Records
 -------
@@ -192,3 +222,8 @@ Records
   tree aligned, the sensor budgets from the lanes' pins, the denser grid and the ECO on the
   routed database; flat hold misses that the lane's view hides.
 - ``make_signoff_1.rst``: ``make signoff`` from a clean checkout.
+- ``lane_route_5.rst``: the lane's Liberty views timed with their wires and derates, and its
+  chains ordered by clock gate; the lane is signed off again.
+- ``top_route_4.rst``: the fixes of the review of the first pass at the top; the floorplan for
+  the die goal and the obstructed lane margins leave the global route without convergence
+  (runs top-route-4 and top-route-5).

@@ -84,33 +84,70 @@ source /opt/signoff/sdc.tcl
 
 # SENSOR INTERFACE
 
-# Sensor group N feeds lane N alone. The sensor clocks reach no register of this level,
-# where at_mean_arrival would count from the clock port, so in hs and hr each group counts
-# from its own lane's clock pin, from which the lane's view times its registers. From the
-# port, the sensor inputs' hold repair had to cover the top's tree to the lanes as well
-# (about 80 ps at the fast corner), with 1,950 hold cells (run top-route-2). In shift the
-# scan clock reaches the top's registers, and the lanes' tree is balanced to them.
+# The sensor port budget is one for all eight groups. The sensor clocks reach no register
+# of this level, where at_mean_arrival would count from the clock port, so in hs and hr the
+# budget counts from the lane clock pin nearest the eight pins' mean arrival at every corner,
+# from which the lanes' view times their registers. The tree balances the eight pins
+# (flow/cts.tcl), and their spread is reported by scripts/targets.sh. From the port, the
+# sensor inputs' hold repair had to cover the top's tree to the lanes as well (about 80 ps at
+# the fast corner), with 1,950 hold cells (run top-route-2). In shift the scan clock reaches
+# the top's registers, and the lanes' tree is balanced to them.
 set lane_clock [dict get {hs clk_hs hr clk_hr shift scan_clk} $top_mode]
 set sensor_budget [dict get {hs 350 hr 560 shift 560} $top_mode]
-proc lane_reference { lane clock } {
+
+# Read flat, a lane's clock pin is hierarchical and has no arrival of its own, so its one
+# load, the lane's test mux, stands in.
+proc lane_clock_pin { lane clock } {
+    set pin [get_pins u_lane$lane/$clock]
+    if {[get_property $pin is_hierarchical]} {
+        set mux [dict get {clk_hs u_test_hs clk_hr u_test_hr scan_clk u_test_hs} $clock]
+        set pin [get_pins u_lane$lane/u_clock.$mux.u_cell/A1]
+    }
+    return $pin
+}
+
+proc sensor_reference { clock } {
     if {$clock eq "scan_clk"} {
         return [at_mean_arrival $clock]
     }
-    set pin [get_pins u_lane$lane/$clock]
-    # Read flat, the lane's pin is hierarchical and has no arrival of its own, so its one
-    # load, the lane's test mux, stands in.
-    if {[get_property $pin is_hierarchical]} {
-        set mux [dict get {clk_hs u_test_hs clk_hr u_test_hr} $clock]
-        set pin [get_pins u_lane$lane/u_clock.$mux.u_cell/A1]
+    # Before the tree, and in an early run, the clock stays ideal.
+    ::clock_arrival::measure $clock
+    if {![get_property [get_clocks $clock] is_propagated]} {
+        return [list -clock $clock]
     }
-    return [list -clock $clock -reference_pin $pin]
+    sta::worst_slack_cmd max
+    set arrivals {}
+    for {set lane 0} {$lane < 8} {incr lane} {
+        set pin [lane_clock_pin $lane $clock]
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {[dict exists $times $clock]} {
+            dict set arrivals $lane [dict get $times $clock]
+        }
+    }
+    if {[dict size $arrivals] != 8} {
+        error "sensor_reference: $clock reaches [dict size $arrivals] of the eight lane clock pins"
+    }
+    set corners [dict keys [dict get $arrivals 0]]
+    set ranked {}
+    dict for {lane times} $arrivals {
+        set off 0
+        foreach corner $corners {
+            set mean 0
+            dict for {other others} $arrivals {
+                set mean [expr {$mean + [dict get $others $corner] / 8.0}]
+            }
+            set off [expr {max($off, abs([dict get $times $corner] - $mean))}]
+        }
+        lappend ranked [list $off $lane]
+    }
+    set lane [lindex [lsort -real -index 0 $ranked] 0 1]
+    return [list -clock $clock -reference_pin [lane_clock_pin $lane $clock]]
 }
-for {set lane 0} {$lane < 8} {incr lane} {
-    set outside [lane_reference $lane $lane_clock]
-    set sensor_inputs [get_ports "sensor${lane}_*"]
-    set_input_delay {*}$outside -max $sensor_budget $sensor_inputs
-    set_input_delay {*}$outside -min 0 $sensor_inputs
-}
+
+set outside [sensor_reference $lane_clock]
+set sensor_inputs [get_ports "sensor*"]
+set_input_delay {*}$outside -max $sensor_budget $sensor_inputs
+set_input_delay {*}$outside -min 0 $sensor_inputs
 
 # POSITION AND OUTPUT STREAM
 
@@ -141,34 +178,28 @@ set_output_delay {*}$outside -min 0 $apb_outputs
 # Chains 0 to 15 are the lanes' own, the lane clock chain first, and chains 16
 # and 17 are the top's, stitched over the clk_core and pclk trees. In the
 # functional modes the chain ports carry no data but stay wired to the end
-# flops, so they stay constrained against their chains' clocks, with 200 ps
-# outside. The lane's own clock-to-output at a chain port is about 370 ps at
+# flops, so each stays constrained against the clock of the registers that it
+# meets, with 200 ps outside. Constrained against both top clocks, chain 16's
+# input was bounded by pclk as well, and its hold could not be repaired
+# (run top-route-3). The lane's own clock-to-output at a chain port is about 370 ps at
 # the slow corner, its clock tree included: with half the period outside,
-# the lanes' chain outputs missed by up to 187 ps in hs (run top-cts-2). A
-# lane clock chain counts from its lane's clock pin, as the sensor inputs do.
+# the lanes' chain outputs missed by up to 187 ps in hs (run top-cts-2). The
+# lane clock chains count from the sensor inputs' reference.
 set scan_outside [expr {$functional ? 200 : 4000}]
 if {$functional} {
+    set sensor_outside [sensor_reference $lane_clock]
     for {set chain 0} {$chain < 18} {incr chain} {
-        if {$chain >= 16} {
-            set clocks {clk_core pclk}
-        } elseif {$chain % 2} {
-            set clocks clk_core
+        if {$chain == 17} {
+            set outside [at_mean_arrival pclk]
+        } elseif {$chain == 16 || $chain % 2} {
+            set outside [at_mean_arrival clk_core]
         } else {
-            set clocks $lane_clock
+            set outside $sensor_outside
         }
-        set add {}
-        foreach clock $clocks {
-            if {$clock eq $lane_clock} {
-                set outside [lane_reference [expr {$chain / 2}] $clock]
-            } else {
-                set outside [at_mean_arrival $clock]
-            }
-            set_input_delay {*}$outside {*}$add -max $scan_outside [get_ports "scan_in\[$chain\]"]
-            set_input_delay {*}$outside -add_delay -min 0 [get_ports "scan_in\[$chain\]"]
-            set_output_delay {*}$outside {*}$add -max $scan_outside [get_ports "scan_out\[$chain\]"]
-            set_output_delay {*}$outside -add_delay -min 0 [get_ports "scan_out\[$chain\]"]
-            set add -add_delay
-        }
+        set_input_delay {*}$outside -max $scan_outside [get_ports "scan_in\[$chain\]"]
+        set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
+        set_output_delay {*}$outside -max $scan_outside [get_ports "scan_out\[$chain\]"]
+        set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
     }
 } else {
     set outside [at_mean_arrival scan_clk]

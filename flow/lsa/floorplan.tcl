@@ -90,9 +90,11 @@ set columns_width [expr { 4 * $lane_width + 3 * $channel }]
 # snapped down to whole rows.
 set spine [snap_down 12.0 $row_height]
 
-# The south strip holds the sensor port buffers and the jog of each column's second
-# sensor bus, about 4 um of whole rows.
-set strip [snap 4.0 $row_height]
+# The south strip holds the sensor port buffers, their hold cells and the jog of each
+# column's second sensor bus. In run top-route-3 its 15 rows (4.05 um) held 267 um2 of
+# cells, 22% of the strip. Seven rows give 565 um2, under half full, with room for the
+# sensor inputs' hold cells and 52 M2, 39 M4 and 29 M6 tracks for the 34 jogging wires.
+set strip [expr { 7 * $row_height }]
 
 # Lanes keep the top's rails and cells two rows off their outline, the SRAMs their
 # own 2 um keep-out.
@@ -108,12 +110,13 @@ set margin_east 0.540
 
 # EAST COLUMN WIDTH
 # The map SRAM sits flush with the core's east edge, its pins facing west, with its halo
-# and a pin access strip of at least 4 um (hold buffers on the inputs) in front of it.
-# The column is widened beyond that only when the top's regions need more area for the
-# target utilization, the spine and the strip being fixed by the lanes.
+# and a pin access strip of at least 3 um in front of it. In run top-route-3 the 4 um strip
+# in front of the maps held 186 um2 of cells (hold cells and buffers on the SRAM inputs,
+# 139 of them delay cells) over 400 um2. The column is sized for the target utilization,
+# the spine and the strip being fixed by the lanes, and the minimum only guards the pins.
 set sram_width [width_of $map0]
 set core_height [expr { $strip + 2 * $lane_height + $spine }]
-set east_minimum [expr { $sram_width + $sram_halo + 4.0 }]
+set east_minimum [expr { $sram_width + $sram_halo + 3.0 }]
 
 # The first pass measures the taps, the second sizes the column with them. Endcaps in the
 # channels' short rows are counted apart.
@@ -258,13 +261,14 @@ proc sensor_group { lane } {
 
 # The pins are on M7, so that the sensor buses rise on M7 over the south lanes from the pin
 # itself. A pin under one of the grid's M7 straps (VDD and VSS 0.544 um wide, 0.096 um
-# apart, every 10.8 um from the core edge plus 2.0 um) would have no straight track into the
-# die, so it moves to the first free M7 track east of the pair.
+# apart, every 5.4 um from the core edge plus 2.0 um, flow/lsa/pdn.tcl) would have no
+# straight track into the die, so it moves to the first free M7 track east of the pair. With
+# the pitch left at the grid's earlier 10.8 um, 104 pins faced a strap (run top-route-3).
 set pin_length 0.192
 set m7_pitch 0.064
 set m7_offset 0.016
 set strap_first [expr { $x0 + 2.0 }]
-set strap_pitch 10.8
+set strap_pitch 5.4
 set strap_pair 1.184
 set strap_clearance 0.096
 proc free_track { x } {
@@ -279,17 +283,30 @@ proc free_track { x } {
 }
 
 set placed {}
+# A row's pins take free tracks spread evenly between its ends. Pushed one by one past the
+# straps, the pins of the east column's south row ran off the die once the straps came every
+# 5.4 um.
 proc place_row { names from to y } {
-  set ::last_pin_x -1.0
-  set pitch [expr { ($to - $from) / max(1, [llength $names] - 1) }]
-  set x $from
-  foreach port $names {
-    set pin_x [free_track [expr { max($x, $::last_pin_x + $::m7_pitch) }]]
-    place_pin -pin_name $port -layer $::env(PIN_LAYER) -location [list $pin_x $y] \
+  set tracks {}
+  set track [expr { $::m7_offset + ceil(($from - $::m7_offset) / $::m7_pitch - 1e-6) * $::m7_pitch }]
+  while { $track <= $to + 1e-6 } {
+    if { abs([free_track $track] - $track) < 1e-6 } {
+      lappend tracks $track
+    }
+    set track [expr { $track + $::m7_pitch }]
+  }
+  set count [llength $names]
+  if { [llength $tracks] == 0 && $count == 1 } {
+    set tracks [list [free_track $from]]
+  }
+  if { [llength $tracks] < $count } {
+    error "[lindex $names 0] and [expr { $count - 1 }] more pins: [llength $tracks] free M7 tracks from $from to $to"
+  }
+  foreach port $names index [lsearch -all $names *] {
+    set slot [expr { $count == 1 ? 0 : round($index * ([llength $tracks] - 1) / double($count - 1)) }]
+    place_pin -pin_name $port -layer $::env(PIN_LAYER) -location [list [lindex $tracks $slot] $y] \
       -pin_size [list 0.032 $::pin_length] -force_to_die_boundary
     lappend ::placed $port
-    set ::last_pin_x $pin_x
-    set x [expr { $x + $pitch }]
   }
 }
 
@@ -316,8 +333,10 @@ place_row $east_pins [expr { $east_x0 + 0.5 }] [expr { $die_width - 0.5 }] 0
 # controls and the top's own chain ports, and the APB group at the east end.
 # The north lanes reach the core edge, so the nearest rows for these ports' buffers are in
 # the channels and the east column. The legalizer moves a cell at most 27 um (500 sites),
-# so each group starts or lies over a channel, and the APB group ends at the east edge, all
-# at a pitch of 0.5 um. A lane's chain output has 500 ps from the lane pin in the functional
+# so each group starts or lies over a channel, at a pitch of 0.5 um. The APB group lies over
+# the east column, where the APB slave is, at about 0.25 um: at 0.5 um it reached 20 um over
+# lane 7, whose wires then ran east through the core's north margin, since the lanes block M2
+# to M6 (run top-route-4). A lane's chain output has 500 ps from the lane pin in the functional
 # modes, of which the lane itself takes about 360 ps: with all chain ports together east of
 # clk_core, lane 0's output crossed 440 um of the die and missed by 226 ps (run top-cts-2).
 # Chains 0 to 3 (column 0) lie over the channel between columns 0 and 1, chains 4 to 7 over
@@ -345,11 +364,12 @@ set control_pins [concat pclk scan_clk rst_core_n rst_sensor_n rst_apb_n test_mo
 set apb_pins [concat [port_names apb_paddr*] apb_psel apb_penable apb_pwrite [port_names apb_pwdata*] \
   [port_names apb_prdata*] apb_pready apb_pslverr apb_irq]
 set control_x0 [expr { $core_clock_x + $north_pitch }]
+set apb_x0 [expr { $east_x0 + 0.5 }]
 set apb_x1 [expr { $die_width - 0.5 }]
 place_row clk_core $core_clock_x $core_clock_x $die_height
 place_row $control_pins $control_x0 [expr { $control_x0 + $north_pitch * ([llength $control_pins] - 1) }] \
   $die_height
-place_row $apb_pins [expr { $apb_x1 - $north_pitch * ([llength $apb_pins] - 1) }] $apb_x1 $die_height
+place_row $apb_pins $apb_x0 $apb_x1 $die_height
 
 foreach port [port_names *] {
   if { [lsearch -exact $placed $port] < 0 } {

@@ -15,24 +15,30 @@ east column and the south strip. The placed top is in `runs/pictures/lsa_place.p
 routed lane in `runs/pictures/lsa_lane_route.png` (run lane-route-3).
 
 **Status: the lane is signed off, the top is not.** The lane partition goes through the whole
-flow to GDS and its `signoff` run gives SIGNOFF PASS (run lane-route-4, commit 1913408), and
-again when rebuilt by `make signoff` from a clean checkout (run make-signoff-1, commit
-8aeb07a). The top goes through the whole flow with an ECO on its routed database, and its
-`signoff` run gives SIGNOFF OPEN with 21 checks passed (run top-route-3, flow of commit
-a6f9b5c to the detailed route and of 58fef8d for the ECO): setup misses by 52.7 ps
-at 12 endpoints and hold by 9.3 ps at one, seven route violations at the east edge of lanes 6
-and 7 short one clock net and two lane outputs to the supply, and the power and IR checks stop
-on the locked power limits, where the project's own check stands in (static drop 1.23% and
-1.57% against 2.0%). Flat timing across both levels finds hold misses of up to 35 ps on the
-sensor inputs that the top's sign-off, timed by the lane's Liberty view, does not see
-(`runs/top_route_3.rst`). The block as a whole is therefore not signed off. `signoff/pending`
-lists every known miss with its figure.
+flow to GDS and its `signoff` run gives SIGNOFF PASS (run lane-route-5, commit fe9694f), now
+with Liberty views that are timed with their extracted wires and the derates, so that they agree
+with flat timing of both levels within 3 ps at every input pin. The top's last routed layout is
+that of run top-route-3 (flow of commits a6f9b5c and 58fef8d), whose `signoff` run gives
+SIGNOFF OPEN with 21 checks passed: setup misses by 52.7 ps at 12 endpoints and hold by 9.3 ps
+at one, seven route violations at the east edge of lanes 6 and 7 short one clock net and two
+lane outputs to the supply, and its die of 73,787 um2 is over the new goal of 73,000 um2. On that
+layout `signoff` now judges the top's power and IR drop itself and passes them (453.8 mW; 1.23%
+and 1.57%). The fixes of the review of that pass (`doc/design_review.rst`, R-1 to R-10) are in
+the flow: the bank register chain for the setup path, the chain ports constrained against their
+own clocks, one sensor reference, chains ordered by clock gate (hold cells after the repair
+3,417 to 1,874), every lane margin obstructed, and a floorplan for the die goal. The top's run
+with them (top-route-4, and top-route-5 with the APB pins moved) met setup and hold after the
+tree and repair, but their global route did not converge where the east column meets lanes 6
+and 7 and in the south, once the lanes' free margins were obstructed and the strip and the
+east column narrowed for the die goal. Both were stopped there (`runs/top_route_4.rst`).
+The block as a whole is therefore not signed off. `signoff/pending` lists every known miss with
+its figure.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | lane-route-4, 1913408 |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | lane-route-5, fe9694f |
 | `make signoff` from a clean checkout | every step passes | lane flow and lane SIGNOFF PASS; top flow; top SIGNOFF OPEN and targets failed, as in top-route-2; both scan shift runs pass | make-signoff-1, 8aeb07a |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 21 checks passed; open: routing, drc, lvs, slack, clocks, electrical (miss), power and ir (tool errors) | top-route-3, a6f9b5c and 58fef8d |
 | Top setup and hold at sign-off, SS and FF | 0 ps | setup -52.7 ps (hs, hr, 12 endpoints); hold -3.6 ps (hs, hr), -9.3 ps (shift), one endpoint (miss) | top-route-3 |
@@ -41,19 +47,20 @@ lists every known miss with its figure.
 | Top cells, lanes aside | about 17,000 (ceiling 34,000) | 19,835 synthesized, 20,918 placed at REGIONS 8 (27,342 at 16) | top-place-2, 4dff7bd |
 | Lane setup WNS at placement, SS | within 50 ps of 0 (80 ps for `clk_hr`) | +68.1 ps hs and hr, +5,518 ps shift | lane-place-1, 1ad0d6a |
 | Top setup WNS at placement, SS | within 50 ps of 0 | +11.2 ps hs and hr, +5,046 ps shift | top-place-2, 4dff7bd |
-| Lane setup and hold at sign-off, every mode, SS and FF | 0 ps | setup +16.8 ps, hold +6.4 ps | lane-route-4, 1913408 |
+| Lane setup and hold at sign-off, every mode, SS and FF | 0 ps | setup +22.5 ps, hold +2.5 ps | lane-route-5, fe9694f |
 | Lane static IR drop | 1.0% | 0.62% (4.27% with the first grid) | lane-route-4, 1913408 |
-| Top static IR drop, own check | 2.0% per rail | VDD 1.23%, VSS 1.57% (4.44% and 4.16% with the grid of top-route-2); 453.8 mW at SS with the lanes at their sign-off power | top-route-3 (make top-power-ir) |
-| Lane DRC, LVS, routing, equivalence, gate simulation | clean | clean | lane-route-4, 1913408 |
+| Top power and static IR drop (`signoff` power and ir) | 2.0% per rail | 453.8 mW at SS on the workload run; VDD 1.23%, VSS 1.57% (4.44% and 4.16% with the grid of top-route-2) | top-route-3 layout, `signoff --only power,ir`, b3b7bff |
+| Lane DRC, LVS, routing, equivalence, gate simulation | clean | clean | lane-route-5, fe9694f |
 | Lane clock-pin slew (typical) | 60 ps | 34.2 ps | lane-route-4, 1913408 |
 | Lane power on the workload run | none set | 53.9 mW, an estimate, since the SRAMs' power comes from their views and the stated macro power | lane-route-4, 1913408 |
-| Utilization at floorplan | 54% lanes, 52% top | 54.0% lane, 47.7% top (miss) | lane-place-1, top-place-2 |
+| Utilization at floorplan | 54% lanes, 52% top | 54.0% lane; top 47.7% (top-route-3), 52.5% (top-route-4, which did not route) | lane-route-5, top-route-3 and top-route-4 |
+| Die area | at most 7,560 um2 lane, 73,000 um2 top (goals) | lane 7,551.3 um2; top 73,786.8 um2 (top-route-3, miss), 72,918.6 um2 at the floorplan of top-route-4, which did not route | lane-route-5, top-route-3, top-route-4 |
 | Spine and channels between lanes | at most 12 um | 11.88 um spine, 3.98 um channels | top-place-2, 4dff7bd |
-| Global route overflow, top | none | 21 gcells after 15 rounds, carried into detailed routing (miss) | top-route-3, a6f9b5c |
+| Global route overflow, top | none | 21 gcells after 15 rounds, carried into detailed routing (top-route-3); 900 at the first route and no convergence with the margins obstructed and the die goal's floorplan (top-route-4, top-route-5) (miss) | top-route-3, a6f9b5c; top-route-4 and 5 |
 | `clk_core` skew across both levels, insertion at top flops | 100 ps, 350 ps | 111.7 ps and 552.9 ps at SS, 125.0 ps at FF, flat on the routed top (miss) | top-route-3 (scripts/targets.sh) |
 | Lane clock skew in each lane, insertion into lanes | 80 ps, 595 ps | 21.4 ps, 485.7 ps at SS, flat on the routed top | top-route-3 (scripts/targets.sh) |
 | Flat timing, both netlists, SS and FF | 0 ps | setup -52.7 ps (hs, hr); hold -35.4 ps (hr, FF), -30.4 ps (hs, FF), -7.4 ps (shift, FF) (miss) | top-route-3 (scripts/targets.sh) |
-| SLVT share | at most 35% of cells | 31.2% of the signed-off lane's 20,884 cells; 17.3% of the routed top's 26,060 | lane-route-4, top-route-3 (scripts/targets.sh) |
+| SLVT share | at most 35% of cells | 31.3% of the signed-off lane's 20,867 cells; 17.3% of the routed top's 26,060 | lane-route-5, top-route-3 (scripts/targets.sh) |
 | Throughput | 512 lane cycles per line, no line dropped | 512, 0 (bench run workload) | CI bench, 99a58df |
 | FIFO read to first output word | 11 core cycles | assertion in the line controller, held in every bench run | CI bench, 99a58df |
 | Coverage | 90% lines and branches | top 99.0% lines, 99.3% branches; lane 100% and 100% | signoff coverage of each level, 1913408 |
@@ -91,9 +98,10 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, used where it l
 | `make all DESIGN=lsa_lane` | the lane through placement, its picture and floorplan check |
 | `make gds abstract DESIGN=lsa_lane` | the lane to GDS and its views for the top (LEF, Liberty a corner, SPEF) |
 | `make gds DESIGN=lsa` | the top to GDS, after the lane |
+| `make handoff` | both levels' GDS, netlist, LEF, Liberty and SPEF a corner, and SDC a mode, into `build/handoff/` |
 | `make signoff` | both levels from their sources to GDS, `signoff` on each, and the project's own checks (hours) |
 | `make targets DESIGN=NAME` | flat timing, clock skew and insertion, SLVT share, utilization and channels |
-| `make top-power-ir` | the top's power at SS and static IR drop per rail, with the lanes at their sign-off power (stands in where `signoff` cannot judge the top's power); `make test-top-power-ir` shows it failing on bad inputs |
+| `make view-check` | the lane's Liberty views against flat timing of both levels, pin by pin in every lane, hs, hr and shift at SS and FF; `make test-view-check` shows it failing on a view with one hold table altered |
 | `make scan-shift DESIGN=NAME` | the scan shift simulation of every chain of a level's final netlist |
 | `tests/clock_mux/run.sh` | 40 lane-clock switches at random phases: about 10 minutes on the RTL, 18 minutes with lane 0 as a netlist, three hours with all eight |
 | `tests/xprop/run.sh` | four-state check of the control outputs after reset |
