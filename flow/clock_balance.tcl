@@ -338,25 +338,7 @@ proc balance_block_root { root_inst_name insertion target tolerance master_name 
   balance_update
   set inst [[ord::get_db_block] findInst $root_inst_name]
   set output [[$inst findITerm Y] getNet]
-  set pins {}
-  # block pins below the root, through its buffers
-  set frontier [list $output]
-  while { [llength $frontier] > 0 } {
-    set next {}
-    foreach net $frontier {
-      foreach iterm [$net getITerms] {
-        if { ![$iterm isInputSignal] } {
-          continue
-        }
-        if { [balance_is_buffer [$iterm getInst]] } {
-          lappend next [[[$iterm getInst] findITerm Y] getNet]
-        } elseif { [[[$iterm getInst] getMaster] isBlock] } {
-          lappend pins $iterm
-        }
-      }
-    }
-    set frontier $next
-  }
+  set pins [balance_block_pins_below $output]
   set median [balance_median $pins]
   if { $median == "" } {
     puts "clock balance blocks: no clock reaches $root_inst_name in this mode"
@@ -393,10 +375,10 @@ proc block_insertion { lib pin } {
   return [expr { ([lindex $values 0] + [lindex $values 1]) / 2.0 }]
 }
 
-# The block clock pins that a port's tree reaches, through its buffers
-proc balance_port_block_pins { port } {
+# The block clock pins below a net, through its buffers
+proc balance_block_pins_below { net } {
   set pins {}
-  set frontier [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  set frontier [list $net]
   while { [llength $frontier] > 0 } {
     set next {}
     foreach net $frontier {
@@ -420,7 +402,7 @@ proc balance_port_block_pins { port } {
 # pin gets a chain of its own up to the latest. A mode may hold some pins low, and the
 # balance lifts that for its own measurement.
 proc balance_block_pins { port tolerance master_name stage } {
-  set pins [balance_port_block_pins $port]
+  set pins [balance_block_pins_below [[[ord::get_db_block] findBTerm $port] getNet]]
   set sta_pins [lmap iterm $pins {
     sta::get_port_pin_error pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }]

@@ -262,21 +262,25 @@ proc write_checkpoint { name } {
   write_db $::build_dir/$name.odb
 }
 
+# The instance that drives the net of a pin, or NULL
+proc driver_of { iterm } {
+  foreach candidate [[$iterm getNet] getITerms] {
+    if { [$candidate isOutputSignal] } {
+      return [$candidate getInst]
+    }
+  }
+  return NULL
+}
+
 # Chain of a flop: the index in SCAN_ROOTS of the clock source that its clock pin traces
 # back to through buffers, inverters and clock gates, or -1.
 proc scan_chain_of { inst } {
   set iterm [$inst findITerm CLK]
   while { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
-    set driver ""
-    foreach candidate [[$iterm getNet] getITerms] {
-      if { [$candidate isOutputSignal] } {
-        set driver $candidate
-      }
-    }
-    if { $driver == "" } {
+    set source [driver_of $iterm]
+    if { $source == "NULL" } {
       return -1
     }
-    set source [$driver getInst]
     set index [lsearch -exact $::env(SCAN_ROOTS) [regsub {\.u_cell$} [$source getName] ""]]
     if { $index >= 0 } {
       return $index
@@ -295,16 +299,10 @@ proc scan_chain_of { inst } {
 proc scan_clock_gate_of { inst } {
   set iterm [$inst findITerm CLK]
   while { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
-    set driver ""
-    foreach candidate [[$iterm getNet] getITerms] {
-      if { [$candidate isOutputSignal] } {
-        set driver $candidate
-      }
-    }
-    if { $driver == "" } {
+    set source [driver_of $iterm]
+    if { $source == "NULL" } {
       return NULL
     }
-    set source [$driver getInst]
     switch -glob [[$source getMaster] getName] {
       ICG* { return $source }
       BUF* - INV* - CKINV* - HB* { set iterm [$source findITerm A] }

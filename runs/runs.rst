@@ -180,7 +180,7 @@ the clocks are ideal. A dash means the stage was not reached, so the figure does
      - 0
      - views timed with wires and derates; chains by clock gate, 2 lockup latches
    * - top-route-4
-     - this commit
+     - 906c3b5
      - ``lsa``
      - global route (stopped, not converging)
      - +6.7 (hs) after the repair; -213.2 at global route, repaired to -67.3
@@ -190,7 +190,7 @@ the clocks are ideal. A dash means the stage was not reached, so the figure does
      - -
      - die 72,918.6 um2, 52.5%; 1,874 hold cells after the repair (3,417 in top-route-3)
    * - top-route-5
-     - this commit
+     - 906c3b5
      - ``lsa``
      - global route (stopped, not converging)
      - -12.5 (hr) after the repair

@@ -14,17 +14,7 @@ rm -f "$out"/*.log "$out"/*.status "$out"/summary.txt
 slots=${TARGETS_JOBS:-4}
 
 # LIBRARIES
-# The flow's own lists. A make that called this script must not pass its variables on.
-make_value() {
-    env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS make --no-print-directory -s -f Makefile -f - DESIGN="$1" "targets-value-$2" <<'EOF'
-targets-value-%:
-	@echo $($*)
-EOF
-}
-SS_LIBS=$(make_value lsa SS_LIBS)
-FF_LIBS=$(make_value lsa FF_LIBS)
-MACRO_LIBS=$(printf '%s\n' $(make_value lsa MACRO_LIBS) $(make_value lsa_lane MACRO_LIBS) | sort -u | tr '\n' ' ')
-export SS_LIBS FF_LIBS MACRO_LIBS
+source scripts/flow_libraries.sh
 
 # SESSIONS
 names=()

@@ -28,16 +28,7 @@ run() {
 }
 
 # LIBRARIES
-make_value() {
-    env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS make --no-print-directory -s -f Makefile -f - DESIGN="$1" "targets-value-$2" <<'EOF'
-targets-value-%:
-	@echo $($*)
-EOF
-}
-SS_LIBS=$(make_value lsa SS_LIBS)
-FF_LIBS=$(make_value lsa FF_LIBS)
-MACRO_LIBS=$(printf '%s\n' $(make_value lsa MACRO_LIBS) $(make_value lsa_lane MACRO_LIBS) | sort -u | tr '\n' ' ')
-export SS_LIBS FF_LIBS MACRO_LIBS
+source scripts/flow_libraries.sh
 
 # LANE MOVED
 # u_lane3 1 um further north leaves a spine of about 12.9 um in column 1.

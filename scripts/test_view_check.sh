@@ -10,16 +10,7 @@ pin='sensor_data[28]'
 shift_ps=50
 
 # LIBRARIES
-make_value() {
-    env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS make --no-print-directory -s -f Makefile -f - DESIGN="$1" "view-value-$2" <<'EOF'
-view-value-%:
-	@echo $($*)
-EOF
-}
-SS_LIBS=$(make_value lsa SS_LIBS)
-FF_LIBS=$(make_value lsa FF_LIBS)
-MACRO_LIBS=$(printf '%s\n' $(make_value lsa MACRO_LIBS) $(make_value lsa_lane MACRO_LIBS) | sort -u | tr '\n' ' ')
-export SS_LIBS FF_LIBS MACRO_LIBS
+source scripts/flow_libraries.sh
 
 # BAD VIEW
 # The fast view with the hold of one sensor pin against clk_hr 50 ps short, every entry of

@@ -13,17 +13,7 @@ mkdir -p "$out"
 rm -f "$out"/*.log "$out"/*.status "$out"/slack_*.tsv "$out"/comparison.tsv
 
 # LIBRARIES
-# The flow's own lists. A make that called this script must not pass its variables on.
-make_value() {
-    env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS make --no-print-directory -s -f Makefile -f - DESIGN="$1" "view-value-$2" <<'EOF'
-view-value-%:
-	@echo $($*)
-EOF
-}
-SS_LIBS=$(make_value lsa SS_LIBS)
-FF_LIBS=$(make_value lsa FF_LIBS)
-MACRO_LIBS=$(printf '%s\n' $(make_value lsa MACRO_LIBS) $(make_value lsa_lane MACRO_LIBS) | sort -u | tr '\n' ' ')
-export SS_LIBS FF_LIBS MACRO_LIBS
+source scripts/flow_libraries.sh
 
 # SESSIONS
 # The flat sessions take the longest and go first.
