@@ -44,7 +44,7 @@ its figure.
 | Top setup and hold at sign-off, SS and FF | 0 ps | setup -52.7 ps (hs, hr, 12 endpoints); hold -3.6 ps (hs, hr), -9.3 ps (shift), one endpoint (miss) | top-route-3 |
 | Top DRC, LVS, routing | clean | 7 route violations on M6 at the east edge of lanes 6 and 7, two shorts to the supply (one a clock net), 2 M6 bend markers (miss) | top-route-3 |
 | Lane cells | about 20,000 (ceiling 40,000) | 18,025 synthesized, 20,884 placed after the tree and repairs | lane-route-4, 1913408 |
-| Top cells, lanes aside | about 17,000 (ceiling 34,000) | 19,835 synthesized, 20,918 placed at REGIONS 8 (27,342 at 16) | top-place-2, 4dff7bd |
+| Top cells, lanes aside | about 17,000 (ceiling 34,000) | 20,048 synthesized with the bank chain (19,835 before), 24,177 after the tree and repairs at REGIONS 8 | top-route-4, 906c3b5 |
 | Lane setup WNS at placement, SS | within 50 ps of 0 (80 ps for `clk_hr`) | +68.1 ps hs and hr, +5,518 ps shift | lane-place-1, 1ad0d6a |
 | Top setup WNS at placement, SS | within 50 ps of 0 | +11.2 ps hs and hr, +5,046 ps shift | top-place-2, 4dff7bd |
 | Lane setup and hold at sign-off, every mode, SS and FF | 0 ps | setup +22.5 ps, hold +2.5 ps | lane-route-5, fe9694f |
