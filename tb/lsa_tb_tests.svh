@@ -1,5 +1,5 @@
 // HELPERS OF THE TESTS
-int phase_limit = 4;
+int phase_limit = 5;
 int sweep_limit = 10;
 int boundary_limit = 20;
 realtime boundary_delay = 111.0;       // marker to the first region write
@@ -72,6 +72,18 @@ endfunction
 
 function automatic logic [15:0] lane_address(int lane, int word);
   return ADDR_LANE + 16'(lane * 'h1000) + 16'(word * 4);
+endfunction
+
+task automatic check_calibration(int lane, int address);
+  apb_check(lane_address(lane, address), 32'hFFFF_FFFF,
+            {4'd0, 16'(lane_model[lane].gain[address]), 12'(lane_model[lane].offset[address])});
+endtask
+
+// Time from now to the next rising edge of clk_core
+function automatic realtime to_core_edge();
+  realtime phase;
+  phase = $realtime - CORE_HALF;
+  return 2.0 * CORE_HALF - (phase - 2.0 * CORE_HALF * $floor(phase / (2.0 * CORE_HALF)));
 endfunction
 
 // Expect exactly this many more lines out since the count was taken
@@ -177,18 +189,35 @@ endtask
 task automatic test_rate();
   int lines_before;
   int base;
+  realtime reset_time;
   init_block(COLUMNS_FEW, 1);
   enable_lanes(8'hFF);
   lines_before = lines_sent;
   swath_and_settle(8);
   expect_lines(lines_before, 1, "hs swath");
 
-  // On clk_hr a swath start in the first lane cycle after rst_sensor_n ends is served, with the release just after
-  // the words change
+  // Calibration read back on clk_hr from the lanes that are disabled, with lane 1 enabled alone
   apb_write(ADDR_RATE, 1);
   #(100.0);
+  enable_lanes(8'h02);
+  for (int k = 0; k < lane_limit; k += 2)
+    check_calibration(k, 64 * (k / 2) + 63);
+
+  // rst_sensor_n on clk_hr while lane 1 alone is enabled and has read its one line. Its FIFO read side is reset
+  // one clk_core cycle before it sees the write side's pointer cleared, and no line may start in that cycle. The
+  // pin falls just before a clk_core edge that comes at most 0.55 ns after a clk_hr edge, so the write side,
+  // reset on the next clk_hr edge, lags the read side by as much as it can.
+  do
+    @(posedge clk_hr);
+  while (to_core_edge() > 0.55);
+  #(0.05);
   sensor_reset_assert();
-  #(SENSOR_RESET_MIN + 5.0);
+  reset_time = $realtime;
+  apb_write(ADDR_LANE_EN, 32'hFF);
+
+  // On clk_hr a swath start in the first lane cycle after rst_sensor_n ends is served, with the release just after
+  // the words change
+  #(reset_time + SENSOR_RESET_MIN + 5.0 - $realtime);
   sensor_release_aligned(0);
   queue_idle(SENSOR_WAKE - 2);
 
@@ -289,7 +318,7 @@ task automatic test_resets();
   enable_lanes(8'hFF);
   apb_write(ADDR_IRQ_EN, 32'h1F);
 
-  // rst_core_n at four phases of a line push: rows 1 to 6, row 7, the read, the output
+  // rst_core_n at five phases of a line push: rows 1 to 6, row 7, the read, the output, and the commit
   queue_idle(16);
   base = queue_end();
   queue_swath(18);
@@ -297,9 +326,15 @@ task automatic test_resets();
   mark_at(11, base, 10, 7, 20);
   mark_at(12, base, 13, 0, 6);
   mark_at(13, base, 16, 0, 40);
+  mark_at(14, base, 17, 0, 0);
   queue_idle(40);
   for (int id = 10; id < 10 + phase_limit; id++) begin
     wait_marker(id);
+    // The sol word commits the line. The pin falls three lane cycles after the word is driven, so the reset
+    // reaches the write side of the FIFO while the commit is still on its way to the write pointer, and the
+    // line must not be seen after the reset.
+    if (id == 14)
+      #(3.0 * 2.0 * HS_HALF);
     core_reset_assert();
     if (id == 10 || id == 12) begin
       // Local registers are served during the reset, clk_core registers and lanes are refused
@@ -711,6 +746,14 @@ endtask
 task automatic test_enables();
   int lines_before;
   int base;
+  realtime queued;
+  realtime header_delay;
+  int delay_cycles;
+  realtime clear_time;
+  logic [31:0] rdata;
+  bit error;
+  bit aborted;
+  int cycles;
   init_block(COLUMNS_FEW);
 
   // LANE_EN zero: no line at all
@@ -729,10 +772,14 @@ task automatic test_enables();
   expect_lines(lines_before, 1, "lane 3 masked");
   check_lane_status(3, "lane 3 masked");
   check_lane_status(4, "lane 3 masked");
+  // Queued on a pclk edge, to time the header of the swath's line from the edge
   enable_lanes(8'hFF);
   lines_before = lines_sent;
+  @(posedge pclk);
+  queued = $realtime;
   swath_and_settle(8);
   expect_lines(lines_before, 1, "lane 3 back");
+  header_delay = header_times[header_times.size() - 1] - queued;
 
   // LANE_EN cleared mid-swath while lanes 0 to 6 hold a line that waits for lane 7
   queue_idle(16);
@@ -765,9 +812,34 @@ task automatic test_enables();
   expect_lines(lines_before, 1 + 1 + 2, "lane 7 cleared with lines waiting");
   enable_lanes(8'hFF);
   clear_status();
+
+  // LANE_EN cleared in the cycle of column 2's rd_start and set again 20 ns later. The header is sampled 11
+  // clk_core cycles after the first rd_start, and LANE_EN reaches a lane's core side on the second clk_core edge
+  // after its pclk edge, which here comes 0.2 ns before a clk_core edge. The swath is therefore delayed so that a
+  // pclk edge falls 11.2 ns before the header. Columns 0 to 2 read their line and column 3 reads nothing. Every
+  // lane must release its line, or the next swath's line would meet an old one.
+  delay_cycles = (int'(11.2 - header_delay) % 10 + 10) % 10;
+  lines_before = lines_sent;
+  @(posedge pclk);
+  queued = $realtime;
+  queue_idle(16 + delay_cycles);
+  queue_swath(8);
+  queue_idle(40);
+  clear_time = queued + delay_cycles * 2.0 * HS_HALF + header_delay - 11.2;
+
+  // The setup phase of the clearing write meets the pclk edge 10 ns before the clear
+  #(clear_time - 15.0 - $realtime);
+  foreach (started[n])
+    started[n].maybe_damaged = 1;
+  apb_transfer(ADDR_LANE_EN, 1, 32'h00, 1, rdata, error, cycles, aborted);
+  check_answer(ADDR_LANE_EN, 1, rdata, error, aborted, 0);
+  apb_write(ADDR_LANE_EN, 32'hFF);
+  settle();
+  expect_lines(lines_before, 1, "LANE_EN cleared at a rd_start");
+
   lines_before = lines_sent;
   swath_and_settle(8);
-  expect_lines(lines_before, 1, "swath after lane 7 set again");
+  expect_lines(lines_before, 1, "swath after LANE_EN cleared at a rd_start");
   check_status("enables");
 endtask
 
@@ -1098,6 +1170,7 @@ localparam int VECTOR_WORDS = 60000;
 logic [63:0] vectors [VECTOR_WORDS];
 
 task automatic test_vectors();
+  int column;
   int map_shift;
   int linetimes;
   int lines;
@@ -1182,7 +1255,28 @@ task automatic test_vectors();
   map_rows.push_back(int'((vector_pos[linetimes - 1] >> map_shift) % 32));
   check_status("vectors");
 
-  // Bright swath: every pixel at 4095, sums past 16 bits saturate
+  // Bright swath: every pixel at 4095, sums past 16 bits saturate. The first word that every lane weights gets
+  // an offset of 4064 and a gain of 24575 in each pixel. (4095 - 4064) * 24575 + 8192 lies 31 below a multiple
+  // of 16384, and the word's sums stay far from saturation, so a carry lost or added in the gain multiply shows.
+  column = -1;
+  for (int c = 1; c < word_limit && column < 0; c++) begin
+    bit weighted;
+    weighted = 1;
+    for (int k = 0; k < lane_limit; k++)
+      if (weight_of(active_bank, map_shift_reg, 32'(map_rows[0]) << map_shift_reg, c, k) <= 0)
+        weighted = 0;
+    if (weighted)
+      column = c;
+  end
+  if (column < 0) begin
+    fail("no word of the vector file's last map row is weighted in every lane");
+  end else begin
+    enable_lanes(8'h00);
+    for (int k = 0; k < lane_limit; k++)
+      for (int i = 0; i < pixel_limit; i++)
+        write_calibration(k, 64 * i + column, 4064, 24575);
+    enable_lanes(8'hFF);
+  end
   lines_before = lines_sent;
   swath_and_settle(8, PATTERN_BRIGHT);
   expect_lines(lines_before, 1, "bright swath");

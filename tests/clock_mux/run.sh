@@ -9,19 +9,24 @@ filelist=""
 netlist=""
 netlist_lanes=""
 clock_to_output=""
+sdf=""
+sdf_corner=""
 bad_mux=1
 defines=()
 plusargs=()
 
 usage() {
-  echo "usage: $0 [--seed N] [--filelist FILE | --netlist FILE [--netlist-lanes LIST] [--clock-to-output PS]]"
-  echo "       [--define NAME=VALUE]... [--no-bad-mux] [+plusarg]..."
+  echo "usage: $0 [--seed N] [--filelist FILE | --netlist FILE [--netlist-lanes LIST] [--clock-to-output PS]"
+  echo "       [--sdf FILE --sdf-corner NAME]] [--define NAME=VALUE]... [--no-bad-mux] [+plusarg]..."
   echo "  --filelist FILE  design files, one a line, relative to the repository or absolute,"
   echo "                   \${FLOW_HOME} is expanded (default: the RTL)"
   echo "  --netlist FILE   lane netlist from write_verilog, simulated in every lane of the top"
   echo "                   RTL with the kit cell models (build folder build/clock_mux_gate)"
   echo "  --netlist-lanes LIST  lanes that take the netlist, e.g. 0 or 0,5 (default all, the rest RTL)"
   echo "  --clock-to-output PS  delay on the netlist's register outputs (default 10)"
+  echo "  --sdf FILE       SDF of the netlist from tests/clock_mux/write_sdf.tcl, annotated on every"
+  echo "                   netlist lane, with the mean clock arrivals in FILE's .arrival beside it"
+  echo "  --sdf-corner NAME  ss (maximum values of the SDF) or ff (minimum values)"
   echo "  --no-bad-mux     skip the monitor self-check with the combinational mux"
 }
 
@@ -32,6 +37,8 @@ while [ $# -gt 0 ]; do
     --netlist) netlist=$2; shift 2 ;;
     --netlist-lanes) netlist_lanes=$2; shift 2 ;;
     --clock-to-output) clock_to_output=$2; shift 2 ;;
+    --sdf) sdf=$2; shift 2 ;;
+    --sdf-corner) sdf_corner=$2; shift 2 ;;
     --define) defines+=("-D$2"); shift 2 ;;
     --no-bad-mux) bad_mux=0; shift ;;
     +*) plusargs+=("$1"); shift ;;
@@ -43,8 +50,15 @@ if [ -n "$netlist" ] && [ -n "$filelist" ]; then
   usage
   exit 2
 fi
+if [ -n "$sdf" ] && { [ -z "$netlist" ] || [ -z "$sdf_corner" ]; }; then
+  usage
+  exit 2
+fi
 if [ -n "$netlist" ] && [ -e "$netlist" ]; then
   netlist=$(cd "$(dirname "$netlist")" && pwd)/$(basename "$netlist")
+fi
+if [ -n "$sdf" ] && [ -e "$sdf" ]; then
+  sdf=$(cd "$(dirname "$sdf")" && pwd)/$(basename "$sdf")
 fi
 
 cd "$root" || exit 2
@@ -64,6 +78,7 @@ read_filelist() {
 bad_filelist=""
 run_limit=1800
 vvp_prefix=()
+compile_options=()
 if [ -n "$netlist" ]; then
   out=${out:-$root/build/clock_mux_gate}
   mkdir -p "$out"
@@ -73,6 +88,10 @@ if [ -n "$netlist" ]; then
   fi
   if [ -n "$clock_to_output" ]; then
     generator+=(--clock-to-output "$clock_to_output")
+  fi
+  if [ -n "$sdf" ]; then
+    generator+=(--sdf "$sdf" --sdf-corner "$sdf_corner")
+    compile_options=(-gspecify -ginterconnect)
   fi
   if ! "${generator[@]}"; then
     echo "clock_mux: FAIL, no filelist for $netlist"
@@ -106,7 +125,7 @@ status=0
 
 # GLITCH-FREE MUX
 echo "clock_mux: compiling ${#design[@]} design files"
-if ! iverilog -g2012 -s clock_mux_tb "${defines[@]}" -o "$out/good.vvp" "${design[@]}" "${bench[@]}" \
+if ! iverilog -g2012 "${compile_options[@]}" -s clock_mux_tb "${defines[@]}" -o "$out/good.vvp" "${design[@]}" "${bench[@]}" \
     > "$out/good_compile.log" 2>&1; then
   cat "$out/good_compile.log"
   echo "clock_mux: FAIL, compile error"
@@ -116,6 +135,9 @@ start=$(date +%s)
 timeout $run_limit "${vvp_prefix[@]}" vvp -n "$out/good.vvp" +seed="$seed" "${plusargs[@]}" > "$out/good.log" 2>&1
 rc=$?
 grep -E '^(clock_mux|CLOCK MUX|ERROR|MONITOR)' "$out/good.log" | head -60
+if [ -n "$sdf" ]; then
+  echo "clock_mux: $(grep -c '^SDF ERROR' "$out/good.log") SDF errors, $(grep -c '^SDF WARNING' "$out/good.log") SDF warnings"
+fi
 if [ $rc -ne 0 ] || ! grep -q '^CLOCK MUX PASS' "$out/good.log"; then
   echo "clock_mux: FAIL, run exit code $rc, log $out/good.log"
   status=1
@@ -147,7 +169,7 @@ if [ $bad_mux -eq 1 ]; then
   if [ $replaced -ne 1 ]; then
     echo "clock_mux: FAIL, $missing"
     status=1
-  elif ! iverilog -g2012 -s clock_mux_tb "${defines[@]}" -o "$out/bad.vvp" "${bad_design[@]}" "${bench[@]}" \
+  elif ! iverilog -g2012 "${compile_options[@]}" -s clock_mux_tb "${defines[@]}" -o "$out/bad.vvp" "${bad_design[@]}" "${bench[@]}" \
       > "$out/bad_compile.log" 2>&1; then
     cat "$out/bad_compile.log"
     echo "clock_mux: FAIL, bad mux compile error"

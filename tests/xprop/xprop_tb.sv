@@ -147,6 +147,7 @@ module xprop_tb;
   int   samples = 0;
   int   bad_samples = 0;
   int   reported = 0;
+  int   unknown_count [6];  // out_valid, out_last, apb_pready, apb_pslverr, apb_irq, scan_out
 
   function automatic logic known(input logic [63:0] value, input int width);
     for (int i = 0; i < width; i++) begin
@@ -160,11 +161,18 @@ module xprop_tb;
   // Outputs are sampled in the middle of the core cycle, away from the edges of every clock
   // that runs at the core rate.
   always @(negedge clk_core) begin
-    logic good;
+    logic       good;
+    logic [5:0] outputs_known;
     if (checking) begin
       samples++;
-      good = known(out_valid, 1) && known(out_last, 1) && known(apb_pready, 1) &&
-             known(apb_pslverr, 1) && known(apb_irq, 1) && known(scan_out, 18);
+      outputs_known = {known(scan_out, 18), known(apb_irq, 1), known(apb_pslverr, 1),
+                       known(apb_pready, 1), known(out_last, 1), known(out_valid, 1)};
+      for (int i = 0; i < 6; i++) begin
+        if (!outputs_known[i]) begin
+          unknown_count[i]++;
+        end
+      end
+      good = &outputs_known;
       if (!good) begin
         bad_samples++;
         if (reported < 10) begin
@@ -237,6 +245,11 @@ module xprop_tb;
 
     $display("XPROP %s: seed %0d, %0d samples over %0d clk_core cycles after the last reset release, %0d with an unknown control output",
              bad_samples == 0 && samples > 0 ? "PASS" : "FAIL", seed, samples, cycles, bad_samples);
+    if (samples > 0) begin
+      $display("XPROP unknown samples by output: out_valid %0d out_last %0d apb_pready %0d apb_pslverr %0d apb_irq %0d scan_out %0d",
+               unknown_count[0], unknown_count[1], unknown_count[2], unknown_count[3], unknown_count[4],
+               unknown_count[5]);
+    end
     if (bad_samples != 0 || samples == 0) begin
       $fatal(1, "xprop: unknown control outputs");
     end

@@ -1,0 +1,188 @@
+Inselberg-LSA verification
+==========================
+
+The block is verified by one self-checking bench of the top, ``lsa_tb``. It drives the eight
+sensor groups, APB, ``pos_value`` and ``out_ready``, models each lane's sensor side and line
+FIFO, and keeps a scoreboard of the line controller. Every header and data beat is checked
+against the calibration and recipe that the bench wrote, and ``STATUS``, ``LANE_STATUS`` and
+``apb_irq`` are checked against the scoreboard's flags. The bench has twelve runs, one test
+each, with about 650 us of simulated time in all.
+
+The lane has no bench of its own. The lane's sign-off runs the same bench with the lane under
+test in place of ``lsa_lane``, so the lane is judged only through the top's ports.
+
+Mutants
+-------
+
+The sign-off mutants check draws 30 mutants over all modules and 20 more in control logic, and
+the bench must catch 26 of 30 and 14 of 20. The draw follows the RTL text, so changes to the
+bench never move it. At the top a mutant in lane logic sits in one lane instance, and at the
+lane level in all eight copies of the lane.
+
+Each survivor of the earlier runs now has a directed check in the bench, or an argument below
+that no test at the top's ports can see it. One of them, lane 109, is visible only at the lane's
+own ports and stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 34 34
+
+   * - Survivor
+     - Place
+     - What it changes
+     - Answer
+   * - lane 0
+     - ``u_pipeline``, ``close[5]`` held at 0
+     - row 7 writes its sum back into the accumulator that it closes
+     - equivalent, see (a)
+   * - lane 5
+     - ``u_config_lane.serve``, ``!answer`` held at 1
+     - an access is served again while its answer is high, so a calibration read toggles the
+       answer and its data, and on ``clk_hr`` the core side takes zero
+     - run ``rate``: calibration read back on ``clk_hr``
+   * - lane 6
+     - ``u_read.fifo_read_address[1]`` set while no read runs
+     - the FIFO read address between reads
+     - equivalent, see (b)
+   * - lane 18
+     - pixel 0 gain multiply, one carry input held at 1
+     - for some carry-save bit patterns the product gains 64, so the corrected pixel is one too
+       high when the product lies less than 64 below a multiple of 16384
+     - run ``vectors``: one word of the bright swath with offset 4064 and gain 24575
+   * - lane 93
+     - ``u_read.discard``, ``!accept`` held at 1
+     - a ``rd_start`` in the first cycle with ``lane_en`` seen low both reads the line and
+       releases it, so the line is offered again once ``LANE_EN`` is set
+     - run ``enables``: ``LANE_EN`` cleared in the cycle of column 2's ``rd_start``
+   * - lane 97
+     - ``u_pipeline.commit[5]`` without reset
+     - a commit on its way to the write pointer survives a FIFO reset and shows a line after it
+     - run ``resets``: ``rst_core_n`` three lane cycles after the word that commits a line
+   * - lane 109
+     - ``u_read.pipeline_enable``, ``rd_valid`` inverted
+     - ``rd_data`` keeps the last product for one cycle after a read
+     - not visible at the top's ports, see (c)
+   * - top 16
+     - ``u_lane5.u_config_core.cfg_rdata``, reset term held inactive
+     - ``cfg_rdata`` shows the answer for one cycle when ``rst_core_n`` meets a capture
+     - equivalent at the top, see (d)
+   * - top 18
+     - ``u_lane0.u_clock.u_test_hr``, ``scan_clk`` inverted at pin B1
+     - the HR branch of the lane clock mux runs on the falling edge of ``scan_clk`` under
+       ``test_mode``
+     - equivalent, see (e)
+   * - top 90
+     - ``u_lane1.u_read.rd_avail`` without reset
+     - ``rd_avail`` rises while the read side is held in reset
+     - run ``rate``: ``rst_sensor_n`` on ``clk_hr`` with lane 1 enabled alone
+   * - top 95
+     - ``u_lane0.u_pipeline.acc_read_enable[2]`` on for every accumulator read
+     - register file 2 is read in cycles that select another register file
+     - equivalent, see (f)
+
+Results of the mutants check of each level, before and after these checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All, before
+     - Control, before
+     - All, after
+     - Control, after
+     - Survivors after
+   * - Lane
+     - 26 of 30
+     - 17 of 20
+     - 28 of 30
+     - 19 of 20
+     - 0, 6, 109
+   * - Top
+     - 28 of 30
+     - 18 of 20
+     - 28 of 30
+     - 19 of 20
+     - 16, 18, 95
+
+The checks added about 7 us of simulated time to the twelve runs (644 us before, 651 us after).
+
+Directed checks
+~~~~~~~~~~~~~~~
+
+- ``rate``: after the first HS swath, ``RATE`` is set and lane 1 is enabled alone. One
+  calibration word is read back from each of lanes 0, 2, 4 and 6 on ``clk_hr``. Then
+  ``rst_sensor_n`` falls just before a ``clk_core`` edge that comes at most 0.55 ns after a
+  ``clk_hr`` edge. Lane 1 has read one line, so both FIFO pointers are 1. The read side is reset
+  on the third ``clk_core`` edge after the pin and sees the write side's cleared pointer one edge
+  later. No line may start in that cycle.
+- ``resets``: a fifth ``rst_core_n`` phase falls three lane cycles after the ``sensor_sol`` word
+  that commits a line. The reset then reaches the FIFO write side while the commit is in the
+  middle of its pipeline. The line is lost, and no line may appear after the reset.
+- ``enables``: the header of the ``lane 3 back`` swath, queued on a ``pclk`` edge, gives the time
+  from the edge to the header. The header is sampled 11 ``clk_core`` cycles after the first
+  ``rd_start``, and ``LANE_EN`` reaches a lane's core side on the second ``clk_core`` edge after
+  its ``pclk`` edge, which is 1.2 ns after the ``pclk`` edge in this bench. The next swath is delayed so that a ``pclk``
+  edge falls 11.2 ns before its header, which puts the clear in the cycle of column 2's
+  ``rd_start``. ``LANE_EN`` is set again 20 ns later. Columns 0 to 2 read their line and column 3
+  reads nothing, so the line is accepted as damaged. A line offered again would meet the next
+  swath's line with an older tag.
+- ``vectors``: before the bright swath, the first word that every lane weights in the last map
+  row gets offset 4064 and gain 24575 in every pixel and lane. (4095 - 4064) x 24575 + 8192 lies
+  31 below a multiple of 16384, and the word's sums stay far from saturation, so a carry error
+  of 64 or more in the gain multiply changes the word.
+
+Each check was shown to fail with its mutant applied by hand to a copy of the RTL file and to pass
+on the RTL as it is.
+
+Survivors that no test at the ports can see
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+(a) Lane 0. With ``close[5]`` held at 0, ``close[8]`` is always 0 and row 7 of line-time t
+writes its sum into accumulator (t + 1) mod 8 at word c in S8. Row 0 of line-time t + 1 opens
+the same accumulator and writes the same address 64 cycles later, without reading it. The next
+read of that address comes from row 1 of line-time t + 2, after that write. If the swath ends
+after line-time t, the accumulator is read again only in a later swath. A row 7 word is pushed
+only when row 0 opened its accumulator in the current swath (the valid flags are cleared at
+every swath start, framing error and disable), and row 0 rewrites all 64 words before rows 1 to
+7 read them. Reads of an accumulator before its row 0 in a swath feed only sums that row 0
+overwrites. The extra write and the read in the same cycle are three words apart, so they never
+share an address. The FIFO data and every port are unchanged. The check's proof cuts the
+register files out, so it sees their write enable change and finds a difference.
+
+(b) Lane 6. The bit changes only the value that ``fifo_read_address`` holds in cycles without a
+read. The address reaches the FIFO's read port, which ignores it while ``fifo_read_enable`` is
+low, and the last-word compare, which is gated by the same enable. Every read starts with
+``accept``, which loads address 0. No port can see the change. It changes only a RAM's pins
+while idle, a class that the check can set aside, but it did not set this one aside.
+
+(c) Lane 109. With ``rd_valid`` inverted in the clock enable of the product registers, the
+enable is low in the cycle after a read's last product. ``rd_data`` then keeps word 63's
+product for one cycle while ``rd_valid`` is low, where the interface note (Lane partition ports)
+asks for zero. The mutant is live at the lane's ports, but each column of the top masks a lane's
+``rd_data`` with its ``rd_valid`` before the sum, so no test at the top's ports can see it. The
+bench does not look inside ``dut``. Catching this mutant needs a bench of the lane alone in the
+lane's sign-off configuration, or an assertion on the lane's ports in the RTL. This survivor is
+open.
+
+(d) Top 16. ``cfg_rdata`` of lane 5 differs only when ``rst_core_n`` is asserted in the cycle of
+a capture. The answer data then stays on ``cfg_rdata`` for one cycle without ``cfg_ack``, and
+is cleared in the next, since the request is reset with the link. ``rst_core_n`` resets the
+configuration hub in the same cycle, and the hub takes return data only while it waits for an
+answer on the ``cfg`` bus. The return chain carries the value to the hub within two more cycles,
+well inside the 20 ns minimum of the reset. No port of the top can see it.
+
+(e) Top 18. The inverted pin changes ``u_test_hr``'s output only while ``test_mode`` is 1, where
+it becomes the inverted ``scan_clk``. Under ``test_mode`` the HR gate's enable is forced low and
+the HS gate is held open by its test enable, so the lane clock is ``scan_clk`` through the HS
+branch whatever the HR branch does. The flops on the HR branch (its reset and select
+synchronizers, the synchronizer of the HS enable, and the HR enable) drive nothing else.
+``test_mode`` is static (interface note, Block ports), and the bench changes it only while all
+three resets are asserted. ``rst_sensor_n`` then clears both gate enables on the next edge of
+each source clock, so both designs are in one state before any release.
+
+(f) Top 95. Register file 2 is read on every accumulator read, not only for accumulators 4 and 5.
+The pipeline takes the read data of the register file that the word's S6 accumulator index
+selects, and for that word the selected file was read in S5 at the same address in both
+designs. Row 0 words do not use the read data. Reads do not change the memory, and the extra
+reads are three words ahead of the write, so they never share an address with it. Only power
+differs. The check can set aside reads that no output uses, but it did not set this one aside.
