@@ -198,7 +198,8 @@ that shows the result.
        gates are sized up (lane registers 240 to 260 ps from the pin, 250 to 280 before). Two
        tree changes were measured worse at the clock tree stage (test mux at the port, gates at
        their flops). The trunk stays open.
-     - tree stage of run top-route-4; flat figures not yet measured on a new routed top
+     - tree stage of run top-route-4; open: on the routed top of run top-route-8 the insertion is
+       636.5 ps at SS and the skew 176.2 ps (scripts/targets.sh)
    * - R-2
      - Flat hold misses by up to 35.4 ps at FF on the sensor inputs, while the top's sign-off,
        timed by the lane's Liberty view, sees none.
@@ -228,17 +229,19 @@ that shows the result.
      - Route violations, two shorts to the supply and two M6 markers in the free strip at the
        east edge of lanes 6 and 7.
      - high
-     - Every free strip between a lane's obstruction and its outline (east, west and far edge
-       of every lane) is obstructed before global routing.
-     - not yet shown: runs top-route-4 and top-route-5 stopped at global route, where the
-       obstructed margins raised the overflow where lanes 6 and 7 meet the east column
+     - Every free strip between a lane's obstruction and its outline is obstructed before
+       global routing. The violations came from wires that the global route had taken across a
+       lane's edge, which it does only under overflow: the south strip is closed to global
+       placement, the clock rules are dropped before the route, global route takes 40 rounds,
+       and cells that repairs put over a lane or left deep in a channel move to the spine or
+       the strip before they are legalized.
+     - run top-route-8: no overflow after global route; the detailed route of the ECO ended with no violation, and sign-off's routing, LVS and DRC checks pass
    * - R-6
      - Top utilization 47.7% against 52%, die 73,787 um2 against the goal of 73,000 um2.
      - medium
-     - The south strip is sized from what it held (7 rows), the SRAM pin access to 3 um, and
-       the east column from the utilization.
-     - floorplan report of run top-route-4 (72,918.6 um2, 52.5%); that floorplan did not
-       route, so the die goal is still open
+     - The south strip is sized from what it holds (7 rows), the SRAM pin access to 3 um, and
+       the east column from the utilization (52.5% over the top's regions).
+     - run top-route-8: die 72,918.6 um2, routed to GDS (sign-off goals pass; utilization 52.5% over the top's regions)
    * - R-7
      - Chain 16's input is bounded against ``pclk`` as well as ``clk_core``, so its hold cannot
        be repaired.
@@ -257,10 +260,12 @@ that shows the result.
      - The ECO's setup repair (+8.9 ps estimated) was lost in the detailed route after it.
      - medium
      - The ECO stage reports its result on its own routed and extracted layout
-       (``reports/6_eco_timing.txt``). On top-route-3's ECO it shows hr setup at -50.1 ps
-       before, +8.9 ps estimated and -52.7 ps routed. The likely cause, not yet checked, is
-       that nets which the repair creates have no parasitics in the extraction that it reads.
-     - ``reports/6_eco_timing.txt`` of top-route-3; the ECO of a new routed top not yet run
+       (``reports/6_eco_timing.txt``). The cause was found in run top-route-8: the extraction
+       that a session reads has no wires for the nets that its repair makes, and a delay cell
+       at a sensor port drove a bus wire at 904 ps of slew (hs setup +0.3 ps estimated,
+       -231.2 ps routed). Every net now takes its global route's parasitics after the repairs,
+       and slew and capacitance are repaired once more on them.
+     - ``reports/6_eco_timing.txt`` of run top-route-8 (the ECO's estimate is now within 25 ps of its routed result in setup, -45.2 against -70.0 ps, where it was 231 ps off)
    * - R-10
      - The lane's bench could start its resets low from a random power-up state.
      - low

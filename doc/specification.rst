@@ -403,25 +403,28 @@ data one cycle after the address and do not write through. The macros have typic
 Floorplan
 ---------
 
-The die is about 332 x 237 um (1.40:1). Four columns of two lanes sit west of an east column of
-about 24 um. A horizontal spine runs through the middle at the full width of the lane columns.
-Column j holds lane 2j south of the spine (R0) and lane 2j+1 north of it (MX), so every lane faces
-the spine with its interface edge. The spine lies between lanes, so it is a channel and is held
-to 12 um, as are the 4 um channels between columns.
+The die is 321.894 x 226.530 um (72,918.6 um2, 1.42:1). Four columns of two lanes sit west of an
+east column of 21.978 um. A horizontal spine of 11.88 um runs through the middle at the full
+width of the lane columns. Column j holds lane 2j south of the spine (R0) and lane 2j+1 north of
+it (MX), so every lane faces the spine with its interface edge. The spine lies between lanes, so
+it is a channel and is held to 12 um, as are the 3.984 um channels between columns.
 
-- Lanes are about 74 x 108 um, from about 2,600 um2 of cells and 1,709 um2 of macros at 54%.
-  The figure is derived again from the first synthesis.
+- Lanes are 71.712 x 105.3 um (7,551.3 um2), from their cells and 1,709 um2 of macros at 54%.
+- The top's regions (spine, south strip and east column, 9,046 um2) hold 3,009 um2 of cells,
+  55 um2 of taps and 1,685 um2 of SRAMs after synthesis, 52.5% (52% gave 73,004 um2 once the
+  bank chain had added its registers).
 - South edge, west to east: sensor groups 0 to 3, ``clk_hs`` and ``clk_hr``, sensor groups 4 to
   7, ``pos_value``, ``out_*``. Column j's groups lie under column j, lane 2j's in the west half.
   A strip of seven rows (1.89 um) between the south edge and the lanes holds the sensor port
-  buffers, their hold cells and the bus jogs. In run top-route-3 its 15 rows held 267 um2 of
-  cells, 22% of the strip. Both buses of a column rise on M7 over the south lane.
-- North edge: ``clk_core`` above the channel between columns 2 and 3, then ``pclk``, scan, resets
-  and test. The APB group lies over the east column, above the APB slave.
+  buffers, their hold cells and the bus jogs, and nothing else: it is a soft placement blockage
+  west of the east column, like the channels. Left open, it took the east column's logic up to
+  60 um west, and the wires back to the column overflowed it. Both buses of a column rise on M7
+  over the south lane.
+- North edge: the lanes' chain ports over the channels, ``clk_core`` above the channel between
+  columns 2 and 3, then ``pclk``, scan, resets and test. The APB group lies over the east
+  column, above the APB slave.
 - The east column is sized for 52.5% over the top's regions, with at least 3 um of rows in front
-  of the map SRAMs' pins (186 um2 of cells stood in the 4 um strip of run top-route-3). With
-  these two sizes the die comes to 72,919 um2, within the goal of 73,000 um2, but the global
-  route of run top-route-4 did not converge where the east column meets lanes 6 and 7.
+  of the map SRAMs' pins.
 - ``clk_hs`` and ``clk_hr`` rise in the centre channel to the spine and branch as a balanced tree
   to the eight lane clock pins.
 - East column: the two map SRAMs north of the spine, pin edges facing west; the line controller
@@ -430,7 +433,10 @@ to 12 um, as are the 4 um channels between columns.
 - Inside a lane: the interface edge holds the input register, the FIFO, the core side and the
   clock muxes; the calibration SRAMs and the correction pipeline come next, and the four
   accumulator register files lie along the far edge, pin edges facing the logic.
-- Lanes route to M6. M7 over them belongs to the top. The top routes to M7.
+- Lanes route to M6 and obstruct M1 to M6 up to their outline. M7 over them belongs to the top.
+  The top routes to M7, so the spine, the strip and the north core margin carry all of the top's
+  horizontal wiring. At the column boundaries the spine's horizontal tracks are the top's
+  tightest resource (95 to 98% used at global route in run top-route-6).
 
 Power
 -----

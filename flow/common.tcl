@@ -174,6 +174,87 @@ proc set_block_class { class } {
   }
 }
 
+# A cell that a repair inserts on a wire over a hardened block would be legalized into the
+# nearest free row, which is often a channel between the blocks, half a block away from its
+# net's pins. Hold cells of the lanes' sensor inputs and repeaters of spine nets stood in the
+# channels at mid-height in run top-route-7, and their wires crossed the lanes' edges where no
+# track is free. Such a cell moves first to the nearer edge of the block that has rows beside
+# it, at the same x. With "channels", a placed cell in a channel between two hardened blocks,
+# more than 10 um from both ends of the channel, moves the same way, unless it is on a clock
+# net. The moved cells are returned.
+proc move_off_blocks { { scope blocks } } {
+  # only a level with hardened blocks
+  if { [env_list BLOCKS] == "" } {
+    return {}
+  }
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set reach [expr { 10 * [$block getDefUnits] }]
+  set outlines [lmap inst [macro_insts] { $inst getBBox }]
+  set channels {}
+  if { $scope == "channels" } {
+    set hardened [lmap inst [macro_insts] {
+      expr { [[$inst getMaster] getName] in [env_list BLOCKS] ? [$inst getBBox] : [continue] }
+    }]
+    foreach left $hardened {
+      foreach right $hardened {
+        set gap [expr { [$right xMin] - [$left xMax] }]
+        set bottom [expr { max([$left yMin], [$right yMin]) }]
+        set top [expr { min([$left yMax], [$right yMax]) }]
+        if { $gap > 0 && $gap < $reach && $top - $bottom > 2 * $reach } {
+          lappend channels [list [$left xMax] [expr { $bottom + $reach }] [$right xMin] \
+            [expr { $top - $reach }] $left]
+        }
+      }
+    }
+  }
+  set moved {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] != "PLACED" || [[$inst getMaster] getType] != "CORE" } {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    # clock tree cells stay where the tree and its balance put them
+    set clock_cell 0
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "CLOCK" } {
+        set clock_cell 1
+      }
+    }
+    set found ""
+    foreach outline $outlines {
+      if { $x > [$outline xMin] && $x < [$outline xMax] && $y > [$outline yMin] && $y < [$outline yMax] } {
+        set found $outline
+        break
+      }
+    }
+    foreach channel $channels {
+      lassign $channel x0 y0 x1 y1 outline
+      if { $found == "" && !$clock_cell && $x > $x0 && $x < $x1 && $y > $y0 && $y < $y1 } {
+        set found $outline
+      }
+    }
+    if { $found == "" } {
+      continue
+    }
+    set below [expr { [$found yMin] > [$core yMin] ? [$found yMin] - [$box getDY] : "" }]
+    set above [expr { [$found yMax] < [$core yMax] ? [$found yMax] : "" }]
+    if { $below == "" || ($above != "" && [$found yMax] - $y < $y - [$found yMin]) } {
+      set target $above
+    } else {
+      set target $below
+    }
+    if { $target != "" } {
+      $inst setLocation [$box xMin] $target
+      lappend moved $inst
+    }
+  }
+  puts "cells moved off the blocks: [llength $moved]"
+  return $moved
+}
+
 proc macro_insts {} {
   set macros {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -9,6 +9,48 @@ if { ![grt::have_routes] } {
 read_mode_built $mode
 set_dont_use $::env(DONT_USE)
 
+# LOCKING
+# Placed cells are locked while a repair runs, and only the new and resized ones are
+# legalized after it.
+proc masters_now {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+proc lock_placed {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+proc release_changed { masters } {
+  set changed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $masters $name] || [dict get $masters $name] != [[$inst getMaster] getName] } {
+      $inst setPlacementStatus PLACED
+      incr changed
+    }
+  }
+  return $changed
+}
+
+proc unlock { locked } {
+  foreach inst $locked {
+    if { [$inst getPlacementStatus] == "LOCKED" } {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
 # PARASITICS OF THE ROUTED WIRES
 # The first mode extracts the routed wires and keeps the result for the modes after it,
 # whose database has lost those wires.
@@ -36,16 +78,13 @@ foreach net [$block getNets] {
 }
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock M4-$::env(MAX_ROUTING_LAYER)
-set cells_before {}
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [[$inst getMaster] getName]
-}
+set cells_before [masters_now]
 global_route -start_incremental
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] == "PLACED" } {
-    $inst setPlacementStatus LOCKED
-  }
-}
+# Cells that earlier stages left in a channel, far from the spine and the strip, go back to them
+# with their nets: one such repeater's net was the detailed route's last short in run
+# top-route-8. Only the session on the routed database moves them.
+set relocated [expr { $::env(ECO_FROM) == "6_route" ? [move_off_blocks channels] : {} }]
+set locked [lock_placed]
 repair_design
 hold_cells [expr { $mode != "shift" }]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 10
@@ -79,22 +118,33 @@ hold_cells 0
 if { $mode != "shift" } {
   repair_timing -setup -repair_tns 100
 }
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $cells_before $name] || [dict get $cells_before $name] != [[$inst getMaster] getName] } {
-    $inst setPlacementStatus PLACED
-    incr changed
-  }
+set changed [release_changed $cells_before]
+foreach inst $relocated {
+  $inst setPlacementStatus PLACED
 }
+move_off_blocks
 detailed_placement -max_displacement {60 60}
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] == "LOCKED" && ![[$inst getMaster] isBlock] } {
-    $inst setPlacementStatus PLACED
-  }
-}
+unlock $locked
 global_route -end_incremental
-puts "eco: $changed cells new or resized"
+puts "eco: $changed cells new or resized, [llength $relocated] moved out of the channels"
+
+# SLEW OF THE NEW NETS
+# The extraction holds no wires for the nets that the repair made. A delay cell that the hold
+# repair put at a sensor port drove the whole bus wire over a lane at 904 ps of slew, which the
+# session did not see (hs setup +0.3 ps estimated, -231.2 ps routed, run top-route-8). Every
+# net now takes its global route's parasitics, and the electrical repair runs once more.
+estimate_parasitics -global_routing
+global_route -start_incremental
+set locked [lock_placed]
+set cells_before [masters_now]
+repair_design
+set changed [release_changed $cells_before]
+move_off_blocks
+detailed_placement -max_displacement {60 60}
+unlock $locked
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts "eco: $changed cells new or resized by the second electrical repair"
 check_placement -verbose
 global_connect
 

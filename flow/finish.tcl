@@ -17,6 +17,18 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 
+# NET NAMES
+# A net that keeps a port's name after the port was moved to another net, as the scan output
+# gates leave the lane chains' nets, would be written as the port itself, and the netlist
+# would then read the gate's output back at its input. Such a net takes a name of its own.
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if { $net != "NULL" && $net != [$bterm getNet] } {
+    $net rename "[$bterm getName]_internal"
+    puts "finish: net [$bterm getName] renamed, the port is on [[$bterm getNet] getName]"
+  }
+}
+
 # OUTPUTS
 write_checkpoint final
 write_def $build_dir/final.def

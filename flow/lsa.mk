@@ -30,6 +30,8 @@ PLACE_MODE := hs
 SCAN_FIRST_CHAIN := 16
 SCAN_ROOTS := u_test_core u_test_pclk
 SCAN_NO_END := *stage1_meta*
+# Scan outputs read 0 outside test mode, as in the RTL (flow/place.tcl).
+SCAN_OUT_GATE := test_mode
 
 # PLACEMENT
 # With the top's regions at 52%, the global placer diverged at a target density of 0.60 and
@@ -80,17 +82,24 @@ CTS_BALANCE_PINS   := clk_hs clk_hr
 # tracks are M2, M4 and M6 only, 5,400 short of its demand (top placement 2). After the tree
 # and its repair, five rounds of rip-up left 3,133 gcells over (2,593 on M6, mostly the
 # spine's traffic spilling over lanes 6 and 7) with half of M2 and M3 and a quarter of M4 to
-# M7 held back, 918 with 40% and 15%, and 695 with 30% and 10% (run top-route-2). The
-# middle setting keeps more room for the pins' access. Each round takes about 30 s here,
-# so global route stops after 15 and leaves the rest to the detailed router.
+# M7 held back, 918 with 40% and 15%, and 695 with 30% and 10% (run top-route-2). With the
+# south strip kept free of logic the spine holds more of it, and its horizontal tracks at the
+# column boundaries came to 95 to 98% of the derated capacity: with 40% of M2 and M3 held
+# back, 15 rounds left 159 gcells over at those boundaries, with 30%, 58 (run top-route-6,
+# clock rules dropped). The 69 gcells left after 15 rounds in run top-route-7 included single
+# nets pushed across a lane's edge, which the detailed router could only short to the lane's
+# obstruction (55 violations after 20 passes). The overflow still fell by about a third a round
+# when the rounds ended, so global route now takes 40, about 15 s each.
 HOLD_MARGIN_PS   := 10
 # The top's column chains have adder paths of 40 ps between flops 40 to 70 ps apart at the
 # fast corner; their hold repair took 7,729 plain buffers in the hr mode alone and filled the
 # spine until one could not be placed (run top-cts-2). The delay cells do it with fewer, in
 # the functional modes only (flow/repair.tcl).
 HOLD_CELLS       := HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
-ROUTE_ADJUSTMENT := M2-M3 0.4 M4-M7 0.15
-ROUTE_ITERATIONS := 15
+ROUTE_ADJUSTMENT := M2-M3 0.3 M4-M7 0.15
+ROUTE_ITERATIONS := 40
+# The clock tree's root nets lose their double spacing before global routing (flow/route.tcl).
+ROUTE_DROP_NDR   := 1
 ROUTE_ALLOW_CONGESTION := 1
 # The routed top is repaired by ECO in every mode, the mode that sets the clock last
 # (flow/eco.tcl), and finished from there.

@@ -205,6 +205,37 @@ foreach flops $chains position [lsearch -all $::env(SCAN_ROOTS) *] {
 close $report
 puts [exec cat $report_dir/scan_chains.txt]
 
+# SCAN OUTPUT GATES
+# Outside test mode a chain's last flop holds whatever it was last loaded with, and a flop
+# without a reset stays unknown at the scan output after reset (four-state test on the
+# netlists of run top-route-3). Where SCAN_OUT_GATE names the test mode port, each scan
+# output, the blocks' chains included, is ANDed with it, so it reads 0 outside test mode as in
+# the RTL.
+if { [env_list SCAN_OUT_GATE] != "" } {
+  set enable_net [[$block findBTerm $::env(SCAN_OUT_GATE)] getNet]
+  set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+  set gates 0
+  foreach bterm [$block getBTerms] {
+    if { ![string match {scan_out\[*\]} [$bterm getName]] } {
+      continue
+    }
+    set chain_net [$bterm getNet]
+    set index [string trim [string range [$bterm getName] 8 end] {[]}]
+    set gate [odb::dbInst_create $block $and_master scan_out_gate_$index]
+    set box [$bterm getBBox]
+    $gate setLocation [$box xMin] [expr { min([$box yMin], [[$block getCoreArea] yMax] - 270) }]
+    $gate setPlacementStatus PLACED
+    set gated_net [odb::dbNet_create $block scan_out_gated_$index]
+    $bterm disconnect
+    $bterm connect $gated_net
+    [$gate findITerm A] connect $chain_net
+    [$gate findITerm B] connect $enable_net
+    [$gate findITerm Y] connect $gated_net
+    incr gates
+  }
+  puts "scan outputs: $gates gated by $::env(SCAN_OUT_GATE)"
+}
+
 # CONSTRAINT COVERAGE
 # With the chains stitched every endpoint must be timed.
 check_constraints

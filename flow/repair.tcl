@@ -20,14 +20,16 @@ check_constraints
 if { $mode == "shift" && "scan_clk" in [env_list CTS_BLOCK_CLOCKS] } {
   source [file join [file dirname [info script]] clock_balance.tcl]
   repair_clock_nets
-  detailed_placement
+  move_off_blocks
+  detailed_placement -max_displacement {60 60}
   balance_update
   set registers [lmap pin [all_registers -clock scan_clk -clock_pins] { sta::sta_to_db_pin $pin }]
   set target [balance_median $registers]
   set lib [lindex [env_list BLOCK_SS_LIBS] 0]
   balance_block_root scan_clk_blocks_root [block_insertion $lib scan_clk] $target 15 \
     BUFx2_ASAP7_75t_$::env(CTS_VT) 20
-  detailed_placement
+  move_off_blocks
+  detailed_placement -max_displacement {60 60}
   estimate_parasitics -placement
 }
 
@@ -61,7 +63,10 @@ if { $mode != "shift" } {
   repair_timing -setup -repair_tns 100
 }
 
-detailed_placement
+# As in placement, the legalizer may move a cell 60 um: one hold cell of run top-route-6
+# found no site within its default reach of 27 um.
+move_off_blocks
+detailed_placement -max_displacement {60 60}
 optimize_mirroring
 check_placement -verbose
 global_connect

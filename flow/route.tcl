@@ -21,6 +21,22 @@ foreach {layers adjustment} $adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 
+# CLOCK NET RULES
+# Where ROUTE_DROP_NDR is set, the tree's double-spaced root nets are routed as plain nets.
+# With the rules on, the router takes the rule off one congested net after each set of rip-up
+# rounds and starts the rounds again (GRT-0273), which at the top ran for over 25 minutes
+# without converging (runs top-route-4 to 6).
+if { [env_list ROUTE_DROP_NDR] != "" } {
+  set dropped 0
+  foreach net [$block getNets] {
+    if { [$net getNonDefaultRule] != "NULL" } {
+      $net setNonDefaultRule NULL
+      incr dropped
+    }
+  }
+  puts "route: non-default rules taken off $dropped nets"
+}
+
 # GLOBAL ROUTE
 obstruct_block_margins
 pin_access
@@ -49,6 +65,7 @@ estimate_parasitics -global_routing
 # A repeater on a long wire over the middle of a lane may lie 53 um from a row (flow/place.tcl).
 repair_design -slew_margin 30
 global_route -start_incremental
+move_off_blocks
 detailed_placement -max_displacement {60 60}
 global_route -end_incremental -congestion_report_file $report_dir/6_groute_repair_design.rpt {*}$incremental
 
@@ -58,6 +75,7 @@ hold_cells 1
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 30
 hold_cells 0
 global_route -start_incremental
+move_off_blocks
 detailed_placement -max_displacement {60 60}
 global_route -end_incremental -congestion_report_file $report_dir/6_groute_repair_timing.rpt {*}$incremental
 

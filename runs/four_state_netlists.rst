@@ -55,6 +55,11 @@ to 4, three simulations at a time at nice 10, while an OpenROAD placement shared
      - FAIL, ``scan_out[17]`` and ``scan_out[15:0]`` unknown in 400 of 400 samples of every seed
      - fails on ``out_valid`` and ``out_last`` (400 samples each), as required
      - compile 17 s, runs 24 to 31 s, 76 s in all
+   * - Top-route-8 netlist (scan outputs gated), lane-route-5 netlist
+     - 1 to 4
+     - pass, no unknown sample
+     - fails on ``out_valid`` and ``out_last`` (400 samples each), as required
+     - compile 18 s, runs 22 to 27 s
 
 In every netlist seed the other five outputs were known in all 400 samples. Icarus handles the
 full netlist (eight lanes of 20,876 instances and 26,071 in the top) in under half a minute a
@@ -94,19 +99,24 @@ The chain reports name these flops (lane chains 0 and 1 of lane k drive ``scan_o
 These registers hold a configuration request or its answer and are loaded only by a
 configuration access, which the test does not make. The RTL ties the scan outputs to 0, since
 the chains are inserted at synthesis, so the RTL run cannot see this. We changed neither the
-design nor the check. To pass, every chain must end on a register that the reset sets (in the
-chain order of the scan step, or by a reset on these registers), or ``scan_out`` must be gated
-outside test mode, or the requirement must exclude ``scan_out`` from the check in functional
-mode.
+design nor the check.
+
+The top's placement now ANDs each scan output with ``test_mode`` (``SCAN_OUT_GATE``), so that
+it reads 0 outside test mode, as in the RTL. On the netlists of run top-route-8 and lane-route-5
+the test passes, seeds 1 to 4, with no unknown sample on any output, and the run without
+``rst_core_n`` fails on ``out_valid`` and ``out_last`` as required. Its first netlist had
+failed again: the lane chains' nets kept the port names and were written as the ports, so each
+gate read its own output, and the finish now renames them (``runs/top_route_6.rst``). The mix
+of the top's RTL with the lane netlists still fails on ``scan_out[15:0]``, since the gates
+exist only in the top's layout and the top's RTL passes the lanes' scan outputs straight to
+its ports. That mix is never built as one design, and it stays in the record as run.
 
 Not run or not checked
 ----------------------
 
-- The top's final netlist of the next run does not exist yet. It is checked with
-  ``--top-netlist`` pointing at it.
 - Top-route-3 was built against the lane of run lane-route-4. The lane of lane-route-5 has the
   same ports but other chain orders, so this mix was never built as one design.
 - Cells switch in zero time apart from the flop delay, with no SDF and no timing checks, so an
   unknown that only a reset synchronizer's timing would produce is not covered.
 - As on the RTL, the test covers resets with the APB idle and the lanes disabled.
-- The netlist runs are not part of ``make ci``.
+- The netlist runs are not part of ``make ci``; ``make signoff`` runs the top's.

@@ -199,6 +199,36 @@ the clocks are ideal. A dash means the stage was not reached, so the figure does
      - four rounds without an end
      - -
      - APB pins over the east column, clock rules on
+   * - top-route-6
+     - this commit's flow before the global route changes
+     - ``lsa``
+     - global route (stopped, not converging)
+     - +6.1 (hs) after the repair
+     - -
+     - -3.8 (hr) after the repair
+     - rounds without an end; probes: 159 (rules off), 58 (rules off, 30% of M2 and M3)
+     - -
+     - south strip closed to global placement
+   * - top-route-7
+     - this commit's flow before ``move_off_blocks`` and 40 rounds
+     - ``lsa``
+     - detailed route (stopped)
+     - -14.7 (hs) at global route
+     - -149.0
+     - -6.2 (hs) at global route
+     - 69 after 15 rounds
+     - 55 route violations, all against lane obstructions
+     - scan outputs gated, clock rules dropped, 30% of M2 and M3
+   * - top-route-8
+     - the commit that adds this row
+     - ``lsa``
+     - GDS and sign-off
+     - -70.0 (hs, hr)
+     - -111.1
+     - +6.3
+     - 0
+     - 0 route violations; DRC and LVS pass
+     - die 321.9 x 226.5 um (72,918.6 um2), 25,527 standard cells and 8 lanes, 52.5% of the top's regions
 
 Records
 -------
@@ -227,3 +257,6 @@ Records
 - ``top_route_4.rst``: the fixes of the review of the first pass at the top; the floorplan for
   the die goal and the obstructed lane margins leave the global route without convergence
   (runs top-route-4 and top-route-5).
+- ``top_route_6.rst``: the south strip closed to global placement, the spine's capacity at the
+  column boundaries, the clock rules dropped, cells moved off the lanes before legalization,
+  the ECO's missing parasitics, and the top routed to GDS (runs top-route-6 to 8).

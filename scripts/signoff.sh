@@ -45,7 +45,15 @@ step top_targets scripts/targets.sh lsa
 step lane_scan_shift tests/scan/run.sh lsa_lane build/lsa_lane/final.v
 step top_scan_shift tests/scan/run.sh lsa build/lsa/final.v build/lsa_lane/final.v
 step clock_mux_routed tests/clock_mux/run.sh --netlist build/lsa_lane/final.v
+for corner in ss ff; do
+    step sdf_$corner env SDF_CORNER=$corner SDF_DIR=build/clock_mux_sdf \
+        bash -c 'source scripts/flow_libraries.sh && openroad -no_init -no_splash -exit -threads 4 tests/clock_mux/write_sdf.tcl'
+    step clock_mux_sdf_$corner env TEST_BUILD=build/clock_mux_sdf/$corner tests/clock_mux/run.sh \
+        --netlist build/lsa_lane/final.v --netlist-lanes 0 --sdf build/clock_mux_sdf/lsa_lane_$corner.sdf --sdf-corner $corner
+done
 step xprop tests/xprop/run.sh
+step xprop_netlists tests/xprop/run.sh --lane-netlist build/lsa_lane/final.v --top-netlist build/lsa/final.v --jobs 3
+step view_check scripts/view_check.sh
 
 passed=$(grep -c '^PASS' "$LOG_DIR/result")
 failed=$(grep -c '^FAIL' "$LOG_DIR/result")

@@ -242,6 +242,14 @@ for { set column 0 } { $column < 3 } { incr column } {
     $blockage setSoft
   }
 }
+# Soft in the south strip under the lanes as well. The strip is sized for the sensor port
+# buffers, their hold cells and the sensor buses' jogs, which the port buffering and the
+# repairs put there after global placement. Left open to global placement, it took the east
+# column's line controller, output and column 2 flops up to 60 um west of the column
+# (138 nets crossed from the strip into the east column), and the first global route of run
+# top-route-4 spilled 900 gcells over the lanes next to it.
+set blockage [odb::dbBlockage_create $block [dbu_of $x0] [dbu_of $y0] [dbu_of $east_x0] [dbu_of $south_y]]
+$blockage setSoft
 
 # ROUTING LAYERS
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

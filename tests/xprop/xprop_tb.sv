@@ -87,7 +87,7 @@ module xprop_tb;
   logic        apb_pready;
   logic        apb_pslverr;
   logic        apb_irq;
-  logic [17:0] scan_out;
+  wire  [17:0] scan_out;       // a net: a netlist drives each bit from its own cell
 
   lsa dut (
     .clk_core     (clk_core),
