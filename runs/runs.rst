@@ -220,7 +220,7 @@ the clocks are ideal. A dash means the stage was not reached, so the figure does
      - 55 route violations, all against lane obstructions
      - scan outputs gated, clock rules dropped, 30% of M2 and M3
    * - top-route-8
-     - the commit that adds this row
+     - 25e6c67
      - ``lsa``
      - GDS and sign-off
      - -70.0 (hs, hr)
