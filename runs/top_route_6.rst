@@ -259,5 +259,9 @@ insertion at SS); ``clk_core`` misses with 176.2 ps of skew and 636.5 ps of inse
 (162.9 and 441.2 ps at FF). The four-state test passes on the final netlists.
 
 Not run on this layout: the lane views against flat timing (``make view-check``) and the
-hand-off views. The scan shift simulation of the top's final netlist with the lanes' was still
-running when this record was written (it took 3,046 s on top-route-3's netlist).
+hand-off views. The scan shift simulation of the top's final netlist with the lanes'
+(``tests/scan/run.sh``, 3,246 s) fails on every chain: its chain tracer stops at the scan output
+gates (``chain 0 ends after u_lane0/u_config_lane.answer_data[20] without reaching a scan input or
+scan_out``), since it follows buffers, inverters and lockup latches only, and its negative check
+could not be set up. The tracer is not yet taught the gates, and the simulation was not run
+again.

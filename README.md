@@ -63,7 +63,7 @@ the block as a whole is not signed off.
 | Mutants | 26 of 30, 14 of 20 | top 28 of 30, 19 of 20; lane 28 of 30, 19 of 20; every survivor has a check or a written argument (`doc/verification.rst`), lane survivor 109 stays open | signoff mutants of each level, dad5ce7 |
 | Lane clock pulses over 40 switches | none under 450 ps | shortest 500 ps, 41 of 41 lines intact (RTL); the same with all eight lanes as lane-route-4's routed netlist (zero-delay cells, 10,855 s); lane 0 as lane-route-5's netlist with routed delays: 475.4 ps at SS, 492.9 ps at FF, 41 of 41 lines | clock-mux test, 81e8388, 5dd539a; SDF runs dad5ce7 |
 | Four-state outputs after reset | no control output unknown | RTL: pass; top-route-8 and lane-route-5 netlists: pass (scan outputs unknown before the scan output gates, `runs/four_state_netlists.rst`) | four-state test, top-route-8 |
-| Scan chains flushed | every chain | signed-off lane's final netlist: 937 and 356 flops; routed top's final netlist with the lanes': all 18 chains, 14,147 scan flops (3,046 s in Icarus), and the swapped-input negative check fails as it must | scan shift test, lane-route-4 and top-route-3, 58fef8d |
+| Scan chains flushed | every chain | signed-off lane's final netlist: 937 and 356 flops; routed top's final netlist with the lanes' (top-route-3): all 18 chains, 14,147 scan flops, and the swapped-input negative check fails as it must; top-route-8's netlist: FAIL, the chain tracer stops at the new scan output gates (miss) | scan shift test, lane-route-4, top-route-3 (58fef8d), top-route-8 |
 
 ## Layout of the repository
 
