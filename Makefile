@@ -345,7 +345,7 @@ define handoff_views
 	    HANDOFF_MODE=$$mode HANDOFF_STEP=$$step $(handoff_make) DESIGN=$(1) BUILD_DIR=$(HANDOFF_DIR)/work/$(1) $(3) \
 	      $$( [ $$step = check ] && echo SDC_DIR=$(HANDOFF_DIR)/work/$(1)/sdc ) openroad SCRIPT=scripts/handoff_sdc.tcl \
 	      > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
-	    grep -E "^$$mode setup|^read back" $$log; \
+	    grep -E "^$$mode setup|^read back|^reference" $$log; \
 	  done; \
 	  cp $(HANDOFF_DIR)/work/$(1)/sdc/$$mode.sdc $(HANDOFF_DIR)/$(1)/$(1)_$$mode.sdc; \
 	done
@@ -418,13 +418,20 @@ targets:
 test-targets:
 	scripts/test_targets.sh
 
-# The lane's Liberty view against flat timing of both levels, pin by pin in every lane
-.PHONY: view-check test-view-check
+# The lane's Liberty view against flat timing of both levels, pin by pin in every lane, and
+# the top's hand-off view (after make handoff) port by port
+.PHONY: view-check test-view-check top-view-check test-top-view-check
 view-check:
 	scripts/view_check.sh
 
 test-view-check:
 	scripts/test_view_check.sh
+
+top-view-check:
+	VIEW_LEVEL=lsa scripts/view_check.sh
+
+test-top-view-check:
+	VIEW_LEVEL=lsa scripts/test_view_check.sh
 
 scan-shift:
 	tests/scan/run.sh $(DESIGN) $(BUILD_DIR)/final.v $(foreach block,$(BLOCKS),build/$(block)/final.v)

@@ -7,9 +7,9 @@ macro in ASAP7 with eight copies of the hardened lane partition ``lsa_lane`` ins
 sees only the top's pins, supply pins and views. The lane's views complete the hierarchy of the
 top's netlist and parasitics.
 
-The figures below are those of the routed top of run top-route-9 and the signed-off lane of run
-lane-route-5, unless a figure names another run. The top is not signed off yet (see the README),
-so the run that signs it off will update them.
+The figures below are those of the signed-off top of run top-route-11 and the signed-off lane of
+run lane-route-5, unless a figure names another run. Run top-route-11 keeps the floorplan, pins
+and supply grid of run top-route-9, from which it was routed and repaired.
 
 Outline
 -------
@@ -24,7 +24,7 @@ Outline
    * - ``lsa``
      - 321.894 x 226.530
      - 72,919
-     - run top-route-9
+     - run top-route-11
    * - ``lsa_lane``
      - 71.712 x 105.300
      - 7,551
@@ -191,7 +191,7 @@ chip's own drop to the M9 straps is outside this budget.
      - 2.0%
      - 1.36% (at lane 7)
      - 1.50% (at lane 7)
-     - top-route-9
+     - top-route-11
    * - inside a lane
      - 1.0%
      - 0.62%
@@ -201,7 +201,7 @@ chip's own drop to the M9 straps is outside this budget.
      - 3.0%
      - 1.98%
      - 2.12%
-     - top-route-9 with lane-route-4
+     - top-route-11 with lane-route-4
 
 The block draws 454.1 mW at SS on the workload run (431.1 mW in the eight lanes at their
 sign-off power), about 0.72 A.
@@ -213,8 +213,9 @@ The chip balances its clock tree to the arrival at the point from which each por
 In ``hs`` and ``hr`` the sensor budgets count from one lane's clock pin, and every other budget
 from the register nearest the mean arrival of the clock at the block's port registers. The
 hand-off SDC names each point with ``-reference_pin``. The arrivals below are measured from the
-block's clock port with the hand-off SDC on run top-route-9. Each lies midway between the early
-and the late arrival, the measure by which the SDC chooses the point.
+block's clock port with the hand-off SDC on run top-route-11 (``make handoff`` prints them). Each
+lies midway between the early and the late arrival, the measure by which the SDC chooses the
+point.
 
 .. list-table::
    :header-rows: 1
@@ -225,29 +226,29 @@ and the late arrival, the measure by which the SDC chooses the point.
      - Arrival SS / FF (ps)
    * - ``clk_core``
      - 1.0 ns
-     - ``u_column2.u_regions.gen_bank[1].gen_region[7].gen_side[1].entry_q[2]`` register
-     - 472.6 / 300.4
+     - ``u_linectl.lane_mask[6]`` register
+     - 468.0 / 299.3
    * - ``clk_hs``
      - 1.0 ns
      - pin ``u_lane3/clk_hs``
-     - 142.1 / 81.2
+     - 145.3 / 83.7
    * - ``clk_hr``
      - 1.6 ns
-     - pin ``u_lane3/clk_hr``
-     - 141.2 / 81.9
+     - pin ``u_lane7/clk_hr``
+     - 141.5 / 91.9
    * - ``pclk``
      - 10 ns
      - ``u_apb.u_map_shift.q[4]`` register
-     - 450.8 / 246.4
+     - 449.9 / 245.9
    * - ``scan_clk`` (``shift``)
      - 10 ns
-     - ``u_column2.return_rdata_out[31]`` register
-     - 476.8 / 303.1
+     - ``u_linectl.u_lane_en_sync.stage2[5]`` register
+     - 480.4 / 306.3
 
-With the derates, the early and late arrivals lie 6 to 8% either side of these. For
-``clk_core`` at SS they are 435.8 and 509.3 ps.
+With the derates, the early and late arrivals lie 6 to 8% either side of these (run top-route-9:
+435.8 and 509.3 ps about 472.6 ps for ``clk_core`` at SS).
 
-The tree as built in run top-route-9:
+The tree as built in run top-route-11 (``scripts/targets.sh``, flat on both levels):
 
 .. list-table::
    :header-rows: 1
@@ -257,34 +258,34 @@ The tree as built in run top-route-9:
      - FF
      - Target
    * - ``clk_core`` insertion at the top's flops, latest
-     - 610.4 ps
-     - 415.0 ps
+     - 611.3 ps
+     - 415.8 ps
      - 350 ps (miss)
    * - ``clk_core`` skew over the flops of both levels
-     - 168.9 ps
-     - 152.4 ps
+     - 165.9 ps
+     - 148.4 ps
      - 100 ps (miss)
    * - ``clk_hs`` insertion into the lanes' registers, latest
-     - 501.8 ps
-     - 287.5 ps
+     - 513.9 ps
+     - 305.4 ps
      - 595 ps
    * - ``clk_hr`` insertion into the lanes' registers, latest
-     - 512.6 ps
-     - 299.6 ps
+     - 519.8 ps
+     - 306.9 ps
      - 595 ps
    * - skew of each lane clock inside a lane
      - 21.6 ps
      - 21.3 ps
      - 80 ps
-   * - spread of the late arrivals at the eight lane clock pins, ``clk_hs`` / ``clk_hr``
-     - 26.1 / 27.5 ps
-     - 7.6 / 11.8 ps
+   * - spread of the latest register arrival over the eight lanes, ``clk_hs`` / ``clk_hr``
+     - 24.5 / 23.8 ps
+     - 27.0 / 25.8 ps
      -
 
-The Liberty views' ``min_clock_tree_path`` and ``max_clock_tree_path`` values do not give these
-insertions. For ``clk_core`` at SS the views of run top-route-3 read 114 to 201 ps, where that
-run's registers saw 381 to 553 ps. In run top-route-9 the top's flops see 373.5 ps (earliest,
-early) to 610.4 ps (latest, late). The chip should use the tables above.
+The Liberty views' ``min_clock_tree_path`` and ``max_clock_tree_path`` values are no insertion
+at any one register. For ``clk_core`` at SS the views of run top-route-11 read 374.6 to
+574.7 ps, where the top's flops see 376.6 ps (earliest, early) to 611.3 ps (latest, late). The
+chip should use the tables above.
 
 Both sensor clocks run in ``hs`` and ``hr``, because each lane's clock mux synchronizes its
 select on both. Every clock pair is asynchronous except ``clk_hs`` and ``clk_hr``, which are
@@ -340,7 +341,8 @@ must not change before the reference edge.
 
 The sensor budget is one for all eight groups. The sensor clocks reach no register of the top. In
 ``hs`` and ``hr`` the budget therefore counts from the lane clock pin whose arrival lies nearest
-the mean of the eight at every corner (the eight pins spread by up to 27.5 ps at SS). The lane's
+the mean of the eight at every corner (the eight pins spread by up to 27.5 ps at SS in run
+top-route-9). The lane's
 Liberty view holds the lane's own insertion and the setup and hold of its registers behind that
 pin. In ``shift`` the scan clock reaches the top's registers, and every budget counts from them.
 
@@ -387,9 +389,9 @@ Views
 
 ``make handoff`` writes the views of both levels from their final layouts into
 ``build/handoff/lsa`` and ``build/handoff/lsa_lane``, each with a ``contents.txt`` that lists
-every file with its size, checksum and contents. For runs top-route-3 and lane-route-4 it took
-7.5 minutes on four threads. The counts below are those of runs top-route-9 and lane-route-5,
-except for the top's Liberty views, whose counts are still those of run top-route-3.
+every file with its size, checksum and contents. The counts below are those of runs
+top-route-11 and lane-route-5. The top's Liberty views take 35 to 55 minutes a corner on four
+threads, the three corners side by side.
 
 .. list-table::
    :header-rows: 1
@@ -406,16 +408,16 @@ except for the top's Liberty views, whose counts are still those of run top-rout
      - abstract: 631 signal pins on M7, VDD and VSS on M9, obstructions on M1 to M9
      - all
    * - ``lsa_ss.lib``, ``lsa_tt.lib``, ``lsa_ff.lib``
-     - timing model of 633 pins with 3,114 arcs (run top-route-3): 1,429 setup, 1,418 hold, 246
-       clock to output, 11 combinational (from the resets and ``test_mode``), and the clock tree
-       arcs of the five clocks
+     - timing model of 633 pins with 3,378 arcs: 1,429 setup, 1,418 hold, 492 clock to output
+       (246, each late and early), 29 combinational (from the resets and ``test_mode``), and the
+       clock tree arcs of the five clocks
      - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
    * - ``lsa.v``
-     - netlist after the route: 25,608 standard cells, 3 SRAMs and 8 ``lsa_lane``, without taps
+     - netlist after the route: 25,050 standard cells, 3 SRAMs and 8 ``lsa_lane``, without taps
        and fillers
      - all
    * - ``lsa_ss.spef``, ``lsa_tt.spef``, ``lsa_ff.spef``
-     - parasitics of the top's 27,126 nets, the lanes as pins
+     - parasitics of the top's 26,568 nets, the lanes as pins
      - all, one extraction
    * - ``lsa_hs.sdc``, ``lsa_hr.sdc``, ``lsa_shift.sdc``
      - the constraints of each mode as read on the built tree
@@ -440,6 +442,11 @@ and the early one for hold; on the lane they differ by 18.4 to 26.7 ps at SS, 11
 TT and 8.0 to 12.5 ps at FF in the views of lane-route-5's layout (the kit's pin capacitances
 are a range, and the early path takes the low end on every clock net).
 
+Each scan output of the top is ANDed with ``test_mode``, so it holds 0 outside test mode. Its
+clock-to-output arcs (44 of the 246) are conditioned on ``test_mode`` as well, and a chip's
+functional case analysis drops them as it drops the layout's paths. The combinational arcs from
+``test_mode`` to the scan outputs stay.
+
 The kit has one set of extraction rules (``rcx_patterns.rules``). The three SPEF files of a
 level therefore hold one extraction and differ only in their header's date.
 
@@ -448,9 +455,11 @@ have, to choose each reference register on the built tree. We hand over each mod
 stands after it was read on the routed layout with both corners and the extracted parasitics,
 written out by OpenSTA's ``write_sdc``. It holds plain commands with the reference pins resolved
 and every clock propagated. ``make handoff`` reads each written SDC back in a new session and
-requires the same setup and hold slack as the original. On run top-route-9 both gave -47.4 ps of
-setup at SS in ``hs`` and ``hr``, and +2.9 ps (``hs``) and -5.4 ps (``hr``) of hold at FF. The
-exceptions of both levels are kept, but their written reasons stay in the repository's SDC.
+requires the same setup and hold slack as the original. On run top-route-11 both gave +13.5 ps
+of setup at SS and +5.9 ps of hold at FF in ``hs`` and ``hr``, and +4,550.9 and +7.2 ps in
+``shift``, in OpenROAD with both corners loaded (``signoff``, one corner a session, gives +9.0 and
++5.9 ps). The exceptions of both levels are kept, but their written reasons stay in the
+repository's SDC.
 
 Estimates from typical-only SRAM models
 ---------------------------------------
@@ -469,13 +478,22 @@ Known gaps
 ----------
 
 - The lane's Liberty views, written with early clock-to-output arcs from lane-route-5's layout,
-  agree with flat timing of run top-route-10 within 5 ps at every sampled pin of every lane, in
-  hs, hr and shift at SS and FF (``make view-check``; the outputs' hold within 1.1 ps). Views
-  written before commit d9ac9f1 held one late clock-to-output value, which the top also read for
-  hold, and were up to 26 ps optimistic for hold at the lane's outputs.
-- The block's figures above come from run top-route-9, which is not signed off. The signed-off
-  layout is that of run top-route-11 (``runs/top_route_11.rst``), from the same tree: its
-  ``clk_core`` insertion at the top's flops is 611.3 ps at SS and 415.8 ps at FF and its skew
-  across both levels 165.9 and 148.4 ps (``scripts/targets.sh``), but the hand-off views and
-  the tables above were not built again from it. The top's Liberty counts and its views' clock
-  tree path values are still those of run top-route-3.
+  agree with flat timing of run top-route-11 within 5 ps at every sampled pin of every lane, in
+  hs, hr and shift at SS and FF (``make view-check``, largest 4.5 ps). Views written before
+  commit d9ac9f1 held one late clock-to-output value, which the top also read for hold, and were
+  up to 26 ps optimistic for hold at the lane's outputs.
+- The top's Liberty views of run top-route-11, timed in a one-instance wrapper with each mode's
+  clocks, case analysis and derates, against flat timing of both levels (``make
+  top-view-check``, 392 port checks over hs, hr and shift at SS and FF): every sampled port
+  agrees within 4.2 ps but one. At ``scan_out[0]``, the end of lane 0's first chain, the view's
+  arrival in ``shift`` lies 6.5 ps before the flat one at FF (setup, optimistic) and 5.1 ps at SS
+  (hold, pessimistic), over the check's 5 ps. Timed through the lanes' views instead of flat, the
+  top's own view adds at most 0.4 ps there, so the difference comes from lane 0's view at its
+  chain output (4.5 ps in the lane's check) and what it drives at the top. The shift setup there
+  has 557 ps to spare. The cause inside the lane's view was not found.
+- The sensor inputs' figures differ by 2 to 4 ps between view and flat, about 1.3 ps of it from
+  the top's view and the rest from the lanes' views.
+- The top's views read the chip's derates on their clock-to-output arcs, as the lanes' views do
+  at the top: their setup and hold tables hold the derates already, their delay arcs do not.
+  Timed without derates, the views' output arrivals came 16 to 48 ps early for setup and 14 to
+  46 ps late for hold, on the optimistic side both times.

@@ -257,6 +257,12 @@ foreach line $lines {
 # condition on its clock pin that always holds. The timer keeps conditional arcs side by side
 # and takes the later for setup and the earlier for hold; an unconditional arc beside a
 # conditional one would be set aside as its default.
+#
+# Where SCAN_OUT_GATE names the test mode port, each scan output is ANDed with it (flow/place.tcl),
+# and outside test mode the port holds 0. Its clock-to-output arcs then hold only in test mode,
+# so a chip's functional case analysis drops them as it drops the layout's paths.
+set scan_out_gate [expr { [info exists ::env(SCAN_OUT_GATE)] ? $::env(SCAN_OUT_GATE) : "" }]
+set gated_arcs 0
 set final {}
 set early_arcs 0
 set missing {}
@@ -282,6 +288,13 @@ for { set at 0 } { $at < [llength $text] } { incr at } {
     continue
   }
   regexp {related_pin : "([^"]*)";} [join $group "\n"] -> related
+  set always_late "$related | !$related"
+  set always_early "!($related & !$related)"
+  if { $scan_out_gate != "" && [string match {scan_out\[*\]} $pin_name] } {
+    set always_late "$scan_out_gate & ($always_late)"
+    set always_early "$scan_out_gate & ($always_early)"
+    incr gated_arcs
+  }
   set late {}
   set early {}
   set rf ""
@@ -289,8 +302,8 @@ for { set at 0 } { $at < [llength $text] } { incr at } {
     lappend late $member
     set copy $member
     if { [regexp {^(\s*)related_pin :} $member -> inner] } {
-      lappend late "${inner}when : \"$related | !$related\";"
-      lappend early $member "${inner}when : \"!($related & !$related)\";"
+      lappend late "${inner}when : \"$always_late\";"
+      lappend early $member "${inner}when : \"$always_early\";"
       continue
     }
     regexp {^\s*cell_(rise|fall)\(} $member -> rf
@@ -327,4 +340,4 @@ puts -nonewline $file [join $final "\n"]
 close $file
 puts "view tables: $checks_replaced setup and hold values with derates on data and clock pin slew,\
   $outputs_replaced clock-to-output tables on clock pin slew and load, $early_arcs clock-to-output\
-  arcs with early tables beside the late ones"
+  arcs with early tables beside the late ones[expr { $gated_arcs > 0 ? ", $gated_arcs of them only under $scan_out_gate" : "" }]"

@@ -209,8 +209,37 @@ Hand-off views
 ``make handoff`` (flow of dc8dc8a) built the lane's views from lane-route-5's layout
 (``runs/excerpts/top_route_11_handoff.txt``): 245 pins and 1,043 arcs in each Liberty view, the 482
 clock-to-output arcs now late and early, and each mode's SDC read back in a new session with the
-same slack (setup +22.3 ps, hold +14.0 ps in hs and hr; +4,543.6 and +20.5 ps in shift). The top's
-part, from this run's layout, had not finished when this record was written, and is not recorded.
+same slack (setup +22.3 ps, hold +14.0 ps in hs and hr; +4,543.6 and +20.5 ps in shift).
+
+The top's part, from this run's layout with those lane views, was run after this record was
+first written, each step of ``make handoff``'s top part on its own (the lane's part was not run
+again), and its figures are in ``runs/excerpts/top_route_11_top_views.txt``. Each mode's SDC
+reads back with the same slack (+13.5 ps setup at SS and +5.9 ps hold at FF in hs and hr; +4,550.9
+and +7.2 ps in shift). The Liberty views hold 633 pins and 3,378 arcs, 246 clock-to-output arcs
+each written late and early.
+
+A new check times the top's views in a one-instance wrapper with each mode's clocks, case
+analysis and derates against flat timing of both levels (``VIEW_LEVEL=lsa
+scripts/view_check.sh``, 392 port checks). Its first run, on views written by the flow of
+a6003bf, failed on 34 lines. On 32 of them the view timed a scan output in hs and hr, where the
+layout holds it at 0 by its gate on ``test_mode`` and flat timing finds no path: the views now
+write those 44 clock-to-output arcs under ``test_mode`` (``flow/abstract.tcl``), and were written
+again. With them the check fails on two lines, both at lane 0's chain output ``scan_out[0]`` in
+shift:
+
+.. code-block:: text
+
+   FAIL top_view_check_setup_shift_FF scan_out[0]: -6.5 ps (view 557.5 ps, flat 563.9 ps)
+   FAIL top_view_check_hold_shift_SS scan_out[0]: -5.1 ps (view 820.1 ps, flat 825.3 ps)
+   INFO 32 port checks without a timed path on either side
+
+Every other sampled port lies within 4.2 ps of flat (the largest at the sensor inputs, 2.3 to
+4.2 ps). Timed with the lanes as their views, the top's own view adds at most 0.4 ps at
+``scan_out[0]``, so the difference lies in lane 0's view at its chain output and in what it
+drives at the top; it shrinks to 2.9 ps at lane 3's chains and about 0 at lane 7's. It is listed
+as a miss (``signoff/pending``, top_view). Its check fails as it must on a view with one output's
+late clock-to-output tables moved by 20 ps (``VIEW_LEVEL=lsa scripts/test_view_check.sh``: the difference
+moves by 21.0 ps, the derate included).
 
 Noticed and left alone
 ----------------------

@@ -31,6 +31,29 @@ if { $step == "write" } {
   set file [open $figures w]
   puts $file $slack
   close $file
+
+  # REFERENCE POINTS
+  # The arrival of each budget's clock at its reference pin, midway between early and late as
+  # the choice of the pin measures it, for the integration notes.
+  set file [open $build_dir/sdc/$mode.sdc]
+  set text [read $file]
+  close $file
+  set points {}
+  foreach {match clock name} [regexp -all -inline -- \
+      {-clock \[get_clocks \{([^\}]*)\}\][^\n]*-reference_pin \[get_pins \{([^\}]*)\}\]} $text] {
+    dict set points [list $clock $name] 1
+  }
+  foreach point [lsort [dict keys $points]] {
+    lassign $point clock name
+    set times [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise 1]
+    set corners {}
+    foreach corner {ss ff} {
+      set time [expr { [dict exists $times $clock $corner]
+        ? [format %.1f [sta::time_sta_ui [dict get $times $clock $corner]]] : "none" }]
+      lappend corners "$corner $time ps"
+    }
+    puts "reference $mode $clock $name: [join $corners {, }]"
+  }
   exit
 }
 

@@ -51,10 +51,13 @@ step lane_signoff signoff_pass signoff/lsa_lane.toml
 ) &
 step clock_mux_routed tests/clock_mux/run.sh --netlist build/lsa_lane/final.v &
 step top_flow make DESIGN=lsa gds
+
+# The scan shift simulation, the longest of the top's tests, needs only the netlists and runs
+# beside the top's sign-off.
+step top_scan_shift tests/scan/run.sh lsa build/lsa/final.v build/lsa_lane/final.v &
 step top_signoff signoff_pass signoff/lsa.toml
 
 # TARGETS THAT THE COMMAND DOES NOT MEASURE, AND THE TOP'S TESTS
-step top_scan_shift tests/scan/run.sh lsa build/lsa/final.v build/lsa_lane/final.v &
 step xprop_netlists tests/xprop/run.sh --lane-netlist build/lsa_lane/final.v --top-netlist build/lsa/final.v --jobs 3
 step top_targets scripts/targets.sh lsa
 step view_check scripts/view_check.sh

@@ -1,14 +1,6 @@
 # SETTINGS
-proc setting { name default } {
-  if { [info exists ::env($name)] && $::env($name) != "" } {
-    return $::env($name)
-  }
-  return $default
-}
-
-set check(step) [setting VIEW_CHECK_STEP measure]
-set check(dir) [setting VIEW_CHECK_DIR build/view_check]
-set check(tolerance) [setting VIEW_CHECK_TOLERANCE_PS 5]
+set check(name) view_check
+source [file join [file dirname [info script]] view_check_settings.tcl]
 
 # LANE PINS
 # Every lane is sampled, since each one sits at its own place in the top's clock tree and
@@ -32,9 +24,6 @@ set check(chain) {scan_in[0] scan_in[1] scan_out[0] scan_out[1]}
 # The slacks are shown as each side reports them, and the difference is that of the margins
 # below, the view's less the flat one, so a positive difference is a view that promises more
 # than the layout gives.
-proc ps { value } {
-  return [expr { $value == "none" ? "none" : [format %.1f $value] }]
-}
 
 if { $check(step) == "compare" } {
   set slacks {}
@@ -70,13 +59,7 @@ if { $check(step) == "compare" } {
         continue
       }
       incr lanes
-      if { $view_margin == "none" || $flat_margin == "none" } {
-        set difference "one side only"
-        set apart inf
-      } else {
-        set difference [format %.1f [expr { $view_margin - $flat_margin }]]
-        set apart [expr { abs($difference) }]
-      }
+      lassign [difference $view_margin $flat_margin] difference apart
       puts $table [join [concat $group $lane [ps $view] [ps $flat] [list $difference]] \t]
       if { $apart > $check(tolerance) } {
         incr over
@@ -113,9 +96,6 @@ if { $check(step) == "compare" } {
 # One side, mode and corner. The flat side is the flat timing script's own session; the view
 # side reads the top's netlist and parasitics with the lanes as their Liberty view, as the
 # top's sign-off does.
-set check(side) [setting VIEW_CHECK_SIDE flat]
-set check(mode) [setting FLAT_MODE hs]
-set check(corner) [string toupper [setting FLAT_CORNER SS]]
 set check(view_dir) [setting VIEW_DIR build/lsa_lane/abstract]
 set check(table) $check(dir)/slack_$check(side)_$check(mode)_$check(corner).tsv
 file mkdir $check(dir)

@@ -27,10 +27,14 @@ mode and corner, clock-pin slew 56.8 ps against 60 ps, no pin over the slew limi
 LVS, equivalence, power, IR drop and the die goal (`runs/top_route_11.rst`). With the release
 bars (`--release`) it passes too, 30 checks.
 The lane's views agree with flat timing of both levels within 5 ps at every sampled pin of every
-lane (`make view-check`). Open are the project's own targets that `signoff` does not judge:
+lane (`make view-check`). The top's hand-off views of top-route-11 agree with flat timing within
+4.2 ps at every sampled port but one, lane 0's chain output `scan_out[0]` in shift, 6.5 ps off
+(`make top-view-check`, a listed miss). Open are the project's own targets that `signoff` does not judge:
 `clk_core` skew across both levels and insertion at the top's flops (R-1), and flat hold in
-shift at FF at the APB outputs (`signoff/pending`). Not yet run: `make signoff` from a clean
-checkout of the current flow. The stages up to top-route-10's second ECO round ran on older flow
+shift at FF at the APB outputs (`signoff/pending`). `make signoff` from a clean checkout of
+a6003bf was started; its lane flow and lane sign-off pass (SIGNOFF PASS, the lane's netlist
+byte for byte that of lane-route-5), and its top had not finished routing when this table was
+written, so the clean rebuild of the top is still unrecorded. The stages up to top-route-10's second ECO round ran on older flow
 texts, the third round on that of 5657d49 and the fourth on that of dc8dc8a, so a rebuild will
 not give this layout, and the block is signed off only on this run's layout. `runs/release_1_0.rst` records release 1.0, and
 `runs/top_route_10.rst` how the top came to be routed with its clock nets first.
@@ -40,12 +44,13 @@ not give this layout, and the block is signed off only on this run's layout. `ru
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | lane-route-5, fe9694f |
-| `make signoff` from a clean checkout | every step passes | release 1.0 (140a926): lane flow, lane SIGNOFF PASS (byte for byte lane-route-5) and the lane's tests pass; the top's flow passes; top SIGNOFF OPEN, top targets and the view check fail; the top scan shift step was stopped by hand and passes when run again apart; the all-lanes clock-mux test passes (`runs/release_1_0.rst`). Not run on the current flow (dc8dc8a), whose top was signed off on run top-route-11 only | release-1-0, 140a926 |
+| `make signoff` from a clean checkout | every step passes | a6003bf: lane flow, lane SIGNOFF PASS (29 checks, lane-route-5's netlist), the lane's targets, scan shift, four-state and clock-mux SDF steps pass; the top's flow had not ended when this table was written. Release 1.0 (140a926): lane flow, lane SIGNOFF PASS (byte for byte lane-route-5) and the lane's tests pass; the top's flow passes; top SIGNOFF OPEN, top targets and the view check fail; the top scan shift step was stopped by hand and passes when run again apart; the all-lanes clock-mux test passes (`runs/release_1_0.rst`). Not run on the current flow (dc8dc8a), whose top was signed off on run top-route-11 only | release-1-0, 140a926 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`--release`: SIGNOFF PASS, 30 checks); release 1.0 (140a926, top-route-9's flow): SIGNOFF OPEN, 27 passed, FAIL with the release bars (`runs/release_1_0.rst`) | top-route-11, dc8dc8a; release-1-0, 140a926 |
 | Top setup and hold at sign-off, SS and FF | 0 ps | setup +9.0 ps and hold +5.9 ps, met in hs, hr and shift at SS, TT and FF (top-route-10: +0.2 and +5.1 ps; release 1.0: setup -42.6 ps, hold -0.1 ps) | top-route-11, dc8dc8a |
 | Top DRC, LVS, routing | clean | no route violation after the third and fourth ECO rounds, LVS and routing checks pass; DRC passes | top-route-11, dc8dc8a |
 | Top clock-pin slew (typical) and slew | 60 ps; 320 ps | 56.8 ps, no pin over; worst slew 313.4 ps at SS (top-route-10: 90.7 ps at 16 pins; 11 pins up to 429.1 ps) | top-route-11, dc8dc8a |
 | Lane views against flat timing | within a few ps | every sampled pin of every lane within 5 ps in hs, hr and shift at SS and FF, largest 4.5 ps (`make view-check`; top-route-10's views: outputs' hold 7.2 to 23.7 ps optimistic) | top-route-11, d9ac9f1 |
+| Top views against flat timing | within a few ps | 392 port checks in hs, hr and shift at SS and FF: all within 4.2 ps but `scan_out[0]` in shift, 6.5 ps early at FF and 5.1 ps at SS (miss; `make top-view-check`, `runs/top_route_11.rst`) | top-route-11, views of this commit's flow |
 | Lane cells | about 20,000 (ceiling 40,000) | 18,025 synthesized, 20,884 placed after the tree and repairs | lane-route-4, 1913408 |
 | Top cells, lanes aside | about 17,000 (ceiling 34,000) | 20,048 synthesized with the bank chain, 25,050 standard cells in the routed top without taps, fillers and decaps | top-route-11, dc8dc8a |
 | Lane setup WNS at placement, SS | within 50 ps of 0 (80 ps for `clk_hr`) | +68.1 ps hs and hr, +5,518 ps shift | lane-place-1, 1ad0d6a |
@@ -106,6 +111,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, used where it l
 | `make signoff` | both levels from their sources to GDS, `signoff` on each, and the project's own checks (hours) |
 | `make targets DESIGN=NAME` | flat timing, clock skew and insertion, SLVT share, utilization and channels |
 | `make view-check` | the lane's Liberty views against flat timing of both levels, pin by pin in every lane, hs, hr and shift at SS and FF; `make test-view-check` shows it failing on a view with one hold table altered |
+| `make top-view-check` | after `make handoff`, the top's Liberty views in a one-instance wrapper against flat timing of both levels, port by port; `make test-top-view-check` shows it failing on a view with one output's clock-to-output moved by 20 ps |
 | `make scan-shift DESIGN=NAME` | the scan shift simulation of every chain of a level's final netlist |
 | `tests/clock_mux/run.sh` | 40 lane-clock switches at random phases: about 10 minutes on the RTL, 18 minutes with lane 0 as a netlist, three hours with all eight; `--sdf` with `--sdf-corner` annotates lane 0 with routed delays from `tests/clock_mux/write_sdf.tcl` (50 minutes a corner) |
 | `tests/xprop/run.sh` | four-state check of the control outputs after reset, on the RTL or, with `--lane-netlist` and `--top-netlist`, on the final netlists |
