@@ -488,9 +488,10 @@ Known gaps
   agrees within 4.2 ps but one. At ``scan_out[0]``, the end of lane 0's first chain, the view's
   arrival in ``shift`` lies 6.5 ps before the flat one at FF (setup, optimistic) and 5.1 ps at SS
   (hold, pessimistic), over the check's 5 ps. Timed through the lanes' views instead of flat, the
-  top's own view adds at most 0.4 ps there, so the difference comes from lane 0's view at its
-  chain output (4.5 ps in the lane's check) and what it drives at the top. The shift setup there
-  has 557 ps to spare. The cause inside the lane's view was not found.
+  top's own view adds at most 0.4 ps there. Lane 0's output buffer (BUFx2) drives 23.4 fF of top
+  wire to the scan output gate at the port: flat at FF the wire takes 42.6 ps and the slew grows
+  from 60.9 to 136.0 ps, where the lane's view, a table driver without the buffer's resistance,
+  gives 32.7 ps and 112.0 ps. The shift setup there has 557 ps to spare.
 - The sensor inputs' figures differ by 2 to 4 ps between view and flat, about 1.3 ps of it from
   the top's view and the rest from the lanes' views.
 - The top's views read the chip's derates on their clock-to-output arcs, as the lanes' views do

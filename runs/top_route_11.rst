@@ -236,8 +236,13 @@ shift:
 Every other sampled port lies within 4.2 ps of flat (the largest at the sensor inputs, 2.3 to
 4.2 ps). Timed with the lanes as their views, the top's own view adds at most 0.4 ps at
 ``scan_out[0]``, so the difference lies in lane 0's view at its chain output and in what it
-drives at the top; it shrinks to 2.9 ps at lane 3's chains and about 0 at lane 7's. It is listed
-as a miss (``signoff/pending``, top_view). Its check fails as it must on a view with one output's
+drives at the top; it shrinks to 2.9 ps at lane 3's chains and about 0 at lane 7's. The paths
+(setup in shift at FF) show why: lane 0's output buffer, a BUFx2, drives 23.4 fF of top wire to
+the scan output gate at the port. Flat, that wire takes 42.6 ps and the slew grows from 60.9 to
+136.0 ps; through the lane's view, whose output is a table driver without the buffer's
+resistance, the same wire takes 32.7 ps and ends at 112.0 ps, and the port sees the path 6.9 ps
+early. A repeater on that wire, or a stronger output buffer in the lane, would shorten it; neither
+was made. It is listed as a miss (``signoff/pending``, top_view). Its check fails as it must on a view with one output's
 late clock-to-output tables moved by 20 ps (``VIEW_LEVEL=lsa scripts/test_view_check.sh``: the difference
 moves by 21.0 ps, the derate included).
 

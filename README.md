@@ -50,7 +50,7 @@ not give this layout, and the block is signed off only on this run's layout. `ru
 | Top DRC, LVS, routing | clean | no route violation after the third and fourth ECO rounds, LVS and routing checks pass; DRC passes | top-route-11, dc8dc8a |
 | Top clock-pin slew (typical) and slew | 60 ps; 320 ps | 56.8 ps, no pin over; worst slew 313.4 ps at SS (top-route-10: 90.7 ps at 16 pins; 11 pins up to 429.1 ps) | top-route-11, dc8dc8a |
 | Lane views against flat timing | within a few ps | every sampled pin of every lane within 5 ps in hs, hr and shift at SS and FF, largest 4.5 ps (`make view-check`; top-route-10's views: outputs' hold 7.2 to 23.7 ps optimistic) | top-route-11, d9ac9f1 |
-| Top views against flat timing | within a few ps | 392 port checks in hs, hr and shift at SS and FF: all within 4.2 ps but `scan_out[0]` in shift, 6.5 ps early at FF and 5.1 ps at SS (miss; `make top-view-check`, `runs/top_route_11.rst`) | top-route-11, views of this commit's flow |
+| Top views against flat timing | within a few ps | 392 port checks in hs, hr and shift at SS and FF: all within 4.2 ps but `scan_out[0]` in shift, 6.5 ps early at FF and 5.1 ps at SS (miss; `make top-view-check`, `runs/top_route_11.rst`) | top-route-11, 511daac |
 | Lane cells | about 20,000 (ceiling 40,000) | 18,025 synthesized, 20,884 placed after the tree and repairs | lane-route-4, 1913408 |
 | Top cells, lanes aside | about 17,000 (ceiling 34,000) | 20,048 synthesized with the bank chain, 25,050 standard cells in the routed top without taps, fillers and decaps | top-route-11, dc8dc8a |
 | Lane setup WNS at placement, SS | within 50 ps of 0 (80 ps for `clk_hr`) | +68.1 ps hs and hr, +5,518 ps shift | lane-place-1, 1ad0d6a |
@@ -67,7 +67,7 @@ not give this layout, and the block is signed off only on this run's layout. `ru
 | Global route overflow, top | none | 0, clock nets routed first (0 after 34 rounds in top-route-9; 159 and 58 in probes with 15 rounds, runs top-route-6 and 7) | top-route-10, 045288f |
 | `clk_core` skew across both levels, insertion at top flops | 100 ps, 350 ps | 165.9 ps and 611.3 ps at SS, 148.4 ps and 415.8 ps at FF, flat on the routed top (miss; 111.7 and 552.9 ps at SS in top-route-3) | top-route-11 (scripts/targets.sh) |
 | Lane clock skew in each lane, insertion into lanes | 80 ps, 595 ps | 21.6 ps, 519.8 ps at SS, flat on the routed top | top-route-11 (scripts/targets.sh) |
-| Flat timing, both netlists, SS and FF | 0 ps | setup +0.5 ps (hs, hr, SS); hold +6.4 ps in hs and hr at FF; hold -16.0 ps in shift at FF (37 endpoints, the worst at `apb_prdata`, `apb_irq`, `apb_pready` and `apb_pslverr`, whose budget the flat session counts from another register), which sign-off meets (miss; top-route-10: setup -12.2 ps, shift hold -20.0 ps with lane outputs among them) | top-route-11 (scripts/targets.sh) |
+| Flat timing, both netlists, SS and FF | 0 ps | setup +0.5 ps (hs, hr, SS); hold +6.4 ps in hs and hr at FF; hold -16.0 ps in shift at FF (37 endpoints, the worst at `apb_prdata`, `apb_irq`, `apb_pready` and `apb_pslverr`, whose budget the flat session counts from another register, one whose scan clock arrives 24.4 ps later than at sign-off's, the whole gap; `runs/excerpts/top_route_11_probes.txt`), which sign-off meets (miss; top-route-10: setup -12.2 ps, shift hold -20.0 ps with lane outputs among them) | top-route-11 (scripts/targets.sh) |
 | SLVT share | at most 35% of cells | 31.3% of the signed-off lane's 20,867 cells; 18.7% of the routed top's 25,050 | lane-route-5, top-route-11 (scripts/targets.sh) |
 | Throughput | 512 lane cycles per line, no line dropped | 512, 0 (bench run workload) | CI bench, 99a58df |
 | FIFO read to first output word | 11 core cycles | assertion in the line controller, held in every bench run | CI bench, 99a58df |
