@@ -34,11 +34,12 @@ signoff_pass() {
 }
 
 # FLOW AND SIGN-OFF, LANE FIRST
-# The steps that need only the lane run beside the top's flow, each in a build folder of its
-# own, so that the whole takes about as long as the top's flow and the longest test after it.
+# The lane's sign-off and the steps that need only the lane run beside the top's flow, each in
+# a build folder of its own, so that the whole takes about as long as the top's flow and its
+# sign-off.
 step lane_flow make DESIGN=lsa_lane gds abstract
-step lane_signoff signoff_pass signoff/lsa_lane.toml
 (
+    step lane_signoff signoff_pass signoff/lsa_lane.toml
     step lane_targets scripts/targets.sh lsa_lane
     step lane_scan_shift tests/scan/run.sh lsa_lane build/lsa_lane/final.v
     step xprop tests/xprop/run.sh
@@ -49,6 +50,7 @@ step lane_signoff signoff_pass signoff/lsa_lane.toml
             --netlist build/lsa_lane/final.v --netlist-lanes 0 --sdf build/clock_mux_sdf/lsa_lane_$corner.sdf --sdf-corner $corner
     done
 ) &
+lane_steps=$!
 step clock_mux_routed tests/clock_mux/run.sh --netlist build/lsa_lane/final.v &
 step top_flow make DESIGN=lsa gds
 
@@ -58,6 +60,8 @@ step top_scan_shift tests/scan/run.sh lsa build/lsa/final.v build/lsa_lane/final
 step top_signoff signoff_pass signoff/lsa.toml
 
 # TARGETS THAT THE COMMAND DOES NOT MEASURE, AND THE TOP'S TESTS
+# The flat sessions read the lane's sign-off parasitics.
+wait $lane_steps
 step xprop_netlists tests/xprop/run.sh --lane-netlist build/lsa_lane/final.v --top-netlist build/lsa/final.v --jobs 3
 step top_targets scripts/targets.sh lsa
 step view_check scripts/view_check.sh
