@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in it and got only the
-requirements and the plan. They worked concrete cases through it and reported each fault with
-its failing case. A second pass on the plan and the requirements followed, with cases found by
+The plan was reviewed before design work by reviewers who had no part in it and got only the
+requirements and the plan. The review worked concrete cases through it and reported each fault
+with its failing case. A second pass on the plan and the requirements followed, with cases found by
 reading only. The plan was fixed for every case below. The last column names the bench run,
 assertion or flow run that covers the case. Runs are named after their ``+test`` plusarg.
 
