@@ -197,7 +197,7 @@ proc next_size { master } {
   }
   set next [lindex $::clock_sizes [expr { $at + 1 }]]
   # each list of four or five ends where the family's next name differs
-  regexp {^([A-Z]+)x.*_(\w)$} $master -> family vt
+  regexp {^([A-Z]+)x.*_([A-Z]+)$} $master -> family vt
   if { $next == "" || ![string match "${family}x*_$vt" $next] } {
     return ""
   }
@@ -266,7 +266,10 @@ proc repair_clock_pin_slew {} {
     set master [[$driver_inst getMaster] getName]
     if { [llength $far] > 0 && [llength $far] < [llength $loads] } {
       set size [expr { [llength $far] > 4 ? "BUFx8" : "BUFx4" }]
-      regexp {_(\w)$} $master -> vt
+      # the driver's threshold voltage, L, R or SL (a repair buffer of run make-signoff-2)
+      if { ![regexp {_([A-Z]+)$} $master -> vt] } {
+        error "eco: clock net $name: no threshold voltage in the name of its driver $master"
+      }
       eco_edit {
         insert_buffer -buffer_cell ${size}_ASAP7_75t_$vt -load_pins $far -buffer_name eco_clock \
           -net_name eco_clock_net

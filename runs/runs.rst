@@ -283,6 +283,17 @@ the clocks are ideal. A dash means the stage was not reached, so the figure does
      - 0 route violations; DRC and LVS pass
      - from top-route-10's second ECO round: third and fourth rounds repair clock-pin slew and the
        long wires along the channels; lane views with early clock-to-output arcs; SIGNOFF PASS
+   * - make-signoff-2
+     - a6003bf
+     - both
+     - ``make signoff`` from a clean checkout; the top stopped in its fourth ECO round
+     - lane +22.5; top +13.5 (hr, the third round's routed result, ECO estimate)
+     - -
+     - lane +2.5; top +4.0 (the same)
+     - 0
+     - 0 route violations after three ECO rounds
+     - lane SIGNOFF PASS, netlist as lane-route-5; top flow error on an SLVT clock driver
+       (fixed in flow/eco.tcl); clock pins over 54 ps at TT not converging (28, 66.8 ps)
 
 Records
 -------
@@ -323,3 +334,5 @@ Records
   bars at both levels.
 - ``top_route_11.rst``: the lane's views with early clock-to-output arcs, and two more ECO rounds
   for clock-pin slew and the long wires along the channels; the top's SIGNOFF PASS.
+- ``make_signoff_2.rst``: ``make signoff`` from a clean checkout of a6003bf; the lane signed off
+  again, the top's flow stopped by a script error in its fourth ECO round.

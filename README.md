@@ -15,36 +15,39 @@ the east column. The placed top is in `runs/pictures/lsa_place.png`, the routed 
 `runs/pictures/lsa_lane_route.png` (run lane-route-3).
 
 **Status: both levels give SIGNOFF PASS on one layout (run top-route-11, commit dc8dc8a), which
-a clean checkout has not yet rebuilt; release 1.0 (commit 140a926) is not signed off at the
-top.** The lane partition goes through the whole flow to GDS and its `signoff` run gives
-SIGNOFF PASS (run lane-route-5, commit fe9694f). Run top-route-11 starts from run top-route-10's
-routed top after its second ECO round, reads the lane's Liberty views written again with early
+a clean checkout has not rebuilt; release 1.0 (commit 140a926) is not signed off at the top.**
+The lane partition goes through the whole flow to GDS and its `signoff` run gives SIGNOFF PASS
+(run lane-route-5, commit fe9694f). Run top-route-11 starts from run top-route-10's routed top
+after its second ECO round, reads the lane's Liberty views written again with early
 clock-to-output arcs beside the late ones (commit d9ac9f1), and repairs the routed top in a third
 and a fourth ECO round, whose first session splits or upsizes the clock nets over the clock-pin
 slew limit and puts repeaters on the long wires that the router took round the lanes. Its
 `signoff` run gives **SIGNOFF PASS with 29 checks**: setup +9.0 ps and hold +5.9 ps in every
 mode and corner, clock-pin slew 56.8 ps against 60 ps, no pin over the slew limit, routing, DRC,
 LVS, equivalence, power, IR drop and the die goal (`runs/top_route_11.rst`). With the release
-bars (`--release`) it passes too, 30 checks.
+bars (`--release`) it passes too, 30 checks. The stages up to top-route-10's second ECO round ran
+on older flow texts, so the block is signed off only on this run's layout.
+
+`make signoff` from a clean checkout of a6003bf (`runs/make_signoff_2.rst`) rebuilt the lane to
+the same netlist and SIGNOFF PASS, but the top's flow stopped in its fourth ECO round on a script
+error (an SLVT clock driver, now fixed in `flow/eco.tcl`), and its clock-pin repair did not
+converge there (28 pins over 54 ps at TT, worst 66.8 ps, after three rounds). A clean rebuild of
+the fixed flow has not been run.
+
 The lane's views agree with flat timing of both levels within 5 ps at every sampled pin of every
 lane (`make view-check`). The top's hand-off views of top-route-11 agree with flat timing within
 4.2 ps at every sampled port but one, lane 0's chain output `scan_out[0]` in shift, 6.5 ps off
-(`make top-view-check`, a listed miss). Open are the project's own targets that `signoff` does not judge:
-`clk_core` skew across both levels and insertion at the top's flops (R-1), and flat hold in
-shift at FF at the APB outputs (`signoff/pending`). `make signoff` from a clean checkout of
-a6003bf was started; its lane flow and lane sign-off pass (SIGNOFF PASS, the lane's netlist
-byte for byte that of lane-route-5), and its top had not finished routing when this table was
-written, so the clean rebuild of the top is still unrecorded. The stages up to top-route-10's second ECO round ran on older flow
-texts, the third round on that of 5657d49 and the fourth on that of dc8dc8a, so a rebuild will
-not give this layout, and the block is signed off only on this run's layout. `runs/release_1_0.rst` records release 1.0, and
-`runs/top_route_10.rst` how the top came to be routed with its clock nets first.
+(`make top-view-check`, a listed miss). Open are also the project's own targets that `signoff`
+does not judge: `clk_core` skew across both levels and insertion at the top's flops (R-1), and
+flat hold in shift at FF at the APB outputs (`signoff/pending`). `runs/release_1_0.rst` records
+release 1.0, and `runs/top_route_10.rst` how the top came to be routed with its clock nets first.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | lane-route-5, fe9694f |
-| `make signoff` from a clean checkout | every step passes | a6003bf: lane flow, lane SIGNOFF PASS (29 checks, lane-route-5's netlist), the lane's targets, scan shift, four-state and clock-mux SDF steps pass; the top's flow had not ended when this table was written. Release 1.0 (140a926): lane flow, lane SIGNOFF PASS (byte for byte lane-route-5) and the lane's tests pass; the top's flow passes; top SIGNOFF OPEN, top targets and the view check fail; the top scan shift step was stopped by hand and passes when run again apart; the all-lanes clock-mux test passes (`runs/release_1_0.rst`). Not run on the current flow (dc8dc8a), whose top was signed off on run top-route-11 only | release-1-0, 140a926 |
+| `make signoff` from a clean checkout | every step passes | a6003bf: lane flow, lane SIGNOFF PASS (29 checks, lane-route-5's netlist), the lane's targets, scan shift, four-state and clock-mux SDF steps pass; the top's flow stopped in its fourth ECO round (script error on an SLVT clock driver, fixed since), so the top's sign-off, tests and targets failed (`runs/make_signoff_2.rst`). Release 1.0 (140a926): lane flow, lane SIGNOFF PASS (byte for byte lane-route-5) and the lane's tests pass; the top's flow passes; top SIGNOFF OPEN, top targets and the view check fail; the top scan shift step was stopped by hand and passes when run again apart; the all-lanes clock-mux test passes (`runs/release_1_0.rst`) | make-signoff-2, a6003bf; release-1-0, 140a926 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`--release`: SIGNOFF PASS, 30 checks); release 1.0 (140a926, top-route-9's flow): SIGNOFF OPEN, 27 passed, FAIL with the release bars (`runs/release_1_0.rst`) | top-route-11, dc8dc8a; release-1-0, 140a926 |
 | Top setup and hold at sign-off, SS and FF | 0 ps | setup +9.0 ps and hold +5.9 ps, met in hs, hr and shift at SS, TT and FF (top-route-10: +0.2 and +5.1 ps; release 1.0: setup -42.6 ps, hold -0.1 ps) | top-route-11, dc8dc8a |
 | Top DRC, LVS, routing | clean | no route violation after the third and fourth ECO rounds, LVS and routing checks pass; DRC passes | top-route-11, dc8dc8a |
