@@ -84,7 +84,7 @@ run = mkdir -p $(LOG_DIR) $(REPORT_DIR) && $(1) 2>&1 | tee $(LOG_DIR)/$(2).log >
 SDC_FILES := $(wildcard $(SDC_DIR)/*.sdc $(SDC_DIR)/*.tcl)
 
 .PHONY: openroad all synth scan floorplan pdn place timing abstract congestion image check-floorplan \
-  test-check-floorplan test-place-checks clean FORCE cts repair groute route eco eco2 eco3 eco4 final gds final-image
+  test-check-floorplan test-place-checks clean FORCE cts repair groute route eco eco2 eco3 eco4 eco5 final gds final-image
 all: place timing $(DELIVERABLES) image check-floorplan
 
 synth: $(BUILD_DIR)/synth.v
@@ -104,6 +104,7 @@ eco: $(BUILD_DIR)/6_eco.odb $(REPORT_DIR)/6_eco_timing.txt
 eco2: $(BUILD_DIR)/6_eco2.odb $(REPORT_DIR)/6_eco2_timing.txt
 eco3: $(BUILD_DIR)/6_eco3.odb $(REPORT_DIR)/6_eco3_timing.txt
 eco4: $(BUILD_DIR)/6_eco4.odb $(REPORT_DIR)/6_eco4_timing.txt
+eco5: $(BUILD_DIR)/6_eco5.odb $(REPORT_DIR)/6_eco5_timing.txt
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 final-image: $(REPORT_DIR)/final.png
@@ -269,13 +270,24 @@ $(BUILD_DIR)/6_eco3.odb: $(BUILD_DIR)/6_eco2.odb $(ECO_DEPENDS)
 $(BUILD_DIR)/6_eco4.odb: $(BUILD_DIR)/6_eco3.odb $(ECO_DEPENDS)
 	$(call eco_round,6_eco3,eco4)
 
-# eco_round FROM ROUND: one session a mode from the routed database FROM, the first extracting
-# its wires, and one detailed route to 6_ROUND
+# A fifth, where FINISH_FROM names it, repairs setup and hold alone on the routed wires, with no
+# clock-pin or long-wire repair. In make-signoff-2's build, resumed after its fourth round's
+# script error (runs/make_signoff_2.rst), the fourth round's clock-pin repair gave five far registers of u_linectl.sample_clock a buffer of their
+# own (BUFx8 in SLVT, 33 ps at FF), and their hold from the pos_value inputs in shift, +10.0 ps
+# on the session's estimate, came to -13.6 ps routed and extracted: the estimate held no wires
+# for the new clock net. A round that changes no clock net repairs that on the routed delays.
+$(BUILD_DIR)/6_eco5.odb: $(BUILD_DIR)/6_eco4.odb $(ECO_DEPENDS)
+	$(call eco_round,6_eco4,eco5,timing)
+
+# eco_round FROM ROUND [timing]: one session a mode from the routed database FROM, the first
+# extracting its wires, and one detailed route to 6_ROUND; with timing, the sessions repair no
+# clock pin and no long wire
+eco_clock_slew = $(if $(3),,$(ECO_CLOCK_SLEW_PS))
 eco_round = from=$(1); first=1; \
-	$(if $(ECO_CLOCK_SLEW_PS),$(call run,ECO_FROM=$$from $(OPENROAD) flow/eco_clock.tcl,6_3_$(2)_clock);) \
+	$(if $(call eco_clock_slew,$(1),$(2),$(3)),$(call run,ECO_FROM=$$from $(OPENROAD) flow/eco_clock.tcl,6_3_$(2)_clock);) \
 	for mode in $(ECO_MODES); do \
 	  to=6_3_$(2)_$$mode; \
-	  $(call run,ECO_MODE=$$mode ECO_FROM=$$from ECO_TO=$$to ECO_FIRST=$$first $(OPENROAD) flow/eco.tcl,6_3_$(2)_$$mode); \
+	  $(call run,ECO_CLOCK_SLEW_PS=$(call eco_clock_slew,$(1),$(2),$(3)) ECO_MODE=$$mode ECO_FROM=$$from ECO_TO=$$to ECO_FIRST=$$first $(OPENROAD) flow/eco.tcl,6_3_$(2)_$$mode); \
 	  from=$$to; first=; \
 	done; \
 	$(call run,ROUTE_FROM=$$from ROUTE_TO=6_$(2) THREADS=$(ROUTE_THREADS) $(OPENROAD_ROUTE) flow/detail_route.tcl,6_4_$(2)_route)
@@ -293,6 +305,8 @@ $(REPORT_DIR)/6_eco3_timing.txt: $(BUILD_DIR)/6_eco3.odb flow/eco_report.tcl
 	$(call eco_report,eco3)
 $(REPORT_DIR)/6_eco4_timing.txt: $(BUILD_DIR)/6_eco4.odb flow/eco_report.tcl
 	$(call eco_report,eco4)
+$(REPORT_DIR)/6_eco5_timing.txt: $(BUILD_DIR)/6_eco5.odb flow/eco_report.tcl
+	$(call eco_report,eco5)
 
 # FILLERS AND OUTPUTS
 # FINISH_FROM names the routed database: the detailed route, or the last ECO on it.

@@ -112,10 +112,11 @@ ROUTE_DROP_NDR   := 1
 ROUTE_CLOCK_FIRST := 1
 ROUTE_ALLOW_CONGESTION := 1
 # The routed top is repaired by ECO in every mode, the mode that sets the clock last
-# (flow/eco.tcl), in four rounds (the Makefile), and finished from the fourth.
+# (flow/eco.tcl), in five rounds (the Makefile), and finished from the fifth, which repairs
+# setup and hold alone.
 ECO_MODES        := hr shift hs
-FINISH_FROM      := 6_eco4
-# Each round's first session repairs the register clock pins over 54 ps at TT (60 ps is the
+FINISH_FROM      := 6_eco5
+# The first four rounds' first sessions repair the register clock pins over 54 ps at TT (60 ps is the
 # limit; the margin is for the detailed route after it) and the long wires along the channels
 # over 280 ps at SS (limit 320 ps), with a repeater of the ECO's own electrical repair's size.
 # A clock net's registers further than 45 um from its driver get a buffer of their own; at 30 um
