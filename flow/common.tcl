@@ -342,6 +342,41 @@ proc obstruct_block_margins {} {
   puts "block margins: $count routing obstructions"
 }
 
+# GLOBAL ROUTES
+# Each incremental global route of an ECO session saves the routes of the nets that it
+# routed again beside their earlier guides, not in their place, so copies of the same guide
+# add up from one session to the next: in make-signoff-2's build, 249,362 guides after the
+# detailed route, 2,097,549 after the third ECO round (252,653 distinct; 4,175 on one net, 85
+# distinct) and 15,033,122 after the fourth, whose databases grew from 54 MB to 609 MB; the
+# fifth round's detailed route was stopped by the kernel at 35 GB. Only exact copies (layer,
+# via layer, box and flags) are removed, the first of each kept.
+proc drop_duplicate_guides {} {
+  set removed 0
+  set total 0
+  foreach net [[ord::get_db_block] getNets] {
+    set guides [$net getGuides]
+    incr total [llength $guides]
+    if { [llength $guides] < 2 } {
+      continue
+    }
+    set seen [dict create]
+    foreach guide $guides {
+      set box [$guide getBox]
+      set via [$guide getViaLayer]
+      set key [list [[$guide getLayer] getName] [expr { $via == "NULL" ? "" : [$via getName] }] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+      if { [dict exists $seen $key] } {
+        odb::dbGuide_destroy $guide
+        incr removed
+      } else {
+        dict set seen $key 1
+      }
+    }
+  }
+  puts "guides: $removed copies of $total removed"
+}
+
 proc write_checkpoint { name } {
   write_db $::build_dir/$name.odb
 }

@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 if { ![grt::have_routes] } {
   error "$route_from.odb holds no global routes"
 }
+drop_duplicate_guides
 
 # DETAILED ROUTE
 # The router works from the global routes saved with the database, within the level's

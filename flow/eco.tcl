@@ -6,6 +6,7 @@ set block [ord::get_db_block]
 if { ![grt::have_routes] } {
   error "$::env(ECO_FROM).odb holds no global routes"
 }
+drop_duplicate_guides
 read_mode_built $mode
 set_dont_use $::env(DONT_USE)
 
@@ -178,12 +179,20 @@ proc eco_edit { script } {
 # CLOCK PIN SLEW
 # The round's first session repairs the clock nets whose register clock pins flow/eco_clock.tcl
 # found over ECO_CLOCK_SLEW_PS at the typical corner (eco_clock_pins.txt). A net whose far
-# registers lie more than ECO_CLOCK_REACH_UM from its driver, and further than half the
-# farthest one, gets a buffer of its own for them, placed at their centre: the column 0 hop
-# clock's leaf buffer drove nine flops beside it and two 93 um along the spine, 90.7 ps at TT
-# (run top-route-10). A net whose registers lie around its driver gets a driver one size larger:
-# a balance BUFx8 drove twelve flops and an SRAM's two clock pins, 61 fF, at 77.9 ps. A gate or
-# buffer at the end of its size list is a miss, written in the log.
+# loads lie more than ECO_CLOCK_REACH_UM from its driver, and further than half the farthest
+# one, measured pin to pin, gets a copy of its driver beside the driver, on the same inputs, for
+# those loads: the column 0 hop clock's leaf buffer drove nine flops beside it and two 93 um along
+# the spine, 90.7 ps at TT (run top-route-10). The copy adds no stage, so those loads keep their
+# clock arrival. A buffer at the far loads' centre, as before, delayed them by a stage: in
+# make-signoff-2's fourth round one gave five of u_linectl's port registers 33 ps more at FF,
+# and their clk_core arrival came 53.4 to 55.1 ps from the port registers' mean, against 50 ps
+# at sign-off. A macro's clock pin, an SRAM's or a lane's, gets the copy as well, wherever it
+# lies: u_map1's clock pin (25 fF, as much as forty flops' clock pins) sat 4 um from the hub's
+# balance buffer among sixteen flops, which stayed at 62.3 ps at TT after the buffer grew from
+# BUFx12f to BUFx16f. Distances run pin to pin. A net whose loads lie around its driver, none
+# of them a macro, gets a driver one size larger: a balance BUFx8 drove twelve flops and an
+# SRAM's two clock pins, 61 fF, at 77.9 ps. A gate or buffer at the end of its size list is a
+# miss, written in the log.
 set clock_sizes {
   BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
   BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R
@@ -204,9 +213,54 @@ proc next_size { master } {
   return $next
 }
 
-proc inst_centre { inst } {
-  set box [$inst getBBox]
+proc pin_centre { iterm } {
+  set box [$iterm getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# A copy NAME of the instance DRIVER beside it, each input on the same net as the driver's, that
+# drives the pins LOADS (dbITerms) on the net NAME_net. It can run again after an error of the
+# estimator (eco_edit) and completes what the first try left.
+proc clone_driver { driver loads name } {
+  set block [ord::get_db_block]
+  set copy [$block findInst $name]
+  if { $copy == "NULL" } {
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    lassign [$driver getLocation] x y
+    $copy setOrient [$driver getOrient]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+  }
+  set net [$block findNet ${name}_net]
+  if { $net == "NULL" } {
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+  }
+  set outputs 0
+  foreach iterm [$driver getITerms] {
+    set mterm [$iterm getMTerm]
+    if { [$mterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set twin [$copy findITerm [$mterm getName]]
+    set target [expr { [$iterm isOutputSignal] ? $net : [$iterm getNet] }]
+    if { [$iterm isOutputSignal] } {
+      incr outputs
+    }
+    if { $target != "NULL" && [$twin getNet] != $target } {
+      $twin connect $target
+    }
+  }
+  if { $outputs != 1 } {
+    error "eco: [$driver getName] has $outputs outputs, where a copy of a clock driver needs one"
+  }
+  foreach load $loads {
+    if { [$load getNet] != $net } {
+      $load disconnect
+      $load connect $net
+    }
+  }
+  return $copy
 }
 
 proc repair_clock_pin_slew {} {
@@ -224,65 +278,59 @@ proc repair_clock_pin_slew {} {
   close $stream
   set block [ord::get_db_block]
   set reach [expr { $::env(ECO_CLOCK_REACH_UM) * [$block getDefUnits] }]
-  set inserted 0
+  set copied 0
   set resized 0
   set missed 0
   dict for {name pins} $nets {
-    set net [get_nets -quiet $name]
-    if { [llength $net] != 1 } {
+    set sta_net [get_nets -quiet $name]
+    if { [llength $sta_net] != 1 } {
       error "eco: clock net $name of eco_clock_pins.txt not found"
     }
+    set net [sta::sta_to_db_net $sta_net]
     set driver ""
     set loads {}
-    foreach pin [get_pins -of_objects $net] {
-      if { [get_property $pin direction] == "output" } {
-        set driver $pin
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
       } else {
-        lappend loads $pin
+        lappend loads $iterm
       }
     }
-    set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-    lassign [inst_centre $driver_inst] dx dy
+    if { $driver == "" } {
+      puts "eco: clock net $name: driven from a port, left as it is"
+      incr missed
+      continue
+    }
+    set driver_inst [$driver getInst]
+    lassign [pin_centre $driver] dx dy
     set far_limit 0
     set distances {}
-    foreach pin $loads {
-      lassign [inst_centre [sta::sta_to_db_inst [get_cells -of_objects $pin]]] x y
+    foreach iterm $loads {
+      lassign [pin_centre $iterm] x y
       set distance [expr { abs($x - $dx) + abs($y - $dy) }]
       lappend distances $distance
       set far_limit [expr { max($far_limit, $distance) }]
     }
     set far_limit [expr { max($reach, $far_limit / 2) }]
     set far {}
-    set sx 0
-    set sy 0
-    foreach pin $loads distance $distances {
-      if { $distance > $far_limit } {
-        lappend far $pin
-        lassign [inst_centre [sta::sta_to_db_inst [get_cells -of_objects $pin]]] x y
-        set sx [expr { $sx + $x }]
-        set sy [expr { $sy + $y }]
+    foreach iterm $loads distance $distances {
+      if { $distance > $far_limit || [[[$iterm getInst] getMaster] isBlock] } {
+        lappend far $iterm
       }
     }
     set master [[$driver_inst getMaster] getName]
     if { [llength $far] > 0 && [llength $far] < [llength $loads] } {
-      set size [expr { [llength $far] > 4 ? "BUFx8" : "BUFx4" }]
-      # the driver's threshold voltage, L, R or SL (a repair buffer of run make-signoff-2)
-      if { ![regexp {_([A-Z]+)$} $master -> vt] } {
-        error "eco: clock net $name: no threshold voltage in the name of its driver $master"
+      set number 0
+      while { [$block findInst eco_clock_copy_$number] != "NULL" \
+        || [$block findNet eco_clock_copy_${number}_net] != "NULL" } {
+        incr number
       }
-      eco_edit {
-        insert_buffer -buffer_cell ${size}_ASAP7_75t_$vt -load_pins $far -buffer_name eco_clock \
-          -net_name eco_clock_net
-      }
-      set buffer [sta::sta_to_db_inst [get_cells -of_objects \
-        [get_pins -of_objects [get_nets -of_objects [lindex $far 0]] -filter "direction == output"]]]
-      set box [$buffer getBBox]
-      $buffer setLocation [expr { round($sx / [llength $far]) - [$box getDX] / 2 }] \
-        [expr { round($sy / [llength $far]) - [$box getDY] / 2 }]
-      $buffer setPlacementStatus PLACED
-      puts "eco: clock net $name: a ${size} for [llength $far] of its [llength $loads] loads,\
-        [format %.1f [expr { $far_limit / 1000.0 }]] um and more from its driver"
-      incr inserted
+      set copy_name eco_clock_copy_$number
+      eco_edit { set copy [clone_driver $driver_inst $far $copy_name] }
+      puts "eco: clock net $name: a copy of its driver [$driver_inst getName] ($master),\
+        [$copy getName], for [llength $far] of its [llength $loads] loads, macro pins or\
+        [format %.1f [expr { $far_limit / 1000.0 }]] um and more from it"
+      incr copied
     } else {
       set next [next_size $master]
       if { $next == "" } {
@@ -290,12 +338,13 @@ proc repair_clock_pin_slew {} {
         incr missed
         continue
       }
-      eco_edit { replace_cell [get_cells -of_objects $driver] [lindex [get_lib_cells */$next] 0] }
+      set sta_driver [get_cells -of_objects [get_pins -of_objects $sta_net -filter "direction == output"]]
+      eco_edit { replace_cell $sta_driver [lindex [get_lib_cells */$next] 0] }
       puts "eco: clock net $name: driver [$driver_inst getName] $master to $next"
       incr resized
     }
   }
-  puts "eco: clock pin slew: [dict size $nets] nets, $inserted buffers for far registers,\
+  puts "eco: clock pin slew: [dict size $nets] nets, $copied drivers copied for far loads,\
     $resized drivers resized, $missed left"
 }
 
@@ -528,6 +577,7 @@ if { [env_list ECO_SLEW_PARASITICS] == "placement" } {
 }
 check_placement -verbose
 global_connect
+drop_duplicate_guides
 
 # SUMMARY
 report_scenes "$mode after"
