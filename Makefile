@@ -270,18 +270,18 @@ $(BUILD_DIR)/6_eco3.odb: $(BUILD_DIR)/6_eco2.odb $(ECO_DEPENDS)
 $(BUILD_DIR)/6_eco4.odb: $(BUILD_DIR)/6_eco3.odb $(ECO_DEPENDS)
 	$(call eco_round,6_eco3,eco4)
 
-# A fifth, where FINISH_FROM names it, repairs setup and hold alone on the routed wires, with no
-# clock-pin or long-wire repair. In make-signoff-2's build, resumed after its fourth round's
-# script error (runs/make_signoff_2.rst), the fourth round's clock-pin repair gave five far registers of u_linectl.sample_clock a buffer of their
-# own (BUFx8 in SLVT, 33 ps at FF), and their hold from the pos_value inputs in shift, +10.0 ps
-# on the session's estimate, came to -13.6 ps routed and extracted: the estimate held no wires
-# for the new clock net. A round that changes no clock net repairs that on the routed delays.
+# A fifth, where FINISH_FROM names it, repairs setup, hold and the long wires on the routed
+# wires, with no clock-pin repair. In run top-route-12, the fourth round's clock-pin repair gave
+# five far registers of u_linectl.sample_clock a buffer of their own (BUFx8 in SLVT, 33 ps at
+# FF), and their hold from the pos_value inputs in shift, +10.0 ps on the session's estimate,
+# came to -13.6 ps routed and extracted: the estimate held no wires for the new clock net. A
+# round that changes no clock net repairs that on the routed delays.
 $(BUILD_DIR)/6_eco5.odb: $(BUILD_DIR)/6_eco4.odb $(ECO_DEPENDS)
 	$(call eco_round,6_eco4,eco5,timing)
 
 # eco_round FROM ROUND [timing]: one session a mode from the routed database FROM, the first
 # extracting its wires, and one detailed route to 6_ROUND; with timing, the sessions repair no
-# clock pin and no long wire
+# clock pin
 eco_clock_slew = $(if $(3),,$(ECO_CLOCK_SLEW_PS))
 eco_round = from=$(1); first=1; \
 	$(if $(call eco_clock_slew,$(1),$(2),$(3)),$(call run,ECO_FROM=$$from $(OPENROAD) flow/eco_clock.tcl,6_3_$(2)_clock);) \

@@ -180,13 +180,14 @@ proc eco_edit { script } {
 # The round's first session repairs the clock nets whose register clock pins flow/eco_clock.tcl
 # found over ECO_CLOCK_SLEW_PS at the typical corner (eco_clock_pins.txt). A net whose far
 # loads lie more than ECO_CLOCK_REACH_UM from its driver, and further than half the farthest
-# one, measured pin to pin, gets a copy of its driver beside the driver, on the same inputs, for
-# those loads: the column 0 hop clock's leaf buffer drove nine flops beside it and two 93 um along
-# the spine, 90.7 ps at TT (run top-route-10). The copy adds no stage, so those loads keep their
-# clock arrival. A buffer at the far loads' centre, as before, delayed them by a stage: in
-# make-signoff-2's fourth round one gave five of u_linectl's port registers 33 ps more at FF,
-# and their clk_core arrival came 53.4 to 55.1 ps from the port registers' mean, against 50 ps
-# at sign-off. A macro's clock pin, an SRAM's or a lane's, gets the copy as well, wherever it
+# one, measured pin to pin, gets a copy of its driver at their centre, on the driver's inputs:
+# the column 0 hop clock's leaf buffer drove nine flops beside it and two 93 um along the spine,
+# 90.7 ps at TT (run top-route-10). The copy adds no stage, and the long wire moves to the net
+# before it. A buffer at the far loads' centre fed by the driver, as before, delayed them by a
+# stage: in run top-route-12 one gave five of u_linectl's port registers 33 ps more at FF, and
+# their clk_core arrival came 53.4 to 55.1 ps from the port registers' mean, against 50 ps at
+# sign-off. A copy beside the driver added no stage but kept the 58 um wire to those five
+# registers: 62.8 ps at TT and 51.9 ps from the mean at FF (the same run, fifth round). A macro's clock pin, an SRAM's or a lane's, gets the copy as well, wherever it
 # lies: u_map1's clock pin (25 fF, as much as forty flops' clock pins) sat 4 um from the hub's
 # balance buffer among sixteen flops, which stayed at 62.3 ps at TT after the buffer grew from
 # BUFx12f to BUFx16f. Distances run pin to pin. A net whose loads lie around its driver, none
@@ -218,17 +219,25 @@ proc pin_centre { iterm } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
-# A copy NAME of the instance DRIVER beside it, each input on the same net as the driver's, that
-# drives the pins LOADS (dbITerms) on the net NAME_net. It can run again after an error of the
+# A copy NAME of the instance DRIVER at the centre of the pins LOADS (dbITerms), each input on the
+# same net as the driver's, that drives LOADS on the net NAME_net. It can run again after an error of the
 # estimator (eco_edit) and completes what the first try left.
 proc clone_driver { driver loads name } {
   set block [ord::get_db_block]
   set copy [$block findInst $name]
   if { $copy == "NULL" } {
     set copy [odb::dbInst_create $block [$driver getMaster] $name]
-    lassign [$driver getLocation] x y
+    set sx 0
+    set sy 0
+    foreach load $loads {
+      lassign [pin_centre $load] x y
+      set sx [expr { $sx + $x }]
+      set sy [expr { $sy + $y }]
+    }
+    set box [$copy getBBox]
     $copy setOrient [$driver getOrient]
-    $copy setLocation $x $y
+    $copy setLocation [expr { round($sx / [llength $loads]) - [$box getDX] / 2 }] \
+      [expr { round($sy / [llength $loads]) - [$box getDY] / 2 }]
     $copy setPlacementStatus PLACED
   }
   set net [$block findNet ${name}_net]
@@ -470,9 +479,17 @@ proc repair_channel_wires {} {
   puts "eco: $count repeaters on long wires outside the hardened blocks"
 }
 
-if { [env_list ECO_FIRST] != "" && [env_list ECO_CLOCK_SLEW_PS] != "" } {
-  repair_clock_pin_slew
-  repair_channel_wires
+# The fifth round, which changes no clock net, still repairs the long wires: in run top-route-12
+# a BUFx6f that an electrical repair had put at a sensor port drove 107 um to its hold cell at
+# 360 ps of slew (320 ps at sign-off), which the electrical repair on the routed wires found
+# and could not mend.
+if { [env_list ECO_FIRST] != "" && ([env_list ECO_CLOCK_SLEW_PS] != "" || [env_list ECO_WIRE_SLEW_PS] != "") } {
+  if { [env_list ECO_CLOCK_SLEW_PS] != "" } {
+    repair_clock_pin_slew
+  }
+  if { [env_list ECO_WIRE_SLEW_PS] != "" } {
+    repair_channel_wires
+  }
   eco_parasitics
   report_scenes "$mode targeted"
 }

@@ -113,7 +113,7 @@ ROUTE_CLOCK_FIRST := 1
 ROUTE_ALLOW_CONGESTION := 1
 # The routed top is repaired by ECO in every mode, the mode that sets the clock last
 # (flow/eco.tcl), in five rounds (the Makefile), and finished from the fifth, which repairs
-# setup and hold alone.
+# no clock net.
 ECO_MODES        := hr shift hs
 FINISH_FROM      := 6_eco5
 # The first four rounds' first sessions repair the register clock pins over 54 ps at TT (60 ps is the
