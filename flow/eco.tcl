@@ -407,12 +407,17 @@ proc repair_channel_wires {} {
         continue
       }
       # a guide along a block's edge may overlap it by a fraction of its width: its centre
-      # line tells
+      # line tells, 1 um inside the outline. In run top-route-12 the guide of a 107 um run down
+      # the 4 um channel beside lane 2 lay from 0.4 um inside the lane's edge to 0.2 um outside
+      # it, its centre line 0.1 um inside, and the run, at 359.8 ps, was taken for a route over
+      # the lane and left.
       set cx [expr { ([$box xMin] + [$box xMax]) / 2 }]
       set cy [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      set edge [$block getDefUnits]
       set inside 0
       foreach outline $outlines {
-        if { $cx > [$outline xMin] && $cx < [$outline xMax] && $cy > [$outline yMin] && $cy < [$outline yMax] } {
+        if { $cx > [$outline xMin] + $edge && $cx < [$outline xMax] - $edge \
+          && $cy > [$outline yMin] + $edge && $cy < [$outline yMax] - $edge } {
           set inside 1
         }
       }
