@@ -294,6 +294,31 @@ the clocks are ideal. A dash means the stage was not reached, so the figure does
      - 0 route violations after three ECO rounds
      - lane SIGNOFF PASS, netlist as lane-route-5; top flow error on an SLVT clock driver
        (fixed in flow/eco.tcl); clock pins over 54 ps at TT not converging (28, 66.8 ps)
+   * - make-signoff-3
+     - 47ce4b8
+     - both
+     - ``make signoff`` from a clean checkout, stopped by hand in the top's third ECO round
+     - lane +22.5; top +14.5 (hr, the third round's session estimate)
+     - -
+     - lane +2.5; top +10.1 (the same)
+     - 0
+     - 0 route violations after two ECO rounds
+     - lane SIGNOFF PASS, netlist as lane-route-5; the top's clock-pin repair with driver copies
+       beside their drivers left 45 pins over 54 ps at TT, worst 127.1 ps, at the largest sizes
+   * - top-route-12
+     - 5557249, 47ce4b8, d80dc7b (on make-signoff-2's build)
+     - ``lsa``
+     - GDS and sign-off, three times
+     - +23.5, +31.9, +10.9 (sign-off)
+     - 0
+     - +6.1, +8.1, +8.5 (sign-off)
+     - 0
+     - 0 route violations after each round; DRC and LVS pass
+     - from make-signoff-2's third ECO round: SIGNOFF FAIL on clocks and slew after the old
+       fourth round, and on the five far u_linectl registers and one long wire after the
+       fourth round with driver copies and a fifth round; after the copies at their loads' centre,
+       on clock-pin slew at one ICGx5 gate (60.7 ps), one port register's skew (51.1 ps) and one
+       long wire (359.3 ps)
 
 Records
 -------
@@ -336,3 +361,8 @@ Records
   for clock-pin slew and the long wires along the channels; the top's SIGNOFF PASS.
 - ``make_signoff_2.rst``: ``make signoff`` from a clean checkout of a6003bf; the lane signed off
   again, the top's flow stopped by a script error in its fourth ECO round.
+- ``make_signoff_3.rst``: ``make signoff`` from a clean checkout of 47ce4b8; the lane signed off
+  again, the top's clock-pin repair without convergence, the run stopped.
+- ``top_route_12.rst``: make-signoff-2's top continued: the clock-pin repair that broke the port
+  registers' skew, driver copies in its place, a fifth ECO round that changes no clock net, and
+  the global-route guides that piled up round by round.

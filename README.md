@@ -28,11 +28,25 @@ LVS, equivalence, power, IR drop and the die goal (`runs/top_route_11.rst`). Wit
 bars (`--release`) it passes too, 30 checks. The stages up to top-route-10's second ECO round ran
 on older flow texts, so the block is signed off only on this run's layout.
 
-`make signoff` from a clean checkout of a6003bf (`runs/make_signoff_2.rst`) rebuilt the lane to
-the same netlist and SIGNOFF PASS, but the top's flow stopped in its fourth ECO round on a script
-error (an SLVT clock driver, now fixed in `flow/eco.tcl`), and its clock-pin repair did not
-converge there (28 pins over 54 ps at TT, worst 66.8 ps, after three rounds). A clean rebuild of
-the fixed flow has not been run.
+`make signoff` from a clean checkout has not yet rebuilt the top to sign-off. Of a6003bf
+(`runs/make_signoff_2.rst`) the lane was rebuilt to the same netlist and SIGNOFF PASS, and the
+top's flow stopped in its fourth ECO round on a script error. Run top-route-12
+(`runs/top_route_12.rst`) continued that build: the fourth round's clock-pin repair cascaded a
+buffer for five far port registers, which broke sign-off's port skew, and the hub's balance net
+stayed over the clock-pin limit, so sign-off failed on clocks and slew. The repair now copies a
+clock driver for its far loads and for macro clock pins, a fifth ECO round repairs timing and
+long wires without touching a clock net, and the global-route guides, which had grown to 15
+million copies, are kept to one of each. With these, the continued build's last layout still
+failed sign-off on clocks, by less: clock-pin slew 60.7 ps at TT at an ICGx5 region gate of
+column 1 (limit 60 ps), whose loads all lie near it, and one port register 51.1 ps from the port
+registers' mean (limit 50 ps); and on slew at one 107 um wire along a channel (359.3 ps, limit
+320 ps), which the long-wire repair took for a route over a lane and which 6be28fa now finds. Of
+47ce4b8, whose copies sat beside their drivers, `make signoff` (`runs/make_signoff_3.rst`)
+signed the lane off again, and its top was stopped in the third ECO round with 45 clock pins over
+54 ps at TT (worst 127.1 ps) that no larger driver could mend. The flow of d80dc7b and later,
+which puts the copies at their loads' centre, has not been rebuilt from a clean checkout. A
+rebuilt top also passes `signoff`'s record check only where its figures lie within the check's
+bounds of `runs/signoff.csv` (top-route-11's).
 
 The lane's views agree with flat timing of both levels within 5 ps at every sampled pin of every
 lane (`make view-check`). The top's hand-off views of top-route-11 agree with flat timing within
@@ -47,7 +61,7 @@ release 1.0, and `runs/top_route_10.rst` how the top came to be routed with its 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | lane-route-5, fe9694f |
-| `make signoff` from a clean checkout | every step passes | a6003bf: lane flow, lane SIGNOFF PASS (29 checks, lane-route-5's netlist), the lane's targets, scan shift, four-state and clock-mux SDF steps pass; the top's flow stopped in its fourth ECO round (script error on an SLVT clock driver, fixed since), so the top's sign-off, tests and targets failed (`runs/make_signoff_2.rst`). Release 1.0 (140a926): lane flow, lane SIGNOFF PASS (byte for byte lane-route-5) and the lane's tests pass; the top's flow passes; top SIGNOFF OPEN, top targets and the view check fail; the top scan shift step was stopped by hand and passes when run again apart; the all-lanes clock-mux test passes (`runs/release_1_0.rst`) | make-signoff-2, a6003bf; release-1-0, 140a926 |
+| `make signoff` from a clean checkout | every step passes | 47ce4b8: lane flow, lane SIGNOFF PASS (29 checks, lane-route-5's netlist), the lane's targets, scan shift, four-state and both clock-mux SDF steps pass; the top's run was stopped in its third ECO round, its clock-pin repair left 45 pins over 54 ps at TT (worst 127.1 ps) at the largest sizes (`runs/make_signoff_3.rst`). a6003bf: the lane as above; the top's flow stopped in its fourth ECO round on a script error (`runs/make_signoff_2.rst`). Release 1.0 (140a926): top SIGNOFF OPEN (`runs/release_1_0.rst`) | make-signoff-3, 47ce4b8; make-signoff-2, a6003bf; release-1-0, 140a926 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`--release`: SIGNOFF PASS, 30 checks); release 1.0 (140a926, top-route-9's flow): SIGNOFF OPEN, 27 passed, FAIL with the release bars (`runs/release_1_0.rst`) | top-route-11, dc8dc8a; release-1-0, 140a926 |
 | Top setup and hold at sign-off, SS and FF | 0 ps | setup +9.0 ps and hold +5.9 ps, met in hs, hr and shift at SS, TT and FF (top-route-10: +0.2 and +5.1 ps; release 1.0: setup -42.6 ps, hold -0.1 ps) | top-route-11, dc8dc8a |
 | Top DRC, LVS, routing | clean | no route violation after the third and fourth ECO rounds, LVS and routing checks pass; DRC passes | top-route-11, dc8dc8a |
