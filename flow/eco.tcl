@@ -192,8 +192,9 @@ proc eco_edit { script } {
 # balance buffer among sixteen flops, which stayed at 62.3 ps at TT after the buffer grew from
 # BUFx12f to BUFx16f. Distances run pin to pin. A net whose loads lie around its driver, none
 # of them a macro, gets a driver one size larger: a balance BUFx8 drove twelve flops and an
-# SRAM's two clock pins, 61 fF, at 77.9 ps. A gate or buffer at the end of its size list is a
-# miss, written in the log.
+# SRAM's two clock pins, 61 fF, at 77.9 ps. A gate or buffer at the end of its size list is
+# split: a copy at their centre takes its further loads. A driver of one load at its largest
+# size is a miss, written in the log.
 set clock_sizes {
   BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
   BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R
@@ -288,6 +289,7 @@ proc repair_clock_pin_slew {} {
   set block [ord::get_db_block]
   set reach [expr { $::env(ECO_CLOCK_REACH_UM) * [$block getDefUnits] }]
   set copied 0
+  set split_count 0
   set resized 0
   set missed 0
   dict for {name pins} $nets {
@@ -328,6 +330,26 @@ proc repair_clock_pin_slew {} {
       }
     }
     set master [[$driver_inst getMaster] getName]
+    # A driver at its largest size whose loads all lie within reach is split: the loads further
+    # than half the farthest one, or else the further half of them, go to a copy at their
+    # centre. In run top-route-12 two region gates of column 1 (ICGx5) sat at the west end of
+    # their thirteen flops and a lockup latch, 2 to 30 um away, with 4 and 10 clock pins at
+    # 54.1 to 58.3 ps at TT in the fourth round; the second stayed at 60.7 ps after routing,
+    # over the 60 ps limit.
+    set split 0
+    if { [llength $far] == 0 && [next_size $master] == "" && [llength $loads] > 1 } {
+      set far_limit [expr { [lindex [lsort -real $distances] end] / 2 }]
+      foreach iterm $loads distance $distances {
+        if { $distance > $far_limit } {
+          lappend far $iterm
+        }
+      }
+      if { [llength $far] == [llength $loads] } {
+        set order [lsort -real -decreasing -indices $distances]
+        set far [lmap at [lrange $order 0 [expr { [llength $loads] / 2 - 1 }]] { lindex $loads $at }]
+      }
+      set split 1
+    }
     if { [llength $far] > 0 && [llength $far] < [llength $loads] } {
       set number 0
       while { [$block findInst eco_clock_copy_$number] != "NULL" \
@@ -336,10 +358,17 @@ proc repair_clock_pin_slew {} {
       }
       set copy_name eco_clock_copy_$number
       eco_edit { set copy [clone_driver $driver_inst $far $copy_name] }
-      puts "eco: clock net $name: a copy of its driver [$driver_inst getName] ($master),\
-        [$copy getName], for [llength $far] of its [llength $loads] loads, macro pins or\
-        [format %.1f [expr { $far_limit / 1000.0 }]] um and more from it"
-      incr copied
+      if { $split } {
+        puts "eco: clock net $name: no larger size than $master; a copy of its driver\
+          [$driver_inst getName], [$copy getName], for [llength $far] of its [llength $loads] loads,\
+          the further ones, at their centre"
+        incr split_count
+      } else {
+        puts "eco: clock net $name: a copy of its driver [$driver_inst getName] ($master),\
+          [$copy getName], for [llength $far] of its [llength $loads] loads, macro pins or\
+          [format %.1f [expr { $far_limit / 1000.0 }]] um and more from it"
+        incr copied
+      }
     } else {
       set next [next_size $master]
       if { $next == "" } {
@@ -354,7 +383,7 @@ proc repair_clock_pin_slew {} {
     }
   }
   puts "eco: clock pin slew: [dict size $nets] nets, $copied drivers copied for far loads,\
-    $resized drivers resized, $missed left"
+    $split_count drivers at their largest size split, $resized drivers resized, $missed left"
 }
 
 # LONG WIRES ALONG THE CHANNELS
