@@ -306,19 +306,20 @@ the clocks are ideal. A dash means the stage was not reached, so the figure does
      - lane SIGNOFF PASS, netlist as lane-route-5; the top's clock-pin repair with driver copies
        beside their drivers left 45 pins over 54 ps at TT, worst 127.1 ps, at the largest sizes
    * - top-route-12
-     - 5557249, 47ce4b8, d80dc7b (on make-signoff-2's build)
+     - 5557249, 47ce4b8, d80dc7b, f6d0a1b (on make-signoff-2's build)
      - ``lsa``
-     - GDS and sign-off, three times
-     - +23.5, +31.9, +10.9 (sign-off)
+     - GDS and sign-off, four times
+     - +23.5, +31.9, +10.9, +18.3 (sign-off)
      - 0
-     - +6.1, +8.1, +8.5 (sign-off)
+     - +6.1, +8.1, +8.5, +9.4 (sign-off)
      - 0
      - 0 route violations after each round; DRC and LVS pass
      - from make-signoff-2's third ECO round: SIGNOFF FAIL on clocks and slew after the old
        fourth round, and on the five far u_linectl registers and one long wire after the
        fourth round with driver copies and a fifth round; after the copies at their loads' centre,
        on clock-pin slew at one ICGx5 gate (60.7 ps), one port register's skew (51.1 ps) and one
-       long wire (359.3 ps)
+       long wire (359.3 ps); with the ICGx5 gates split (f6d0a1b), SIGNOFF PASS, 30 checks
+       (clock-pin slew 55.2 ps, port skew 49.1 ps), a continued build
 
 Records
 -------
@@ -363,6 +364,9 @@ Records
   again, the top's flow stopped by a script error in its fourth ECO round.
 - ``make_signoff_3.rst``: ``make signoff`` from a clean checkout of 47ce4b8; the lane signed off
   again, the top's clock-pin repair without convergence, the run stopped.
+- ``make_signoff_4.rst``: ``make signoff`` from a clean checkout of f6d0a1b (cloned at e738b85
+  and moved forward before the top's first ECO round).
 - ``top_route_12.rst``: make-signoff-2's top continued: the clock-pin repair that broke the port
-  registers' skew, driver copies in its place, a fifth ECO round that changes no clock net, and
-  the global-route guides that piled up round by round.
+  registers' skew, driver copies in its place, a fifth ECO round that changes no clock net, the
+  global-route guides that piled up round by round, and the split of a clock gate at its
+  largest size, after which the continued build gives SIGNOFF PASS.

@@ -4,9 +4,9 @@ Top route 12
 Run top-route-12 continues the top's build of make-signoff-2 (``runs/make_signoff_2.rst``,
 commit a6003bf), whose flow had stopped in its fourth ECO round on a script error. It is not a
 clean-checkout result: its first three ECO rounds are make-signoff-2's, and later flow texts
-were copied into that build for each step below. It ran in three steps, each from the database
-of the step named, with the ECO sessions on 4 threads and the detailed routes on 12, beside
-other runs on the machine:
+were copied into that build for each step below. It ran in steps, each from the database
+of the step named, with the ECO sessions on 4 threads and the detailed routes on 12 (6 in steps
+4 to 6), beside other runs on the machine:
 
 1. The fourth round again, with ``flow/eco.tcl`` of 5557249 (the SLVT driver fixed), then the
    finish, GDS and ``signoff``.
@@ -14,6 +14,10 @@ other runs on the machine:
    copies for far clock loads and macro clock pins, duplicate global-route guides dropped).
 3. The fifth round of c6e8c92 and 47ce4b8 (setup and hold alone, no clock-net change), the
    finish, GDS and ``signoff``.
+4. and 5. The fourth round from the third's database with the flow of d80dc7b (copies at their
+   loads' centre), then the fifth round, the finish, GDS and ``signoff``.
+6. The fourth round from the third's database with the flow of f6d0a1b (a driver at its
+   largest size split), then the fifth round, the finish, GDS and ``signoff``.
 
 The excerpts are in ``runs/excerpts/top_route_12_round4_first.txt`` and
 ``runs/excerpts/top_route_12_rounds.txt``.
@@ -178,10 +182,64 @@ before. The five
   round's database, where the fifth round starts, finds it (361.5 ps) and ``rd_data[212]``
   (303.9 ps) and gives each a repeater in the channel. No route has been run with it.
 
+Step 6: a region gate at its largest size split, and the fifth round again
+-------------------------------------------------------------------------
+
+From the third round's database once more, with the flow of f6d0a1b: a clock driver at its
+largest size whose loads all lie within reach gets a copy, on its inputs, for the loads further
+than half the farthest one, placed at their centre. This step ran from a worktree of that
+commit with its build folder linked to this run's, the ECO sessions on 4 threads and the
+detailed routes on 6, beside make-signoff-4 (``runs/make_signoff_4.rst``) and a CI run; it
+started at 21:55 UTC and its sign-off ended at 23:55.
+
+The fourth round's first session found the same 28 pins on four nets (the file that
+``flow/eco_clock.tcl`` wrote was the same). It copied the two far-load drivers as in step 4,
+and split both ICGx5 region gates: bank 1 region 3 side 1's copy took 10 of its 13 loads, and
+region 4's 12 of 13, each placed at their loads' centre. The long-wire repair put repeaters on
+``net5516`` (366.5 ps over a 107.2 um run) and ``net5529`` (285.5 ps). After the round's
+detailed route, ``flow/eco_clock.tcl`` run alone on its database (TT, extracted) found **no
+register clock pin over 54 ps, worst 52.5 ps**; at the same point of step 4, six pins of region
+4 had gone on to 60.7 ps at sign-off.
+
+The round's own report and the fifth round's, routed and extracted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Round 4: setup at SS before, routed; hold at FF before, routed (ps)
+     - Round 5: setup at SS estimated, routed; hold at FF estimated, routed (ps)
+   * - hr
+     - +13.5, +25.0; +4.0, -4.0
+     - +25.0, +17.9; +10.2, +9.0
+   * - shift
+     - +4,467.5, +4,465.9; +7.2, -14.0
+     - +4,465.9, +4,466.2; +10.2, +9.0
+   * - hs
+     - +16.4, +25.0; +10.0, +3.0
+     - +16.2, +17.9; +10.2, +9.0
+
+``signoff run signoff/lsa.toml -j 4`` on this layout gave **SIGNOFF PASS, 30 passed** (not
+applicable: frozen, antenna, rebuilt, faults), the record check 18 of 18:
+
+- setup +18.3 ps (``pos_value[0]`` to ``u_linectl.pos_q[0]``, hs at SS) and hold +9.4 ps over every
+  mode and corner;
+- clock-pin slew at TT 55.2 ps at worst (column 1, bank 1, region 7), no pin over 60 ps;
+- ``clk_core`` port skew 49.1 ps at SS, 47.2 at TT and 47.4 at FF, each at
+  ``u_hub.access_address[7]`` (limit 50 ps): the margin is 0.9 ps. On step 5's layout (a probe
+  with sign-off's parasitics, hs at SS) that register's clock passes a leaf buffer, the hub's
+  access gate (ICGx4) and two BUFx12f, and reaches it at 540 ps against 450 ps at the gate's
+  clock pin;
+- no pin over the slew limit (worst 293.3 ps at SS, ``u_column0.u_gate_hop.u_cell/SE``);
+- routing, DRC, LVS, equivalence, power (454.1 mW), IR drop and the die goal pass.
+
+This layout is a continued build: its first three ECO rounds are make-signoff-2's, of a6003bf,
+and it is not the block's signed-off layout of record. It shows that the split closes the last
+clock-pin miss; a clean checkout of f6d0a1b is make-signoff-4.
+
 What is left
 ------------
 
-Sign-off failed on clocks after each of this run's three layouts (steps 1, 3 and 5), by less
-each time, and make-signoff-3 was stopped on its way to the same. Each repair here was measured
-on the layout that showed the miss; none has been shown from a clean checkout. The block's
-signed-off layout remains top-route-11's.
+Sign-off failed on clocks after each of this run's first three layouts (steps 1, 3 and 5), by
+less each time, and passed after step 6. Each repair here was measured on the layout that
+showed the miss, on a build that a clean checkout does not reproduce.
