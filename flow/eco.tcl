@@ -273,6 +273,45 @@ proc clone_driver { driver loads name } {
   return $copy
 }
 
+# The pins LOADS in groups that each span at most REACH (database units) in x and in y: sorted
+# along the axis of their larger spread and cut at the widest gap, again until each fits. A
+# copy at the centre of two groups drives a long wire to each: in make-signoff-4 a copy of a
+# balance buffer sat at the centre of seven registers, four at x = 187 um and three at 293 um,
+# 46 to 65 um from each, and read 60.1 ps at TT at its largest size in the fourth round.
+proc load_groups { loads reach } {
+  if { [llength $loads] < 2 } {
+    return [list $loads]
+  }
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lassign [pin_centre $load] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set sorted_x [lsort -integer $xs]
+  set sorted_y [lsort -integer $ys]
+  set span_x [expr { [lindex $sorted_x end] - [lindex $sorted_x 0] }]
+  set span_y [expr { [lindex $sorted_y end] - [lindex $sorted_y 0] }]
+  if { max($span_x, $span_y) <= $reach } {
+    return [list $loads]
+  }
+  set values [expr { $span_x >= $span_y ? $xs : $ys }]
+  set order [lsort -integer -indices $values]
+  set cut 1
+  set widest -1
+  for { set at 1 } { $at < [llength $order] } { incr at } {
+    set gap [expr { [lindex $values [lindex $order $at]] - [lindex $values [lindex $order [expr { $at - 1 }]]] }]
+    if { $gap > $widest } {
+      set widest $gap
+      set cut $at
+    }
+  }
+  set first [lmap at [lrange $order 0 [expr { $cut - 1 }]] { lindex $loads $at }]
+  set second [lmap at [lrange $order $cut end] { lindex $loads $at }]
+  return [concat [load_groups $first $reach] [load_groups $second $reach]]
+}
+
 proc repair_clock_pin_slew {} {
   set file $::build_dir/eco_clock_pins.txt
   if { ![file exists $file] } {
@@ -350,24 +389,54 @@ proc repair_clock_pin_slew {} {
       }
       set split 1
     }
-    if { [llength $far] > 0 && [llength $far] < [llength $loads] } {
-      set number 0
-      while { [$block findInst eco_clock_copy_$number] != "NULL" \
-        || [$block findNet eco_clock_copy_${number}_net] != "NULL" } {
-        incr number
+    # Each group of the far loads gets a copy of its own. Where every load is far, the group
+    # nearest the driver stays on it; a single group that far is resized as before.
+    set groups {}
+    if { [llength $far] > 0 } {
+      set groups [load_groups $far $reach]
+      if { [llength $far] == [llength $loads] } {
+        if { [llength $groups] > 1 } {
+          set nearest 0
+          set best ""
+          for { set at 0 } { $at < [llength $groups] } { incr at } {
+            set sum 0
+            foreach iterm [lindex $groups $at] {
+              lassign [pin_centre $iterm] x y
+              set sum [expr { $sum + abs($x - $dx) + abs($y - $dy) }]
+            }
+            set mean [expr { double($sum) / [llength [lindex $groups $at]] }]
+            if { $best == "" || $mean < $best } {
+              set best $mean
+              set nearest $at
+            }
+          }
+          set groups [lreplace $groups $nearest $nearest]
+        } else {
+          set groups {}
+        }
       }
-      set copy_name eco_clock_copy_$number
-      eco_edit { set copy [clone_driver $driver_inst $far $copy_name] }
-      if { $split } {
-        puts "eco: clock net $name: no larger size than $master; a copy of its driver\
-          [$driver_inst getName], [$copy getName], for [llength $far] of its [llength $loads] loads,\
-          the further ones, at their centre"
-        incr split_count
-      } else {
-        puts "eco: clock net $name: a copy of its driver [$driver_inst getName] ($master),\
-          [$copy getName], for [llength $far] of its [llength $loads] loads, macro pins or\
-          [format %.1f [expr { $far_limit / 1000.0 }]] um and more from it"
-        incr copied
+    }
+    if { [llength $groups] > 0 } {
+      foreach group $groups {
+        set number 0
+        while { [$block findInst eco_clock_copy_$number] != "NULL" \
+          || [$block findNet eco_clock_copy_${number}_net] != "NULL" } {
+          incr number
+        }
+        set copy_name eco_clock_copy_$number
+        eco_edit { set copy [clone_driver $driver_inst $group $copy_name] }
+        set share "[llength $group] of its [llength $loads] loads[expr { [llength $groups] > 1 ? \
+          ", one of [llength $groups] groups" : "" }]"
+        if { $split } {
+          puts "eco: clock net $name: no larger size than $master; a copy of its driver\
+            [$driver_inst getName], [$copy getName], for $share, the further ones, at their centre"
+          incr split_count
+        } else {
+          puts "eco: clock net $name: a copy of its driver [$driver_inst getName] ($master),\
+            [$copy getName], for $share, macro pins or\
+            [format %.1f [expr { $far_limit / 1000.0 }]] um and more from it"
+          incr copied
+        }
       }
     } else {
       set next [next_size $master]
