@@ -11,6 +11,14 @@ The figures below are those of the signed-off top of run top-route-11 and the si
 run lane-route-5, unless a figure names another run. Run top-route-11 keeps the floorplan, pins
 and supply grid of run top-route-9, from which it was routed and repaired.
 
+Release 1.1 is the layout of run make-signoff-4, rebuilt from a clean checkout with the same
+floorplan, pins, supply grid and lane netlist; its clock tree and ECO repairs differ. Its
+sign-off and target figures (``runs/make_signoff_4.rst``) are: setup +13.6 ps and hold +7.4 ps,
+``clk_core`` insertion at the top's flops 567.3 ps at SS and 385.0 ps at FF, skew across both
+levels 118.2 and 116.0 ps, lane clocks 21.6 ps of skew and 507.2 ps of insertion at SS, power
+454.2 mW and IR drop 1.36% (VDD) and 1.50% (VSS). The top's views of release 1.1 have not been
+written and checked: the view figures below are top-route-11's.
+
 Outline
 -------
 

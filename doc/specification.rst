@@ -354,8 +354,9 @@ the spine went round over the die's north edge (about 280 um), where the spine's
 boundary was full. On the same tree, top-route-10's top flops see ``clk_core`` 612.1 ps after the
 port at SS and 416.6 ps at FF, with 165.7 ps and 148.1 ps of skew over both levels. The
 signed-off run top-route-11, whose third and fourth ECO rounds split or upsized the clock nets
-over the clock-pin slew limit, gives 611.3 ps and 415.8 ps, with 165.9 ps and 148.4 ps of skew:
-the trunk still misses its budget, and R-1 stays open.
+over the clock-pin slew limit, gives 611.3 ps and 415.8 ps, with 165.9 ps and 148.4 ps of skew. Release 1.1, rebuilt from a
+clean checkout on the same tree (run make-signoff-4), gives 567.3 ps and 385.0 ps, with 118.2 ps
+and 116.0 ps of skew: the trunk still misses its budget, and R-1 stays open.
 
 Resets
 ------

@@ -305,6 +305,19 @@ the clocks are ideal. A dash means the stage was not reached, so the figure does
      - 0 route violations after two ECO rounds
      - lane SIGNOFF PASS, netlist as lane-route-5; the top's clock-pin repair with driver copies
        beside their drivers left 45 pins over 54 ps at TT, worst 127.1 ps, at the largest sizes
+   * - make-signoff-4 (release 1.1)
+     - f6d0a1b
+     - both
+     - ``make signoff`` from a clean checkout to GDS, ``signoff`` at both levels, and ``--release``
+       at both
+     - lane +22.5; top +13.6 (sign-off)
+     - 0
+     - lane +2.5; top +7.4 (sign-off)
+     - 0
+     - 0 route violations after the detailed route and each of five ECO rounds; DRC and LVS pass
+     - SIGNOFF PASS at both levels (lane 29 checks, netlist as lane-route-5; top 30), with the
+       release bars too; project targets miss clk_core skew (118.2 ps) and insertion (567.3 ps)
+       and flat shift hold (-15.6 ps)
    * - top-route-12
      - 5557249, 47ce4b8, d80dc7b, f6d0a1b (on make-signoff-2's build)
      - ``lsa``
