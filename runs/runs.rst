@@ -379,6 +379,8 @@ Records
   again, the top's clock-pin repair without convergence, the run stopped.
 - ``make_signoff_4.rst``: ``make signoff`` from a clean checkout of f6d0a1b (cloned at e738b85
   and moved forward before the top's first ECO round).
+- ``top_route_13.rst``: make-signoff-4's top continued from its third ECO round, with a copy for
+  each group of a clock driver's far loads.
 - ``top_route_12.rst``: make-signoff-2's top continued: the clock-pin repair that broke the port
   registers' skew, driver copies in its place, a fifth ECO round that changes no clock net, the
   global-route guides that piled up round by round, and the split of a clock gate at its
