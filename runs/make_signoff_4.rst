@@ -102,6 +102,9 @@ hs and hr; shift's setup is over 4,400 ps throughout):
      - -10.5, -4.6
      - +16.9, +10.1
 
+The fifth round's own report, routed and extracted (``build/lsa/reports/6_eco5_timing.txt``):
+setup +10.5 ps at SS and hold +9.9 ps at FF in hs and hr, +4,449.8 and +9.9 ps in shift.
+
 The net left in rounds 3 and 4 is that of a copy of a balance buffer that the first round made
 for seven far registers of ``u_linectl`` (four ``lane_mask`` registers at x = 187 um, two more and
 ``tags_equal_q`` at 288 to 298 um) and placed at their centre, x = 233 um, 46 to 65 um from each

@@ -318,6 +318,17 @@ the clocks are ideal. A dash means the stage was not reached, so the figure does
      - SIGNOFF PASS at both levels (lane 29 checks, netlist as lane-route-5; top 30), with the
        release bars too; project targets miss clk_core skew (118.2 ps) and insertion (567.3 ps)
        and flat shift hold (-15.6 ps)
+   * - top-route-13
+     - e9f967f (on make-signoff-4's build, from its third ECO round)
+     - ``lsa``
+     - fourth and fifth ECO rounds, GDS and sign-off
+     - +21.0 (sign-off)
+     - 0
+     - +1.9 (sign-off)
+     - 0
+     - 0 route violations; DRC and LVS pass
+     - SIGNOFF PASS, 30 checks: the far loads' groups each with a copy, clock-pin slew 54.6 ps;
+       a continued build
    * - top-route-12
      - 5557249, 47ce4b8, d80dc7b, f6d0a1b (on make-signoff-2's build)
      - ``lsa``

@@ -50,4 +50,22 @@ The round's own report, routed and extracted (setup at SS, hold at FF, ps):
 The fifth round, finish and sign-off
 ------------------------------------
 
-Running when this record was written; see below.
+The fifth round (setup and hold alone) and its route ran from 02:11 to 02:53 UTC, the finish and
+GDS to 02:56. The round's own report, routed and extracted: setup +18.1 ps at SS in hs and hr,
+hold -3.8 ps in hr and -1.3 ps in hs at FF, +8.1 ps in shift. Sign-off read hold otherwise.
+
+``signoff run signoff/lsa.toml -j 4 --out`` a folder of its own (02:56 to 03:24 UTC) gave
+**SIGNOFF PASS, 30 passed** (not applicable: frozen, antenna, rebuilt, faults), the record check
+18 of 18:
+
+- setup +21.0 ps (``u_column1``'s code delay to ``u_column0.return_rdata_out[3]``, hs at SS);
+  hold +1.9 ps in hr at FF (``sensor6_data[0]`` into lane 6), +4.2 ps in hs, +10.6 ps in shift;
+- clock-pin slew at TT 54.6 ps at worst (column 1, bank 1, region 7), no pin over 60 ps;
+- ``clk_core`` port skew 46.8 ps at SS at ``u_hub.access_address[7]``;
+- no pin over the slew limit (worst 313.3 ps at SS, ``eco_wire5772/A``);
+- routing, DRC, LVS, equivalence, power (454.2 mW), IR drop and the die goal pass.
+
+The flow's own report and sign-off disagree on hold here by up to 5.7 ps, the report being the
+more pessimistic; the two were not compared path by path. Hold at sign-off is 5.5 ps less than
+make-signoff-4's (+7.4 ps). This is a continued build, so it does not stand for a clean
+checkout of e9f967f.

@@ -43,7 +43,9 @@ after which that build passed too.
 After release 1.1, commit e9f967f gives each group of a clock driver's far loads a copy of its
 own: in make-signoff-4 one copy sat between two groups of registers 106 um apart and was left
 at 60.1 ps at TT in the fourth round (52.6 ps at sign-off). It was measured on a copy of that
-build (run top-route-13, `runs/top_route_13.rst`), not from a clean checkout.
+build from its third ECO round (run top-route-13, `runs/top_route_13.rst`): that net was off the
+list after the fourth round, and sign-off passed with 30 checks (setup +21.0 ps, hold +1.9 ps,
+clock-pin slew 54.6 ps). It has not been run from a clean checkout.
 
 The lane's views agree with flat timing of both levels within 5 ps at every sampled pin of every
 lane (`make view-check`). The top's hand-off views of top-route-11 agree with flat timing within
