@@ -279,3 +279,32 @@ that shows the result.
      - low
      - The lane is tested in the top's bench, whose resets start high since commit 2c5e62c.
      - lane gate simulation, run lane-route-5
+
+Findings during closure
+-----------------------
+
+Faults found while the misses above were traced, by reading the reports of a run against the
+requirements. Each stays open until the last column names a run that shows it fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C-1
+     - In shift, hold at the first stage of lane 5's enable synchronizer (from
+       ``u_apb.u_lane_en.q[5]``) misses by 10.7 ps and at lane 7's clock select synchronizer by
+       7.2 ps at FF in flat timing, while sign-off times neither. The lane's constraints drop the
+       hold check on ``lane_en`` and ``clk_sel`` in every mode, for static levels from pclk
+       registers; in shift the top drives both from its scan flops on ``scan_clk``, so the
+       reason does not hold there, and the lane's view carries no hold arc on them.
+     - medium
+     - Not made. A hold budget for the two pins in shift over both levels, with the lane rebuilt:
+       counted from the lane's mean ``scan_clk`` arrival with no time outside, the lane's own
+       shift mode misses them by 73.8 ps (``clk_sel``) and 19.2 ps (``lane_en``) at FF on
+       release 1.1's lane, so the budget must give the lane part of the top's clock-to-pin time.
+     - open: flat timing of run make-signoff-4 (``scripts/targets.sh lsa``, shift at FF)

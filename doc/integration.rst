@@ -16,8 +16,11 @@ floorplan, pins, supply grid and lane netlist; its clock tree and ECO repairs di
 sign-off and target figures (``runs/make_signoff_4.rst``) are: setup +13.6 ps and hold +7.4 ps,
 ``clk_core`` insertion at the top's flops 567.3 ps at SS and 385.0 ps at FF, skew across both
 levels 118.2 and 116.0 ps, lane clocks 21.6 ps of skew and 507.2 ps of insertion at SS, power
-454.2 mW and IR drop 1.36% (VDD) and 1.50% (VSS). The top's views of release 1.1 have not been
-written and checked: the view figures below are top-route-11's.
+454.2 mW and IR drop 1.36% (VDD) and 1.50% (VSS). Its views were written by ``make handoff`` on
+those layouts and checked against flat timing (``make top-view-check``): every sampled port of the
+top agrees within 3.6 ps (``runs/make_signoff_4.rst``, Hand-off views). The clock reference
+points, the tree figures and the views below are release 1.1's; the other figures are
+top-route-11's unless they name a run.
 
 Outline
 -------
@@ -221,7 +224,7 @@ The chip balances its clock tree to the arrival at the point from which each por
 In ``hs`` and ``hr`` the sensor budgets count from one lane's clock pin, and every other budget
 from the register nearest the mean arrival of the clock at the block's port registers. The
 hand-off SDC names each point with ``-reference_pin``. The arrivals below are measured from the
-block's clock port with the hand-off SDC on run top-route-11 (``make handoff`` prints them). Each
+block's clock port with the hand-off SDC on release 1.1 (``make handoff`` prints them). Each
 lies midway between the early and the late arrival, the measure by which the SDC chooses the
 point.
 
@@ -234,29 +237,30 @@ point.
      - Arrival SS / FF (ps)
    * - ``clk_core``
      - 1.0 ns
-     - ``u_linectl.lane_mask[6]`` register
-     - 468.0 / 299.3
+     - ``u_column2.u_regions.gen_bank[1].gen_region[3].gen_side[1].entry_q[0]`` register
+     - 455.3 / 288.0
    * - ``clk_hs``
      - 1.0 ns
-     - pin ``u_lane3/clk_hs``
-     - 145.3 / 83.7
+     - pin ``u_lane1/clk_hs``
+     - 140.3 / 90.3
    * - ``clk_hr``
      - 1.6 ns
-     - pin ``u_lane7/clk_hr``
-     - 141.5 / 91.9
+     - pin ``u_lane3/clk_hr``
+     - 138.2 / 79.6
    * - ``pclk``
      - 10 ns
-     - ``u_apb.u_map_shift.q[4]`` register
-     - 449.9 / 245.9
+     - ``u_apb.u_map_shift.q[0]`` register
+     - 441.5 / 241.1
    * - ``scan_clk`` (``shift``)
      - 10 ns
-     - ``u_linectl.u_lane_en_sync.stage2[5]`` register
-     - 480.4 / 306.3
+     - ``u_column2.rd_start[1]`` register
+     - 445.5 / 294.1
 
 With the derates, the early and late arrivals lie 6 to 8% either side of these (run top-route-9:
 435.8 and 509.3 ps about 472.6 ps for ``clk_core`` at SS).
 
-The tree as built in run top-route-11 (``scripts/targets.sh``, flat on both levels):
+The tree as built in release 1.1 (run make-signoff-4, ``scripts/targets.sh``, flat on both
+levels):
 
 .. list-table::
    :header-rows: 1
@@ -266,28 +270,28 @@ The tree as built in run top-route-11 (``scripts/targets.sh``, flat on both leve
      - FF
      - Target
    * - ``clk_core`` insertion at the top's flops, latest
-     - 611.3 ps
-     - 415.8 ps
+     - 567.3 ps
+     - 385.0 ps
      - 350 ps (miss)
    * - ``clk_core`` skew over the flops of both levels
-     - 165.9 ps
-     - 148.4 ps
+     - 118.2 ps
+     - 116.0 ps
      - 100 ps (miss)
    * - ``clk_hs`` insertion into the lanes' registers, latest
-     - 513.9 ps
-     - 305.4 ps
+     - 503.7 ps
+     - 297.5 ps
      - 595 ps
    * - ``clk_hr`` insertion into the lanes' registers, latest
-     - 519.8 ps
-     - 306.9 ps
+     - 507.2 ps
+     - 296.8 ps
      - 595 ps
    * - skew of each lane clock inside a lane
      - 21.6 ps
      - 21.3 ps
      - 80 ps
    * - spread of the latest register arrival over the eight lanes, ``clk_hs`` / ``clk_hr``
-     - 24.5 / 23.8 ps
-     - 27.0 / 25.8 ps
+     - 16.8 / 18.4 ps
+     - 21.1 / 20.5 ps
      -
 
 The Liberty views' ``min_clock_tree_path`` and ``max_clock_tree_path`` values are no insertion
@@ -463,7 +467,9 @@ have, to choose each reference register on the built tree. We hand over each mod
 stands after it was read on the routed layout with both corners and the extracted parasitics,
 written out by OpenSTA's ``write_sdc``. It holds plain commands with the reference pins resolved
 and every clock propagated. ``make handoff`` reads each written SDC back in a new session and
-requires the same setup and hold slack as the original. On run top-route-11 both gave +13.5 ps
+requires the same setup and hold slack as the original. On release 1.1 both gave +13.2 ps of
+setup at SS and +7.4 ps of hold at FF in ``hs`` and ``hr``, and +4,544.7 and +11.4 ps in
+``shift``. On run top-route-11 both gave +13.5 ps
 of setup at SS and +5.9 ps of hold at FF in ``hs`` and ``hr``, and +4,550.9 and +7.2 ps in
 ``shift``, in OpenROAD with both corners loaded (``signoff``, one corner a session, gives +9.0 and
 +5.9 ps). The exceptions of both levels are kept, but their written reasons stay in the
@@ -490,10 +496,11 @@ Known gaps
   hs, hr and shift at SS and FF (``make view-check``, largest 4.5 ps). Views written before
   commit d9ac9f1 held one late clock-to-output value, which the top also read for hold, and were
   up to 26 ps optimistic for hold at the lane's outputs.
-- The top's Liberty views of run top-route-11, timed in a one-instance wrapper with each mode's
+- The top's Liberty views of release 1.1, timed in a one-instance wrapper with each mode's
   clocks, case analysis and derates, against flat timing of both levels (``make
   top-view-check``, 392 port checks over hs, hr and shift at SS and FF): every sampled port
-  agrees within 4.2 ps but one. At ``scan_out[0]``, the end of lane 0's first chain, the view's
+  agrees within 3.6 ps (``scan_in[16]``, hold in shift at SS), ``scan_out[0]`` within 2.6 ps.
+- On run top-route-11's views every sampled port agreed within 4.2 ps but one. At ``scan_out[0]``, the end of lane 0's first chain, the view's
   arrival in ``shift`` lies 6.5 ps before the flat one at FF (setup, optimistic) and 5.1 ps at SS
   (hold, pessimistic), over the check's 5 ps. Timed through the lanes' views instead of flat, the
   top's own view adds at most 0.4 ps there. Lane 0's output buffer (BUFx2) drives 23.4 fF of top

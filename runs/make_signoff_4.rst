@@ -177,9 +177,9 @@ The project's own checks on the top
   worst two are ``apb_irq`` and ``apb_pready``, whose budget the flat session counts from
   another register than the top's constraints, as before. The third is ``u_lane5``'s enable
   synchronizer's first stage from ``u_apb.u_lane_en.q[5]``, -10.7 ps in the report's path: the
-  data leaves the top at 300.0 ps and reaches the flop at 380.6 ps, 79.6 ps of it in the lane's
-  input buffer driving 32 fF, against a capture clock at 376.6 ps. Sign-off, timed through the
-  lane's view, meets it; the difference between the two was not traced.
+  data leaves the top at 300.0 ps and reaches the flop at 380.6 ps, 79.6 ps of it on the top's
+  wire from ``place1687`` (BUFx3, 32.4 fF) to the lane's pin and in the lane's input buffer,
+  against a capture clock at 376.6 ps. Sign-off does not time it (traced after the run, below).
 
 Wall time
 ---------
@@ -188,3 +188,40 @@ The lane's flow and sign-off took 52 min, the top's flow 3 h 31 min after the la
 top's sign-off 13 min; the all-lanes clock-mux test, started after the lane's flow, ended before
 the top's flow. ``make signoff`` ended at 02:47 UTC with "signoff: 15 passed, 1 failed"
 (``top_targets``), 4 h 59 min after its start.
+
+After the run: hand-off views and traces
+----------------------------------------
+
+``make handoff`` and ``make top-view-check`` ran on this run's layouts in the clone of f6d0a1b,
+03:52 to 05:43 UTC on 28 December, on four threads beside other runs (excerpts in
+``runs/excerpts/release_1_1_handoff.txt``):
+
+- ``make handoff`` wrote both levels' GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF and
+  the three mode SDCs, each SDC read back with the same slack: the lane +22.3 ps setup and
+  +14.0 ps hold in ``hs`` and ``hr``, +20.5 ps hold in ``shift``; the top +13.2 and +7.4 ps,
+  +11.4 ps in ``shift``. The lane's netlist is again sha256 329e811d8369cec2.
+- The top view check passed: every one of 392 sampled port checks within 5 ps of flat timing of
+  both levels, the largest 3.6 ps (``scan_in[16]``, hold in shift at SS). ``scan_out[0]``, which
+  missed by 6.5 ps on top-route-11's views, agrees within 2.6 ps here.
+
+The flat hold misses of ``u_lane5``'s enable synchronizer (-10.7 ps) and ``u_lane7``'s clock
+select synchronizer (-7.2 ps) in shift at FF were traced: the lane's constraints drop the hold
+check on ``lane_en`` and ``clk_sel`` in every mode, for static levels from pclk registers, so the
+lane's view has no hold arc on them (``lsa_lane_ff.lib`` holds four setup arcs on ``lane_en`` and
+none for hold). In shift the top drives both pins from its scan flops on ``scan_clk``, and flat
+timing times the path. An sta session on this run's lane (sign-off netlist and FF parasitics),
+with the lane's shift constraints counting the two pins from the lane's mean ``scan_clk`` arrival
+with no time outside, gave -73.8 ps at ``u_clock.u_select_hs.stage1_meta`` (from ``clk_sel``) and
+-19.2 ps at ``u_enable_core_sync.stage1_meta`` (from ``lane_en``). A hold budget for the two pins
+in shift over both levels, and a lane rebuilt to it, would close it; neither was made (finding
+C-1 in ``doc/design_review.rst``).
+
+The path to the latest top flops, read on this run's layout at SS (``report_checks`` through
+``scan_lockup_16_0``, flat): the clock enters at (225.7, 226.3) um, runs down the channel between
+columns 3 and 4 over two wire buffers to the test mux at the top sinks' middle, (168.0, 109.6) um
+(146.6 ps at its output), through the tree's levels east to x = 240.9 um and back west to
+200.6 um (280.5 ps), then 100 um east and 84 um north over a wire buffer and a leaf buffer to
+the hub's access gate at (305.8, 220.6) um (451.4 ps), and two buffer levels below the gate to the
+hub's registers (540.2 ps; 567.3 ps on the lockup latch's falling edge). That is about 500 um of
+wire to a gate 86 um from the port. The earliest top flops are the region registers of columns
+0 and 1 (449.1 ps), the lanes' ``clk_core`` registers lie at 474.0 to 531.2 ps.

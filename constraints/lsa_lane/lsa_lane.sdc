@@ -144,7 +144,9 @@ if {$functional} {
 # The resets are asserted asynchronously and released through synchronizers,
 # and clk_sel and lane_en are static levels from pclk registers that are
 # synchronized in each domain. They are bounded by the fastest clock that
-# takes them, and their hold check is dropped.
+# takes them, and their hold check is dropped. In shift the top drives clk_sel
+# and lane_en from its scan flops on scan_clk, and that reason does not hold:
+# the dropped check is a listed miss (signoff/pending, flat_timing).
 set asynchronous_inputs [get_ports {rst_sensor_n rst_core_n clk_sel lane_en}]
 set input_bound [expr {$functional ? 1000 : 10000}]
 

@@ -48,13 +48,12 @@ list after the fourth round, and sign-off passed with 30 checks (setup +21.0 ps,
 clock-pin slew 54.6 ps). It has not been run from a clean checkout.
 
 The lane's views agree with flat timing of both levels within 5 ps at every sampled pin of every
-lane (`make view-check`). The top's hand-off views of top-route-11 agree with flat timing within
-4.2 ps at every sampled port but one, lane 0's chain output `scan_out[0]` in shift, 6.5 ps off
-(`make top-view-check`, a listed miss); the top's views of release 1.1 have not been written
-and checked. Open are also the project's own targets that `signoff` does not judge: `clk_core`
-skew across both levels and insertion at the top's flops (R-1), and flat hold in shift at FF
-(`signoff/pending`). `runs/top_route_10.rst` records how the top came to be routed with its
-clock nets first.
+lane (`make view-check`). Release 1.1's hand-off views, written by `make handoff` from
+make-signoff-4's layouts, agree with flat timing within 3.6 ps at every one of 392 sampled port
+checks of the top (`make top-view-check`, `runs/make_signoff_4.rst`). Open are the project's own
+targets that `signoff` does not judge: `clk_core` skew across both levels and insertion at the
+top's flops (R-1), and flat hold in shift at FF (`signoff/pending`). `runs/top_route_10.rst`
+records how the top came to be routed with its clock nets first.
 
 ## Targets and results
 
@@ -67,7 +66,7 @@ clock nets first.
 | Top DRC, LVS, routing | clean | no route violation after the detailed route and after each of five ECO rounds; routing, LVS and DRC checks pass | make-signoff-4, f6d0a1b |
 | Top clock-pin slew (typical) and slew | 60 ps; 320 ps | 52.6 ps, no pin over; worst slew 317.7 ps at SS (top-route-11: 56.8 and 313.4 ps; top-route-10: 90.7 ps at 16 pins, 11 pins up to 429.1 ps) | make-signoff-4, f6d0a1b |
 | Lane views against flat timing | within a few ps | every sampled pin of every lane within 5 ps in hs, hr and shift at SS and FF, 296 pin checks (`make view-check`; top-route-10's views: outputs' hold 7.2 to 23.7 ps optimistic) | make-signoff-4, f6d0a1b |
-| Top views against flat timing | within a few ps | 392 port checks in hs, hr and shift at SS and FF: all within 4.2 ps but `scan_out[0]` in shift, 6.5 ps early at FF and 5.1 ps at SS (miss; `make top-view-check`, `runs/top_route_11.rst`) | top-route-11, 511daac |
+| Top views against flat timing | within a few ps | release 1.1's views (`make handoff` on make-signoff-4's layouts): 392 port checks in hs, hr and shift at SS and FF, all within 3.6 ps, `scan_out[0]` within 2.6 ps (`make top-view-check`, `runs/make_signoff_4.rst`; top-route-11's views: `scan_out[0]` 6.5 ps off) | make-signoff-4, f6d0a1b |
 | Lane cells | about 20,000 (ceiling 40,000) | 18,025 synthesized, 20,884 placed after the tree and repairs | lane-route-4, 1913408 |
 | Top cells, lanes aside | about 17,000 (ceiling 34,000) | 20,048 synthesized with the bank chain, 24,928 standard cells in the routed top without taps, fillers and decaps | make-signoff-4, f6d0a1b |
 | Lane setup WNS at placement, SS | within 50 ps of 0 (80 ps for `clk_hr`) | +68.1 ps hs and hr, +5,518 ps shift | lane-place-1, 1ad0d6a |
@@ -84,7 +83,7 @@ clock nets first.
 | Global route overflow, top | none | 0, clock nets routed first (0 after 34 rounds in top-route-9; 159 and 58 in probes with 15 rounds, runs top-route-6 and 7) | top-route-10, 045288f |
 | `clk_core` skew across both levels, insertion at top flops | 100 ps, 350 ps | 118.2 ps and 567.3 ps at SS, 116.0 ps and 385.0 ps at FF, flat on the routed top (miss; top-route-11: 165.9 and 611.3 ps at SS; top-route-3: 111.7 and 552.9 ps) | make-signoff-4 (scripts/targets.sh) |
 | Lane clock skew in each lane, insertion into lanes | 80 ps, 595 ps | 21.6 ps, 507.2 ps at SS, flat on the routed top | make-signoff-4 (scripts/targets.sh) |
-| Flat timing, both netlists, SS and FF | 0 ps | setup +15.2 ps (hs, hr, SS); hold +7.4 ps in hs and hr at FF, +11.2 ps in shift at SS; hold -15.6 ps in shift at FF (25 endpoints: the worst at `apb_irq` and `apb_pready`, whose budget the flat session counts from another register than the top's constraints, as in top-route-11, and `u_lane5`'s enable synchronizer's first stage from `u_apb.u_lane_en.q[5]` at -10.7 ps, which sign-off through the lane's view meets, the difference not traced), which sign-off meets (miss; top-route-11: -16.0 ps at 37 endpoints) | make-signoff-4 (scripts/targets.sh) |
+| Flat timing, both netlists, SS and FF | 0 ps | setup +15.2 ps (hs, hr, SS); hold +7.4 ps in hs and hr at FF, +11.2 ps in shift at SS; hold -15.6 ps in shift at FF (25 endpoints: the worst at `apb_irq` and `apb_pready`, whose budget the flat session counts from another register than the top's constraints, as in top-route-11, which sign-off meets; and `u_lane5`'s enable and `u_lane7`'s clock select synchronizers at -10.7 and -7.2 ps, which sign-off does not time, since the lane's constraints drop the hold check on `lane_en` and `clk_sel` in every mode (finding C-1 in `doc/design_review.rst`)) (miss; top-route-11: -16.0 ps at 37 endpoints) | make-signoff-4 (scripts/targets.sh) |
 | SLVT share | at most 35% of cells | 31.3% of the signed-off lane's 20,867 cells; 18.9% of the routed top's 24,928 | lane-route-5, make-signoff-4 (scripts/targets.sh) |
 | Throughput | 512 lane cycles per line, no line dropped | 512, 0 (bench run workload) | CI bench, 99a58df |
 | FIFO read to first output word | 11 core cycles | assertion in the line controller, held in every bench run | CI bench, 99a58df |
