@@ -28,6 +28,9 @@ ECO_SLEW_PARASITICS :=
 ECO_CLOCK_SLEW_PS :=
 ECO_CLOCK_REACH_UM :=
 ECO_CLOCK_MODE :=
+ECO_SKEW_PS :=
+ECO_SKEW_CLOCK :=
+ECO_SKEW_STAGE_PS :=
 ECO_WIRE_SLEW_PS :=
 ECO_WIRE_BUFFER :=
 ECO_SETUP_MARGIN_PS :=
@@ -243,11 +246,15 @@ ECO_KEEP_SLACK_PS := 100
 # Where ECO_CLOCK_SLEW_PS is set, a session at the typical corner first finds the register clock
 # pins over it (flow/eco_clock.tcl), and the round's first session repairs their nets and the
 # long wires over ECO_WIRE_SLEW_PS along the channels.
+# Where ECO_SKEW_PS is set, that session also delays the early groups of the clock tree below
+# CTS_BALANCE_ROOT, so that ECO_SKEW_CLOCK's late arrivals over the registers of both levels
+# spread by at most ECO_SKEW_PS (flow/eco.tcl).
 export ECO_KEEP_SLACK_PS ECO_SLEW_PARASITICS ECO_CLOCK_SLEW_PS ECO_CLOCK_REACH_UM ECO_CLOCK_MODE \
-  ECO_WIRE_SLEW_PS ECO_WIRE_BUFFER ECO_SETUP_MARGIN_PS
+  ECO_WIRE_SLEW_PS ECO_WIRE_BUFFER ECO_SETUP_MARGIN_PS ECO_SKEW_PS ECO_SKEW_CLOCK ECO_SKEW_STAGE_PS
 SETTINGS_eco = $(ECO_MODES) | $(ECO_KEEP_SLACK_PS)$(if $(ECO_SLEW_PARASITICS), | slew on $(ECO_SLEW_PARASITICS) parasitics)$(if \
-  $(ECO_CLOCK_SLEW_PS), | clock pins $(ECO_CLOCK_SLEW_PS) ps in $(ECO_CLOCK_MODE) reach $(ECO_CLOCK_REACH_UM) um | wires $(ECO_WIRE_SLEW_PS) ps $(ECO_WIRE_BUFFER))$(if $(ECO_SETUP_MARGIN_PS), | setup margin $(ECO_SETUP_MARGIN_PS) ps)
-ECO_DEPENDS := flow/eco.tcl flow/eco_clock.tcl flow/detail_route.tcl $(SETTINGS)/repair.txt \
+  $(ECO_CLOCK_SLEW_PS), | clock pins $(ECO_CLOCK_SLEW_PS) ps in $(ECO_CLOCK_MODE) reach $(ECO_CLOCK_REACH_UM) um | wires $(ECO_WIRE_SLEW_PS) ps $(ECO_WIRE_BUFFER))$(if $(ECO_SETUP_MARGIN_PS), | setup margin $(ECO_SETUP_MARGIN_PS) ps)$(if \
+  $(ECO_SKEW_PS), | $(ECO_SKEW_CLOCK) skew $(ECO_SKEW_PS) ps stages $(ECO_SKEW_STAGE_PS) ps)
+ECO_DEPENDS := flow/eco.tcl flow/eco_clock.tcl flow/clock_balance.tcl flow/detail_route.tcl $(SETTINGS)/repair.txt \
   $(SETTINGS)/detail_route.txt $(SETTINGS)/eco.txt $(SDC_FILES)
 $(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_route.odb $(ECO_DEPENDS)
 	$(call eco_round,6_route,eco)

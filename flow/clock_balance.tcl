@@ -356,6 +356,12 @@ proc balance_block_root { root_inst_name insertion target tolerance master_name 
 # Middle of a block's clock insertion range at the slow corner, from its view's
 # min_clock_tree_path and max_clock_tree_path rise values on the pin
 proc block_insertion { lib pin } {
+  lassign [block_tree_paths $lib $pin] low high
+  return [expr { ($low + $high) / 2.0 }]
+}
+
+# A block clock pin's min_clock_tree_path and max_clock_tree_path rise values in its view
+proc block_tree_paths { lib pin } {
   set stream [open $lib]
   set text [read $stream]
   close $stream
@@ -372,7 +378,7 @@ proc block_insertion { lib pin } {
     }
     lappend values $value
   }
-  return [expr { ([lindex $values 0] + [lindex $values 1]) / 2.0 }]
+  return $values
 }
 
 # The block clock pins below a net, through its buffers

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 set mode $::env(ECO_MODE)
 read_db $build_dir/$::env(ECO_FROM).odb
@@ -459,10 +460,14 @@ proc repair_clock_pin_slew {} {
 # A net of one load whose routed wire runs more than 40 um outside the hardened blocks, along
 # a channel or the die's edge, and whose extracted slew at that load exceeds ECO_WIRE_SLEW_PS
 # at the slow corner, where the load is no hardened block's or macro's pin, gets a repeater
-# (ECO_WIRE_BUFFER) at the middle of that run. In run top-route-10 the ECO's hold cells at the
-# sensor ports drove wires that the router took round the lanes on M2 and M3, 140 to 184 um
-# for 107 um between the pins, at 327 to 429 ps; the electrical repair had read them from
-# placement, straight over the lane. Where the run is on the die's edge,
+# (ECO_WIRE_BUFFER) at the end of that run nearer the net's driver, where it drives the run. In
+# run top-route-10 the ECO's hold cells at the sensor ports drove wires that the router took
+# round the lanes on M2 and M3, 140 to 184 um for 107 um between the pins, at 327 to 429 ps; the
+# electrical repair had read them from placement, straight over the lane. A repeater at the
+# run's middle, as before, was moved by the legalizer to an end of the 4 um channel: in
+# make-signoff-4 the fifth round's repeater on rd_data[212] (lane 2's read-back, 315.9 ps) went
+# 54 um to the run's far end, beside its load, and its input read 317.7 ps at sign-off (323.8 ps
+# in run top-route-15), against 320 ps. Where the run is on the die's edge,
 # outside the core's rows, the repeater goes to the nearest channel between two hardened
 # blocks at the same height.
 proc hardened_channels {} {
@@ -548,8 +553,30 @@ proc repair_channel_wires {} {
     if { $worst <= $limit || [llength $loads] != 1 } {
       continue
     }
+    # the repeater stands at the run's end nearer the net's driver, where it drives the run
     set x [expr { ([$longest xMin] + [$longest xMax]) / 2 }]
     set y [expr { ([$longest yMin] + [$longest yMax]) / 2 }]
+    set driver_xy ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        lassign [$iterm getAvgXY] found dx dy
+        set driver_xy [list $dx $dy]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] == "INPUT" } {
+        lassign [$bterm getFirstPinLocation] found dx dy
+        set driver_xy [list $dx $dy]
+      }
+    }
+    if { $driver_xy != "" } {
+      lassign $driver_xy dx dy
+      if { [$longest dy] > [$longest dx] } {
+        set y [expr { abs($dy - [$longest yMin]) < abs($dy - [$longest yMax]) ? [$longest yMin] : [$longest yMax] }]
+      } else {
+        set x [expr { abs($dx - [$longest xMin]) < abs($dx - [$longest xMax]) ? [$longest xMin] : [$longest xMax] }]
+      }
+    }
     # a run outside the core's rows, on the die's edge, goes to the nearest channel at its
     # height (a run in the east column once went 75 um west to a channel, and its repeater's
     # wires then ran there and back)
@@ -582,11 +609,194 @@ proc repair_channel_wires {} {
   puts "eco: $count repeaters on long wires outside the hardened blocks"
 }
 
+# CLOCK SKEW ACROSS BOTH LEVELS
+# The requirements bound the spread of clk_core's late arrivals over the flops of both levels
+# (skew) at 100 ps. The tree stage balances the top's groups on placement estimates, and the
+# routed wires move them: in make-signoff-4 the region registers of columns 0 and 1 came 19 to
+# 22 ps earlier routed than at the tree stage, and the hub's 3 to 5 ps later; over the flops of
+# both levels the late arrivals then spread from 449.1 to 567.3 ps at SS (118.2 ps) and from
+# 269.0 to 385.0 ps at FF (116.0 ps). The latest sinks were the lockup latches on the hub's
+# access clock, whose active edge, the falling one, came 27 ps after the rising one.
+# Where ECO_SKEW_PS is set, the round's first session measures the late arrival of each sink's
+# active edge at both corners on the routed wires: the top's registers below
+# CTS_BALANCE_ROOT, and the hardened blocks' registers as their clock pin's arrival plus the
+# view's clock tree paths. The floor at each corner is the latest arrival less ECO_SKEW_PS. A
+# group of the tree (a clock gate with the registers behind it, or the registers that one tree
+# net drives) whose earliest register lies under the floor at either corner gets a chain of
+# delay buffers in front of it, as the tree stage's balance does, as long as its latest
+# register stays under the latest arrival. A chain stage is taken for ECO_SKEW_STAGE_PS at SS
+# and at FF, and a second pass measures again. The ECO's hold and setup repairs follow.
+proc skew_active_edge { pin } {
+  set found rise
+  set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+  while { [$edges has_next] } {
+    set edge [$edges next]
+    if { [$edge role] in {"Reg Clk to Q" "Latch En to Q"} } {
+      set found [[lindex [$edge timing_arcs] 0] from_edge_name]
+    }
+  }
+  $edges finish
+  return $found
+}
+
+# Late arrival of CLOCK's EDGE at the pin at each corner, less the clock's own edge, in ps
+proc skew_late { pin clock edge } {
+  set found [dict create]
+  set paths [[lindex [$pin vertices] 0] path_iterator $edge max]
+  while { [$paths has_next] } {
+    set path [$paths next]
+    if { ![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> corner name mark] || $name != $clock } {
+      continue
+    }
+    set time [sta::time_sta_ui [expr { [$path arrival] - [[sta::find_clock $clock] time \
+      [expr { $mark == "^" ? "rise" : "fall" }]] }]]
+    if { ![dict exists $found $corner] || $time > [dict get $found $corner] } {
+      dict set found $corner $time
+    }
+  }
+  $paths finish
+  return $found
+}
+
+proc skew_pin { iterm } {
+  return [sta::get_port_pin_error pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# {corner {min max}} over the register clock pins ITERMS
+proc skew_range { iterms clock } {
+  set range [dict create]
+  foreach iterm $iterms {
+    set pin [skew_pin $iterm]
+    dict for {corner time} [skew_late $pin $clock [skew_active_edge $pin]] {
+      if { [dict exists $range $corner] } {
+        lassign [dict get $range $corner] low high
+        dict set range $corner [list [expr { min($low, $time) }] [expr { max($high, $time) }]]
+      } else {
+        dict set range $corner [list $time $time]
+      }
+    }
+  }
+  return $range
+}
+
+proc balance_clock_skew { clock root_name limit stages_ps } {
+  set block [ord::get_db_block]
+  set root [$block findNet $root_name]
+  if { $root == "NULL" } {
+    error "eco: clock skew: no net $root_name"
+  }
+  set corners {ss ff}
+  set stage [dict create ss [lindex $stages_ps 0] ff [lindex $stages_ps 1]]
+  set master_name BUFx2_ASAP7_75t_$::env(CTS_VT)
+  for { set pass 1 } { $pass <= 2 } { incr pass } {
+    sta::worst_slack_cmd max
+    # groups of the top's tree and their ranges
+    set groups {}
+    foreach group [balance_groups $root $master_name] {
+      lassign $group net iterms median last
+      set inst [[lindex $iterms 0] getInst]
+      set registers [expr { [llength $iterms] == 1 && [balance_is_gate $inst] ? \
+        [balance_registers [[$inst findITerm GCLK] getNet]] : $iterms }]
+      lappend groups [list $iterms $last [skew_range $registers $clock]]
+    }
+    # latest and earliest late arrival over the top's registers and the blocks' registers
+    set low [dict create]
+    set high [dict create]
+    foreach group $groups {
+      dict for {corner range} [lindex $group 2] {
+        lassign $range a b
+        dict set low $corner [expr { [dict exists $low $corner] ? min([dict get $low $corner], $a) : $a }]
+        dict set high $corner [expr { [dict exists $high $corner] ? max([dict get $high $corner], $b) : $b }]
+      }
+    }
+    set block_low [dict create]
+    foreach inst [$block getInsts] {
+      if { ![[$inst getMaster] isBlock] } {
+        continue
+      }
+      set iterm [$inst findITerm $clock]
+      if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+        continue
+      }
+      set pin_times [skew_late [skew_pin $iterm] $clock rise]
+      foreach corner $corners {
+        set lib [lsearch -inline -glob [env_list BLOCK_[string toupper $corner]_LIBS] \
+          */[[$inst getMaster] getName]_$corner.lib]
+        if { $lib == "" || ![dict exists $pin_times $corner] } {
+          error "eco: clock skew: no view or no $clock arrival at [$inst getName] at $corner"
+        }
+        lassign [block_tree_paths $lib $clock] tree_low tree_high
+        set a [expr { [dict get $pin_times $corner] + $tree_low }]
+        set b [expr { [dict get $pin_times $corner] + $tree_high }]
+        dict set block_low $corner [expr { [dict exists $block_low $corner] ? min([dict get $block_low $corner], $a) : $a }]
+        dict set high $corner [expr { max([dict get $high $corner], $b) }]
+      }
+    }
+    set floor [dict create]
+    foreach corner $corners {
+      dict set floor $corner [expr { [dict get $high $corner] - $limit }]
+      puts [format "eco: clock skew pass %d at %s: top registers from %.1f ps, blocks' registers from %.1f ps\
+        (their views' shortest clock tree path), latest %.1f ps, floor %.1f ps" $pass $corner \
+        [dict get $low $corner] [dict get $block_low $corner] [dict get $high $corner] [dict get $floor $corner]]
+      if { [dict get $block_low $corner] < [dict get $floor $corner] } {
+        puts [format "eco: clock skew at %s: by their views' shortest clock tree path the blocks' registers lie\
+          %.1f ps under the floor; no chain at the top delays them" $corner \
+          [expr { [dict get $floor $corner] - [dict get $block_low $corner] }]]
+      }
+    }
+    set added 0
+    set padded 0
+    set capped 0
+    foreach group $groups {
+      lassign $group iterms last range
+      set stages 0
+      foreach corner $corners {
+        lassign [dict get $range $corner] a b
+        set short [expr { [dict get $floor $corner] - $a }]
+        if { $short > 0 } {
+          set stages [expr { max($stages, int(ceil($short / [dict get $stage $corner]))) }]
+        }
+      }
+      # the group's latest register stays under the latest arrival
+      set wanted $stages
+      foreach corner $corners {
+        lassign [dict get $range $corner] a b
+        set room [expr { int(floor(([dict get $high $corner] - $b) / [dict get $stage $corner])) }]
+        set stages [expr { max(0, min($stages, $room)) }]
+      }
+      if { $stages < $wanted } {
+        incr capped
+      }
+      if { $stages > 0 } {
+        set last_master [expr { [llength $iterms] > 1 && [string match BUF* $last] ? $last : $master_name }]
+        balance_chain $iterms $stages $master_name $last_master eco_skew
+        incr added $stages
+        incr padded
+      }
+    }
+    foreach inst [$block getInsts] {
+      if { [string match eco_skew* [$inst getName]] } {
+        set net [[$inst findITerm Y] getNet]
+        if { $net != "NULL" } {
+          $net setSigType CLOCK
+        }
+      }
+    }
+    puts "eco: clock skew pass $pass: [llength $groups] groups, $padded delayed by $added buffers,\
+      $capped held short of their need by the latest arrival"
+    if { $added == 0 } {
+      break
+    }
+    eco_parasitics
+  }
+}
+
 # The fifth round, which changes no clock net, still repairs the long wires: in run top-route-12
 # a BUFx6f that an electrical repair had put at a sensor port drove 107 um to its hold cell at
 # 360 ps of slew (320 ps at sign-off), which the electrical repair on the routed wires found
 # and could not mend.
-if { [env_list ECO_FIRST] != "" && ([env_list ECO_CLOCK_SLEW_PS] != "" || [env_list ECO_WIRE_SLEW_PS] != "") } {
+if { [env_list ECO_FIRST] != "" && ([env_list ECO_CLOCK_SLEW_PS] != "" || [env_list ECO_WIRE_SLEW_PS] != "" \
+  || [env_list ECO_SKEW_PS] != "") } {
   if { [env_list ECO_CLOCK_SLEW_PS] != "" } {
     repair_clock_pin_slew
   }
@@ -594,6 +804,9 @@ if { [env_list ECO_FIRST] != "" && ([env_list ECO_CLOCK_SLEW_PS] != "" || [env_l
     repair_channel_wires
   }
   eco_parasitics
+  if { [env_list ECO_SKEW_PS] != "" } {
+    balance_clock_skew $::env(ECO_SKEW_CLOCK) $::env(CTS_BALANCE_ROOT) $::env(ECO_SKEW_PS) $::env(ECO_SKEW_STAGE_PS)
+  }
   report_scenes "$mode targeted"
 }
 

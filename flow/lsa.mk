@@ -127,6 +127,15 @@ ECO_CLOCK_REACH_UM := 45
 ECO_CLOCK_MODE     := hs
 ECO_WIRE_SLEW_PS   := 280
 ECO_WIRE_BUFFER    := BUFx12f_ASAP7_75t_R
+# Each round's first session delays the early groups of the clk_core tree so that the late
+# arrivals over the flops of both levels spread by at most 90 ps at SS and at FF, against the
+# requirements' 100 ps. The margin is for the detailed route after it and for the fast corner,
+# where the flow's one extraction read the spread 6 ps under sign-off's parasitics: at 95 ps
+# the flat spread came to 95.9 ps at SS and 100.5 ps at FF (run top-route-14). A BUFx2 stage is
+# taken for 18 ps at SS and 10 ps at FF (the tree's balance chains, make-signoff-4).
+ECO_SKEW_PS       := 90
+ECO_SKEW_CLOCK    := clk_core
+ECO_SKEW_STAGE_PS := 18 10
 # The setup repair of each session keeps 8 ps over its estimate, which the routed result of a
 # round came 4.6 and 6.5 ps under (run top-route-11).
 ECO_SETUP_MARGIN_PS := 8
