@@ -197,10 +197,13 @@ that shows the result.
      - A budget per segment in the specification (Clock budgets). The lane's two ``clk_core``
        gates are sized up (lane registers 240 to 260 ps from the pin, 250 to 280 before). Two
        tree changes were measured worse at the clock tree stage (test mux at the port, gates at
-       their flops). The trunk stays open.
-     - tree stage of run top-route-4; open: on the routed top of run top-route-10 the insertion
-       is 612.1 ps at SS and the skew 165.7 ps (scripts/targets.sh; 610.4 and 168.9 ps in
-       top-route-9, 636.5 and 176.2 ps in top-route-8)
+       their flops). The trunk stays open. The skew over both levels is balanced on the routed
+       wires by the ECO's first session of each round (a661ab4): early groups of the tree get
+       a delay chain until the late arrivals spread by at most 90 ps at SS and FF.
+     - tree stage of run top-route-4; skew: run top-route-16 (a661ab4 on a copy of
+       make-signoff-4's build), 99.4 ps at SS and 98.0 ps at FF, not yet from a clean checkout;
+       open: insertion 567.3 ps at SS in release 1.1 (make-signoff-4; 567.9 ps in top-route-16,
+       612.1 ps in top-route-10, 636.5 ps in top-route-8)
    * - R-2
      - Flat hold misses by up to 35.4 ps at FF on the sensor inputs, while the top's sign-off,
        timed by the lane's Liberty view, sees none.

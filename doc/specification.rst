@@ -358,6 +358,17 @@ over the clock-pin slew limit, gives 611.3 ps and 415.8 ps, with 165.9 ps and 14
 clean checkout on the same tree (run make-signoff-4), gives 567.3 ps and 385.0 ps, with 118.2 ps
 and 116.0 ps of skew: the trunk still misses its budget, and R-1 stays open.
 
+On make-signoff-4's layout the tree stage had left the means of the top's register groups 62 ps
+apart at SS (476 to 538 ps on placement estimates), and the routed wires moved the region
+registers of columns 0 and 1 about 20 ps earlier. From commit a661ab4 each ECO round's first
+session measures every register's late arrival on the routed wires, at SS and FF, and delays
+the early groups of the tree until the late arrivals over both levels spread by at most 90 ps.
+Repeating make-signoff-4's fifth round with it (run top-route-16) gives 99.4 ps of skew at SS
+and 98.0 ps at FF, and leaves the insertion at 567.9 ps: the latest sinks, the lockup latches on
+the hub's access clock, sit at the end of about 500 um of tree wire for a gate 86 um from the
+port, and with the lanes' registers at 479.8 to 531.2 ps no top flop can come earlier than about
+430 ps under 100 ps of skew.
+
 Resets
 ------
 

@@ -224,4 +224,4 @@ columns 3 and 4 over two wire buffers to the test mux at the top sinks' middle, 
 the hub's access gate at (305.8, 220.6) um (451.4 ps), and two buffer levels below the gate to the
 hub's registers (540.2 ps; 567.3 ps on the lockup latch's falling edge). That is about 500 um of
 wire to a gate 86 um from the port. The earliest top flops are the region registers of columns
-0 and 1 (449.1 ps), the lanes' ``clk_core`` registers lie at 474.0 to 531.2 ps.
+0 and 1 (449.1 ps), the lanes' ``clk_core`` registers lie at 479.8 to 531.2 ps.

@@ -329,6 +329,39 @@ the clocks are ideal. A dash means the stage was not reached, so the figure does
      - 0 route violations; DRC and LVS pass
      - SIGNOFF PASS, 30 checks: the far loads' groups each with a copy, clock-pin slew 54.6 ps;
        a continued build
+   * - top-route-14
+     - de41153 with ECO_SKEW_PS 95 (on make-signoff-4's build, from its fourth ECO round)
+     - ``lsa``
+     - fifth ECO round, GDS and sign-off
+     - +1.3 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - 0
+     - 0 route violations; DRC and LVS pass
+     - SIGNOFF PASS, 30 checks; clk_core skew over both levels 95.9 ps at SS, 100.5 ps at FF
+       (miss by 0.5 ps); a continued build
+   * - top-route-15
+     - de41153 with ECO_SKEW_PS 90 (as top-route-14)
+     - ``lsa``
+     - fifth ECO round, GDS and sign-off
+     - +10.3 (sign-off)
+     - 0
+     - +0.8 (sign-off)
+     - 0
+     - 0 route violations; DRC and LVS pass
+     - SIGNOFF FAIL: one pin over the slew limit (323.8 ps, a long-wire repeater legalized to its
+       run's far end); skew 98.5 and 96.5 ps; a continued build
+   * - top-route-16
+     - a661ab4 (as top-route-14)
+     - ``lsa``
+     - fifth ECO round, GDS and sign-off
+     - +9.4 (sign-off)
+     - 0
+     - +2.7 (sign-off)
+     - 0
+     - 0 route violations; DRC and LVS pass
+     - SIGNOFF PASS, 30 checks; clk_core skew over both levels 99.4 ps at SS and 98.0 ps at FF
+       (met), insertion 567.9 ps (miss); a continued build
    * - top-route-12
      - 5557249, 47ce4b8, d80dc7b, f6d0a1b (on make-signoff-2's build)
      - ``lsa``
