@@ -161,8 +161,11 @@ product for one cycle while ``rd_valid`` is low, where the interface note (Lane 
 asks for zero. The mutant is live at the lane's ports, but each column of the top masks a lane's
 ``rd_data`` with its ``rd_valid`` before the sum, so no test at the top's ports can see it. The
 bench does not look inside ``dut``. Catching this mutant needs a bench of the lane alone in the
-lane's sign-off configuration, or an assertion on the lane's ports in the RTL. This survivor is
-open.
+lane's sign-off configuration, or an assertion on the lane's ports in the RTL. A probe with a
+check on the eight lanes' ``rd_data`` and ``rd_valid`` in the top's bench caught it (the lane's
+mutant check then left survivors 0 and 6 alone), but sign-off's design check fails a bench that
+reaches inside the design (``bench/inside``, 16 places), so the check is not in the bench. This
+survivor is open.
 
 (d) Top 16. ``cfg_rdata`` of lane 5 differs only when ``rst_core_n`` is asserted in the cycle of
 a capture. The answer data then stays on ``cfg_rdata`` for one cycle without ``cfg_ack``, and

@@ -14,12 +14,14 @@ horizontal spine, the east column with the two map SRAMs and the output buffer, 
 logic in the spine and the east column. The placed top is in `runs/pictures/lsa_place.png`, the
 routed lane in `runs/pictures/lsa_lane_route.png` (run lane-route-3).
 
-**Status: release 1.1 (commit f6d0a1b) is signed off at both levels from a clean checkout.
+**Status: release 1.1 (commit f6d0a1b) passes sign-off at both levels from a clean checkout.
 `make signoff` rebuilt the lane and the top from their sources to GDS, and `signoff` gave
 SIGNOFF PASS for `lsa_lane` (29 checks) and for `lsa` (30 checks), with the release bars too
-(run make-signoff-4, `runs/make_signoff_4.rst`). The project's own target script still fails on
-three listed misses: `clk_core` skew across both levels and insertion at the top's flops (R-1),
-and flat hold in shift at the fast corner (`signoff/pending`).**
+(run make-signoff-4, `runs/make_signoff_4.rst`). The block is not signed off against all of the
+requirements' targets: the project's own target script fails on three listed misses, `clk_core`
+skew across both levels and insertion at the top's flops (R-1), and flat hold in shift at the
+fast corner (`signoff/pending`). The skew is met on a continued build with the flow of a661ab4
+(run top-route-16), not yet from a clean checkout.**
 
 In make-signoff-4 the lane was rebuilt byte for byte to run lane-route-5's netlist. The top came
 through five ECO rounds on its routed database, the first four of which repair the register
