@@ -362,6 +362,16 @@ the clocks are ideal. A dash means the stage was not reached, so the figure does
      - 0 route violations; DRC and LVS pass
      - SIGNOFF PASS, 30 checks; clk_core skew over both levels 99.4 ps at SS and 98.0 ps at FF
        (met), insertion 567.9 ps (miss); a continued build
+   * - top-route-17
+     - a661ab4 with ECO_SKEW_PS 85 (as top-route-14)
+     - ``lsa``
+     - fifth ECO round, GDS and sign-off
+     - +7.8 (sign-off)
+     - 0
+     - -3.5 (sign-off, 2 endpoints)
+     - 0
+     - 0 route violations; DRC and LVS pass
+     - SIGNOFF FAIL on hold; skew 91.6 and 92.4 ps; a continued build
    * - top-route-12
      - 5557249, 47ce4b8, d80dc7b, f6d0a1b (on make-signoff-2's build)
      - ``lsa``

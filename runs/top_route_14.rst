@@ -1,7 +1,7 @@
-Top routes 14, 15 and 16: the clock skew balance on the routed top
-==================================================================
+Top routes 14 to 17: the clock skew balance on the routed top
+=============================================================
 
-Runs top-route-14, 15 and 16 repeat make-signoff-4's fifth ECO round (``runs/make_signoff_4.rst``)
+Runs top-route-14 to 17 repeat make-signoff-4's fifth ECO round (``runs/make_signoff_4.rst``)
 on copies of its build, from its fourth round's database, with a new step in the round's first
 session: the skew balance of ``clk_core`` on the routed wires (``balance_clock_skew`` in
 ``flow/eco.tcl``). They are not clean-checkout results: the lane and the top up to the fourth
@@ -126,6 +126,24 @@ SS, and neither was run. The step's log gives the lanes' registers from their vi
 clock tree path (445.2 ps at SS), which lies under their late arrivals flat (478.4 ps and more):
 the step delays no lane, so the figure only informs.
 
+Top route 17: ECO_SKEW_PS 85
+----------------------------
+
+The flow of a661ab4 with ECO_SKEW_PS 85 on the make command line, to learn whether a lower aim
+leaves more than top-route-16's 0.6 ps at SS. 139 groups got 267 buffers, and the second pass 30
+more. The round's own report, routed and extracted: setup +9.5 ps, hold -0.2 ps (hs, hr at FF).
+
+Sign-off: **SIGNOFF FAIL**, 29 passed, slack failed: hold -3.5 ps in hs and hr at FF at 2 of
+8,930 endpoints, worst ``u_lane4/rd_data[0]`` to ``u_column2.gen_chain_middle.column_q[0]``.
+Setup +7.8 ps, clock-pin slew 54.6 ps.
+
+``scripts/targets.sh lsa``: ``clk_core`` skew **91.6 ps at SS and 92.4 ps at FF**; flat hold
+-3.4 ps in hs and hr at FF (1 endpoint), -12.2 ps in shift at FF (28 endpoints); flat setup
++11.5 ps.
+
+The lower aim gives the skew margin but delays the capture of more groups by more, and the
+round's hold repair did not take back the last 3.5 ps. The flow keeps 90 ps.
+
 Summary
 -------
 
@@ -167,6 +185,13 @@ Summary
      - +9.4, +2.7
      - 99.4, 98.0
      - 35.8
+   * - top-route-17
+     - 85, repeater at the driver's end
+     - 297
+     - FAIL (hold -3.5 ps, 2 endpoints)
+     - +7.8, -3.5
+     - 91.6, 92.4
+     - -
 
 The step meets the skew across both levels on a routed top for the first time, in a continued
 build; the insertion at the top's flops is unchanged by it, since it delays only early groups.
