@@ -318,6 +318,17 @@ the clocks are ideal. A dash means the stage was not reached, so the figure does
      - SIGNOFF PASS at both levels (lane 29 checks, netlist as lane-route-5; top 30), with the
        release bars too; project targets miss clk_core skew (118.2 ps) and insertion (567.3 ps)
        and flat shift hold (-15.6 ps)
+   * - make-signoff-5
+     - de41153
+     - both
+     - ``make signoff`` from a clean checkout to GDS and ``signoff`` at both levels
+     - top +2.1 (sign-off)
+     - 0
+     - top +8.3 (sign-off)
+     - 0
+     - DRC and LVS pass
+     - lane SIGNOFF PASS; top SIGNOFF FAIL on one slew pin (322.0 ps, the long-wire repeater
+       that a661ab4 moves); skew 133.7 ps, flat shift hold -15.0 ps
    * - top-route-13
      - e9f967f (on make-signoff-4's build, from its third ECO round)
      - ``lsa``

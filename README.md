@@ -49,7 +49,7 @@ the run's end nearer its driver. Repeating make-signoff-4's fifth ECO round on a
 build with it (run top-route-16, `runs/top_route_14.rst`), sign-off passed with 30 checks (setup
 +9.4 ps, hold +2.7 ps, port skew 35.8 ps) and the skew across both levels came to 99.4 ps at SS
 and 98.0 ps at FF, under 100 ps for the first time on a routed top; the insertion at the top's
-flops stays at 567.9 ps. `make signoff` of a661ab4 has not been run from a clean checkout.
+flops stays at 567.9 ps. `make signoff` of a661ab4 has not been run from a clean checkout; that of de41153 (run make-signoff-5, `runs/make_signoff_5.rst`) failed the top's sign-off on the long-wire repeater that a661ab4 moves.
 
 After release 1.1, commit e9f967f gives each group of a clock driver's far loads a copy of its
 own: in make-signoff-4 one copy sat between two groups of registers 106 um apart and was left
