@@ -10,7 +10,8 @@ views of release 1.1, ended 09:06 UTC ("signoff: 14 passed, 2 failed", 5 h 5 min
 - Top: flow to GDS passes; **SIGNOFF FAIL**, 29 passed, electrical failed: one pin over the slew
   limit, ``eco_wire5767/A`` at 322.0 ps at SS (limit 320 ps). It is the fifth round's repeater on
   ``rd_data[212]`` (324.3 ps over a 107.7 um run), placed at the run's middle, (147.91, 55.01) um,
-  the fault that a661ab4 fixes by placing the repeater at the run's end nearer the driver (run
+  and legalized to (145.58, 1.62) um at the channel's south end, the fault that a661ab4 fixes
+  by placing the repeater at the run's end nearer the driver (run
   top-route-15 failed on the same net). Setup +2.1 ps, hold +8.3 ps, clock-pin slew 53.2 ps,
   ``clk_core`` port skew 46.1 ps, power 454.2 mW.
 - Top targets: ``clk_core`` skew 133.7 ps at SS and 115.6 ps at FF, insertion 582.7 ps at SS
