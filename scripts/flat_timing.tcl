@@ -133,7 +133,30 @@ if { $flat(clocks) == "propagated" } {
 } else {
   lappend flat(shortfalls) "clocks ideal"
 }
+# The top's SDC counts each port budget from the register nearest the mean clock arrival at
+# the top's registers: in the top's sign-off the lanes are views with no register of their
+# own, and the hand-off SDC names the pins so chosen. Read flat, the lanes' registers would
+# join that mean and move the reference (at apb_prdata[18] in run top-route-11, scan_clk 24.4 ps
+# later than sign-off's), and the port budgets would count from another point than the
+# top's constraints. So while the SDC is read, the registers inside the lanes are left out
+# of the choice, and the chosen pins are listed.
+rename ::sta::all_registers ::flat_all_registers
+proc ::sta::all_registers { args } {
+  set kept {}
+  foreach object [::flat_all_registers {*}$args] {
+    if { ![regexp {^u_lane[0-9]+/} [get_full_name $object]] } {
+      lappend kept $object
+    }
+  }
+  return $kept
+}
 source constraints/lsa/$flat(mode).sdc
+rename ::sta::all_registers {}
+rename ::flat_all_registers ::sta::all_registers
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  regexp {^([^,]*),(.*)$} $key -> clock pin
+  puts "INFO reference $clock $pin"
+}
 if { $flat(clocks) == "propagated" } {
   set_propagated_clock [all_clocks]
 }
