@@ -306,8 +306,13 @@ requirements. Each stays open until the last column names a run that shows it fi
        registers; in shift the top drives both from its scan flops on ``scan_clk``, so the
        reason does not hold there, and the lane's view carries no hold arc on them.
      - medium
-     - Not made. A hold budget for the two pins in shift over both levels, with the lane rebuilt:
-       counted from the lane's mean ``scan_clk`` arrival with no time outside, the lane's own
-       shift mode misses them by 73.8 ps (``clk_sel``) and 19.2 ps (``lane_en``) at FF on
-       release 1.1's lane, so the budget must give the lane part of the top's clock-to-pin time.
-     - open: flat timing of run make-signoff-4 (``scripts/targets.sh lsa``, shift at FF)
+     - In shift the lane's constraints keep the hold check on both pins, counted from the mean
+       ``scan_clk`` arrival with no time outside (the core inputs' rule), and the ``views`` mode
+       drops it only against the functional clocks, so the view carries a hold arc on both pins
+       against ``scan_clk``; the sign-off configuration gives them the core inputs' budget in
+       shift. The lane is rebuilt to it: its shift hold repair takes the two pins' misses
+       (73.8 and 19.2 ps at FF on release 1.1's lane) inside the lane, and the top keeps its
+       whole clock-to-pin time.
+     - lane SIGNOFF PASS, run lane-route-6; open at the top: the top has not been rebuilt
+       against the new lane (see run lane-route-6 for flat shift timing of that lane with
+       make-signoff-6's top)

@@ -467,12 +467,13 @@ static inputs, they are timed on ``clk_core``, so the spine sees only ``clk_core
      - the lane's sensor group
    * - ``clk_sel``
      - in
-     - static
-     - ``RATE``, synchronized inside the clock mux
+     - static; ``scan_clk`` in shift
+     - ``RATE``, synchronized inside the clock mux; in shift the top's scan flops drive it, and
+       it counts from the mean ``scan_clk`` arrival with the core inputs' budget
    * - ``lane_en``
      - in
-     - static
-     - the lane's ``LANE_EN`` bit, synchronized in each domain
+     - static; ``scan_clk`` in shift
+     - the lane's ``LANE_EN`` bit, synchronized in each domain; in shift as ``clk_sel``
    * - ``cfg_req``
      - in
      - ``clk_core``

@@ -47,6 +47,13 @@ input_ns = [0.0, 0.4]
 name = ["cfg_ack", "cfg_err", "cfg_rdata*", "stat_*", "rd_avail", "rd_tag*", "rd_data*", "rd_valid"]
 output_ns = [0.0, 0.5]
 
+# In shift the top drives clk_sel and lane_en from its scan flops on scan_clk, so they count from the mean scan_clk arrival
+# like the core inputs. In hs and hr they are static levels, bounded by set_max_delay alone.
+[[timing.port]]
+name = ["clk_sel", "lane_en"]
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+
 # Scan ports get 40% of the shift period, and the half-period budget against their chain's clock in the functional modes.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]

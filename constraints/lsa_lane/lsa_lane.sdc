@@ -141,17 +141,42 @@ if {$functional} {
 
 # ASYNCHRONOUS INPUTS
 
-# The resets are asserted asynchronously and released through synchronizers,
-# and clk_sel and lane_en are static levels from pclk registers that are
-# synchronized in each domain. They are bounded by the fastest clock that
-# takes them, and their hold check is dropped. In shift the top drives clk_sel
-# and lane_en from its scan flops on scan_clk, and that reason does not hold:
-# the dropped check is a listed miss (signoff/pending, flat_timing).
-set asynchronous_inputs [get_ports {rst_sensor_n rst_core_n clk_sel lane_en}]
+# The resets are asserted asynchronously and released through synchronizers.
+# In hs and hr, clk_sel and lane_en are static levels from pclk registers that
+# are synchronized in each domain. They are bounded by the fastest clock that
+# takes them, and their hold check is dropped.
+set resets [get_ports {rst_sensor_n rst_core_n}]
+set static_inputs [get_ports {clk_sel lane_en}]
 set input_bound [expr {$functional ? 1000 : 10000}]
 
 # An arrival of zero lets the timer start the bounded paths at the pin;
 # without it their first synchronizer stages are left unconstrained.
-set_input_delay -clock [expr {$functional ? "clk_core" : "scan_clk"}] 0 $asynchronous_inputs
-set_max_delay -ignore_clock_latency $input_bound -from $asynchronous_inputs
-set_false_path -hold -from $asynchronous_inputs
+if {$lane_mode eq "shift"} {
+    set_input_delay -clock scan_clk 0 $resets
+} else {
+    set_input_delay -clock clk_core 0 [concat $resets $static_inputs]
+}
+set_max_delay -ignore_clock_latency $input_bound -from $resets
+set_false_path -hold -from $resets
+
+# In shift the top drives clk_sel and lane_en from its scan flops on scan_clk,
+# so their synchronizers' first stages take them as data on that clock, and
+# the hold check stands. They count from the mean scan_clk arrival like the
+# core inputs, with no time outside at the fast corner, so the lane's own
+# hold repair covers its tree's spread (finding C-1 of the design review:
+# dropped here in every mode, the flat shift timing missed at lane 5's enable
+# and lane 7's clock select synchronizers). The views mode keeps the check
+# against scan_clk alone, so that the view carries a hold arc on both pins for
+# the shift mode and none against the functional clocks.
+if {$lane_mode eq "shift"} {
+    set outside [at_mean_arrival scan_clk]
+    set_input_delay {*}$outside -max 500 $static_inputs
+    set_input_delay {*}$outside -min 0 $static_inputs
+} else {
+    set_max_delay -ignore_clock_latency $input_bound -from $static_inputs
+    if {$lane_mode eq "views"} {
+        set_false_path -hold -from $static_inputs -to [get_clocks {clk_core clk_hs clk_hr}]
+    } else {
+        set_false_path -hold -from $static_inputs
+    }
+}
