@@ -329,6 +329,17 @@ the clocks are ideal. A dash means the stage was not reached, so the figure does
      - DRC and LVS pass
      - lane SIGNOFF PASS; top SIGNOFF FAIL on one slew pin (322.0 ps, the long-wire repeater
        that a661ab4 moves); skew 133.7 ps, flat shift hold -15.0 ps
+   * - lane-route-6
+     - 8d9db2e
+     - ``lsa_lane``
+     - GDS and sign-off, SIGNOFF PASS
+     - +10.1
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - hold checked on ``clk_sel`` and ``lane_en`` in shift (finding C-1); 1,563 shift hold
+       buffers against 1,548; the top not rebuilt against it
    * - top-route-13
      - e9f967f (on make-signoff-4's build, from its third ECO round)
      - ``lsa``
@@ -450,3 +461,9 @@ Records
   registers' skew, driver copies in its place, a fifth ECO round that changes no clock net, the
   global-route guides that piled up round by round, and the split of a clock gate at its
   largest size, after which the continued build gives SIGNOFF PASS.
+- ``top_route_14.rst``: make-signoff-4's fifth ECO round repeated with the ECO's skew balance
+  at three aims (runs top-route-14 to 17).
+- ``make_signoff_5.rst``: ``make signoff`` from a clean checkout of de41153; the top fails on one
+  long-wire repeater's slew.
+- ``lane_route_6.rst``: the lane rebuilt with the hold check on ``clk_sel`` and ``lane_en`` in
+  shift (finding C-1); its view's new hold arcs.
