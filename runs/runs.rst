@@ -340,6 +340,17 @@ the clocks are ideal. A dash means the stage was not reached, so the figure does
      - 0
      - hold checked on ``clk_sel`` and ``lane_en`` in shift (finding C-1); 1,563 shift hold
        buffers against 1,548; the top not rebuilt against it
+   * - make-signoff-6
+     - 74a560d
+     - both
+     - ``make signoff`` from a clean checkout to GDS and ``signoff`` at both levels
+     - top +9.2 (sign-off)
+     - 0
+     - top +8.0 (sign-off)
+     - 0
+     - DRC and LVS pass
+     - lane SIGNOFF PASS; top SIGNOFF FAIL on one slew pin (``wire1103/A`` 320.7 ps); skew
+       100.5 ps at SS and 93.5 ps at FF, flat shift hold -11.4 ps
    * - top-route-13
      - e9f967f (on make-signoff-4's build, from its third ECO round)
      - ``lsa``
@@ -465,5 +476,7 @@ Records
   at three aims (runs top-route-14 to 17).
 - ``make_signoff_5.rst``: ``make signoff`` from a clean checkout of de41153; the top fails on one
   long-wire repeater's slew.
+- ``make_signoff_6.rst``: ``make signoff`` from a clean checkout of 74a560d; the top fails on one
+  slew pin and misses the skew at SS by 0.5 ps.
 - ``lane_route_6.rst``: the lane rebuilt with the hold check on ``clk_sel`` and ``lane_en`` in
   shift (finding C-1); its view's new hold arcs.

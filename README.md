@@ -92,7 +92,7 @@ records how the top came to be routed with its clock nets first.
 | Die area | at most 7,560 um2 lane, 73,000 um2 top (goals) | lane 7,551.3 um2; top 72,918.6 um2 (321.894 x 226.530 um), routed to GDS | lane-route-5, top-route-9 |
 | Spine and channels between lanes | at most 12 um | 11.88 um spine, 3.98 um channels | top-route-9 |
 | Global route overflow, top | none | 0, clock nets routed first (0 after 34 rounds in top-route-9; 159 and 58 in probes with 15 rounds, runs top-route-6 and 7) | top-route-10, 045288f |
-| `clk_core` skew across both levels, insertion at top flops | 100 ps, 350 ps | release 1.1: 118.2 ps and 567.3 ps at SS, 116.0 ps and 385.0 ps at FF, flat on the routed top (miss). With the ECO's skew balance of a661ab4, on a copy of that build from its fourth ECO round: skew 99.4 ps at SS and 98.0 ps at FF (met, not yet from a clean checkout), insertion 567.9 and 385.8 ps (miss) (top-route-11: 165.9 and 611.3 ps at SS; top-route-3: 111.7 and 552.9 ps) | make-signoff-4, top-route-16 (scripts/targets.sh) |
+| `clk_core` skew across both levels, insertion at top flops | 100 ps, 350 ps | release 1.1: 118.2 ps and 567.3 ps at SS, 116.0 ps and 385.0 ps at FF, flat on the routed top (miss). With the ECO's skew balance of a661ab4, on a copy of that build from its fourth ECO round: skew 99.4 ps at SS and 98.0 ps at FF (met in that continued build; from a clean checkout of 74a560d, run make-signoff-6: 100.5 ps at SS, 0.5 ps over, and 93.5 ps at FF, with the top at SIGNOFF FAIL on one slew pin), insertion 567.9 and 385.8 ps (miss) (top-route-11: 165.9 and 611.3 ps at SS; top-route-3: 111.7 and 552.9 ps) | make-signoff-4, top-route-16 (scripts/targets.sh) |
 | Lane clock skew in each lane, insertion into lanes | 80 ps, 595 ps | 21.6 ps, 507.2 ps at SS, flat on the routed top | make-signoff-4 (scripts/targets.sh) |
 | Flat timing, both netlists, SS and FF | 0 ps | setup +15.2 ps (hs, hr, SS); hold +7.4 ps in hs and hr at FF, +11.2 ps in shift at SS; hold -15.6 ps in shift at FF (25 endpoints: the worst at `apb_irq` and `apb_pready`, whose budget the flat session counts from another register than the top's constraints, as in top-route-11, which sign-off meets; and `u_lane5`'s enable and `u_lane7`'s clock select synchronizers at -10.7 and -7.2 ps, which sign-off does not time, since the lane's constraints drop the hold check on `lane_en` and `clk_sel` in every mode (finding C-1 in `doc/design_review.rst`)) (miss; top-route-11: -16.0 ps at 37 endpoints) | make-signoff-4 (scripts/targets.sh) |
 | SLVT share | at most 35% of cells | 31.3% of the signed-off lane's 20,867 cells; 18.9% of the routed top's 24,928 | lane-route-5, make-signoff-4 (scripts/targets.sh) |
