@@ -6,8 +6,8 @@ balance), build folder empty, plain environment, started 20:01 UTC on 28 Decembe
 lane-route-6 and a CI run; the top's flow ended 01:12 and the last step at about 01:45 UTC on
 29 December ("signoff: 13 passed, 2 failed"). Excerpts: ``runs/excerpts/make_signoff_6.txt``.
 
-- Lane: flow, SIGNOFF PASS (29 checks; the lock was not compared in this step, since the clone
-  had no locked limits beside it), targets, scan shift, four-state, both clock-mux SDF runs and
+- Lane: flow, SIGNOFF PASS (28 checks; the lock was not applicable in this step, since the
+  clone had no locked limits beside it), targets, scan shift, four-state, both clock-mux SDF runs and
   the all-lanes clock-mux run pass. The lane's netlist is again release 1.1's (sha256
   329e811d8369cec2). ``signoff run signoff/lsa_lane.toml --release -j 4`` on the same build,
   with the lock compared: SIGNOFF PASS, 29 checks.

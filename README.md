@@ -21,7 +21,7 @@ SIGNOFF PASS for `lsa_lane` (29 checks) and for `lsa` (30 checks), with the rele
 requirements' targets: the project's own target script fails on three listed misses, `clk_core`
 skew across both levels and insertion at the top's flops (R-1), and flat hold in shift at the
 fast corner (`signoff/pending`). The skew is met on a continued build with the flow of a661ab4
-(run top-route-16), not yet from a clean checkout.**
+(run top-route-16); from a clean checkout of 74a560d it read 100.5 ps at SS, 0.5 ps over, and that run's top failed sign-off on one slew pin (run make-signoff-6). The lane's fix for finding C-1 (8d9db2e, run lane-route-6) has not yet been built into a top.**
 
 In make-signoff-4 the lane was rebuilt byte for byte to run lane-route-5's netlist. The top came
 through five ECO rounds on its routed database, the first four of which repair the register
