@@ -25,3 +25,11 @@ skew at SS by 0.5 ps, where the continued build top-route-16 met it by 0.6 ps. R
 (f6d0a1b) stays the signed-off release. The top's ``--release`` run was started and stopped
 unfinished once the plain sign-off had failed; the flat timing of this top with the reference
 registers of 27284aa and with lane-route-6's lane was not run.
+
+After the run, the flat timing of this run's layouts was run again with the reference registers
+of 27284aa, whose first text stopped on an error (the wrapped register list lost its namespace,
+"invalid command name parse_key_args") and is fixed in the commit that records this. Flat hold
+in shift at FF then reads **-9.4 ps at 2 endpoints**, both the clock select synchronizers of
+lanes 7 and 6 from ``u_apb.u_rate.q`` (finding C-1); the APB outputs no longer miss, and lane 5's
+enable synchronizer reads +0.4 ps. Every other flat figure is as in the target script's run.
+The same flat timing with lane-route-6's lane was started and not finished in this session.

@@ -140,10 +140,10 @@ if { $flat(clocks) == "propagated" } {
 # later than sign-off's), and the port budgets would count from another point than the
 # top's constraints. So while the SDC is read, the registers inside the lanes are left out
 # of the choice, and the chosen pins are listed.
-rename ::sta::all_registers ::flat_all_registers
+rename ::sta::all_registers ::sta::flat_all_registers
 proc ::sta::all_registers { args } {
   set kept {}
-  foreach object [::flat_all_registers {*}$args] {
+  foreach object [::sta::flat_all_registers {*}$args] {
     if { ![regexp {^u_lane[0-9]+/} [get_full_name $object]] } {
       lappend kept $object
     }
@@ -152,7 +152,7 @@ proc ::sta::all_registers { args } {
 }
 source constraints/lsa/$flat(mode).sdc
 rename ::sta::all_registers {}
-rename ::flat_all_registers ::sta::all_registers
+rename ::sta::flat_all_registers ::sta::all_registers
 foreach key [lsort [array names ::clock_arrival::chosen]] {
   regexp {^([^,]*),(.*)$} $key -> clock pin
   puts "INFO reference $clock $pin"
