@@ -313,6 +313,7 @@ requirements. Each stays open until the last column names a run that shows it fi
        shift. The lane is rebuilt to it: its shift hold repair takes the two pins' misses
        (73.8 and 19.2 ps at FF on release 1.1's lane) inside the lane, and the top keeps its
        whole clock-to-pin time.
-     - lane SIGNOFF PASS, run lane-route-6; open at the top: the top has not been rebuilt
+     - lane SIGNOFF PASS once the record of its figures was renewed (run lane-route-6,
+       make-signoff-7's lane); open at the top: the top has not been rebuilt
        against the new lane (see run lane-route-6 for flat shift timing of that lane with
        make-signoff-6's top)

@@ -11,10 +11,22 @@ same 18,025 cells.
 
 ``make DESIGN=lsa_lane gds abstract`` ran in a worktree of its own at the flow's four threads,
 20:04 to 21:14 UTC on 28 December, beside run make-signoff-6; ``signoff run
-signoff/lsa_lane.toml -j 4`` then gave **SIGNOFF PASS lsa_lane: 29 passed** (lock compared;
-not applicable: frozen, antenna, rebuilt, levels, faults). A first sign-off run without the new
-port entry failed the sdc check on exactly this: "input_delay/shift: clk_sel, lane_en: no
-[[timing.port]] gives input_ns".
+signoff/lsa_lane.toml -j 4`` then gave **SIGNOFF FAIL lsa_lane: 28 passed; failed: record**
+(lock compared; not applicable: frozen, antenna, rebuilt, levels, faults). The record check
+compares the main figures with ``runs/signoff.csv``, and this change moves two of them by more
+than 2%: 17 exceptions against 15 recorded and 1,944 excepted endpoints against 1,952. The
+file was not renewed with ``--record`` in that session. This record first said SIGNOFF PASS
+with 29 checks; that was wrong, and so was the same line of that session's closing note.
+
+In make-signoff-7 the lane was rebuilt from a clean clone of 175c0c5 byte for byte to this run's
+netlist (sha256 5544c2698f3013b8), and its sign-off step failed on the same two figures.
+``signoff run signoff/lsa_lane.toml -j 4 --record`` on that build then gave SIGNOFF PASS
+lsa_lane, 28 passed (record not compared, since it wrote the 16 figures), and the renewed
+``runs/signoff.csv`` is committed with this correction: exceptions 17, excepted endpoints
+1,944, setup +10.1 ps, hold +1.8 ps, power 53.89 mW.
+
+A first sign-off run without the new port entry failed the sdc check on exactly the two pins:
+"input_delay/shift: clk_sel, lane_en: no [[timing.port]] gives input_ns".
 
 .. list-table::
    :header-rows: 1

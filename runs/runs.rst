@@ -332,7 +332,8 @@ the clocks are ideal. A dash means the stage was not reached, so the figure does
    * - lane-route-6
      - 8d9db2e
      - ``lsa_lane``
-     - GDS and sign-off, SIGNOFF PASS
+     - GDS and sign-off, SIGNOFF FAIL on the record check only (exceptions 17 against 15
+       recorded); SIGNOFF PASS after ``--record`` on make-signoff-7's byte-identical lane
      - +10.1
      - 0
      - +1.8
