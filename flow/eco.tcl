@@ -454,6 +454,54 @@ proc repair_clock_pin_slew {} {
   }
   puts "eco: clock pin slew: [dict size $nets] nets, $copied drivers copied for far loads,\
     $split_count drivers at their largest size split, $resized drivers resized, $missed left"
+  size_copy_feeds
+}
+
+# THE NETS THAT FEED THE COPIES
+# A copy takes its driver's input net, and with it the long wire to the far loads; where that
+# net's driver is a stage of a balance chain, a BUFx2 drives the wire. In make-signoff-6 the
+# chain stage clock_balance2616 (BUFx2) drove two copies (BUFx12f) 60 to 100 um away and the
+# chain's last stage, 29.7 fF at 191 ps of slew at SS, 84.5 ps of delay; the eleven registers
+# behind them (u_linectl.lane_mask and tags_equal_q) were clk_core's latest sinks over both
+# levels, at 558 to 576 ps at SS, 25 ps after the next, and set the skew, 100.5 ps against 100.
+# The chain balances by delay, which the skew balance after the repair adds back where a group
+# comes under its floor. Every copy's feeding driver that is a smaller buffer than the copy takes
+# the copy's size (a copy of a clock gate: BUFx12f), in the tree's threshold voltage.
+proc buffer_drive { master } {
+  return [expr { [regexp {^BUFx(\d+)} $master -> size] ? $size : 0 }]
+}
+
+proc size_copy_feeds {} {
+  set block [ord::get_db_block]
+  set resized 0
+  foreach copy [$block getInsts] {
+    if { ![string match eco_clock_copy_* [$copy getName]] } {
+      continue
+    }
+    set copy_master [[$copy getMaster] getName]
+    set target [expr { [buffer_drive $copy_master] > 0 ? \
+      [regsub {_ASAP7_75t_\w+$} $copy_master ""] : "BUFx12f" }]_ASAP7_75t_$::env(CTS_VT)
+    foreach iterm [$copy getITerms] {
+      if { [[$iterm getMTerm] getName] ni {A CLK} || [$iterm getNet] == "NULL" } {
+        continue
+      }
+      set driver [[$iterm getNet] getFirstOutput]
+      if { $driver == "NULL" } {
+        continue
+      }
+      set driver_inst [$driver getInst]
+      set driver_master [[$driver_inst getMaster] getName]
+      set drive [buffer_drive $driver_master]
+      if { $drive == 0 || $drive >= [buffer_drive $target] } {
+        continue
+      }
+      eco_edit { replace_cell [get_cells [$driver_inst getName]] [lindex [get_lib_cells */$target] 0] }
+      puts "eco: clock copy [$copy getName]: its feeding driver [$driver_inst getName]\
+        $driver_master to $target"
+      incr resized
+    }
+  }
+  puts "eco: clock copy feeds: $resized drivers resized"
 }
 
 # LONG WIRES ALONG THE CHANNELS

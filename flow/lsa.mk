@@ -117,15 +117,21 @@ ROUTE_ALLOW_CONGESTION := 1
 ECO_MODES        := hr shift hs
 FINISH_FROM      := 6_eco5
 # The first four rounds' first sessions repair the register clock pins over 54 ps at TT (60 ps is the
-# limit; the margin is for the detailed route after it) and the long wires along the channels
-# over 280 ps at SS (limit 320 ps), with a repeater of the ECO's own electrical repair's size.
+# limit; the margin is for the detailed route after it), and every round's first session the long
+# wires along the channels over 200 ps at SS (limit 320 ps), with a repeater of the ECO's own
+# electrical repair's size. Each round routes every signal net again, and a run's neighbours
+# change: in make-signoff-6 a hold buffer's 107 um run up the die's west edge on M5 read 209.6 ps
+# on the fourth round's wires, the fifth round's route put another net on the next track for the
+# whole run (12.0 fF of coupling more, 29.1 fF of wire against 18.9), and the pin read 320.7 ps at
+# sign-off. The slew of such a run grows about as its capacitance, and 200 ps leaves room for one
+# new neighbour; at 280 ps the check left it.
 # A clock net's registers further than 45 um from its driver get a buffer of their own; at 30 um
 # the region gates' nets of column 1 (13 flops within 60 um) were split too, where a larger gate
 # serves.
 ECO_CLOCK_SLEW_PS  := 54
 ECO_CLOCK_REACH_UM := 45
 ECO_CLOCK_MODE     := hs
-ECO_WIRE_SLEW_PS   := 280
+ECO_WIRE_SLEW_PS   := 200
 ECO_WIRE_BUFFER    := BUFx12f_ASAP7_75t_R
 # Each round's first session delays the early groups of the clk_core tree so that the late
 # arrivals over the flops of both levels spread by at most 90 ps at SS and at FF, against the
