@@ -92,7 +92,7 @@ reason = "scan flops, chain stitching and lockup latches are added in placement"
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_core_n", "rst_apb_n"]
+from = ["rst_core_n", "rst_apb_n", "rst_sensor_n"]
 to = ["u_reset_*"]
 modes = ["hs", "hr"]
 reason = "resets asserted asynchronously and released through a synchronizer in each domain of the top"
@@ -117,8 +117,13 @@ reason = "request and acknowledge of the APB handshake between pclk and clk_core
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.u_lane_en.q*", "u_apb.u_map_shift.q*"]
-reason = "LANE_EN and MAP_SHIFT, static levels from pclk registers, synchronized into the line controller"
+from = ["u_apb.u_lane_en.q*"]
+reason = "LANE_EN, one enable per bit, each synchronized into the line controller on its own"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.u_map_shift.q*"]
+reason = "MAP_SHIFT, five bits that each pass two flops; the line controller takes them only when they agree in two successive cycles, so a mix of old and new bits is never used"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -35,7 +35,7 @@ input_ns = [0.0, 0.66]
 
 # Partition ports get half of the period on each side, since rd_avail, rd_tag and the flags run up to 300 um along the spine.
 [[timing.port]]
-name = ["cfg_req", "cfg_write", "cfg_addr*", "cfg_wdata*", "rd_start"]
+name = ["cfg_req", "cfg_write", "cfg_addr*", "cfg_wdata*", "rd_enable", "rd_start"]
 input_ns = [0.0, 0.5]
 
 # The weight multiply starts at the pin, so the lane keeps 60% of the period.
@@ -126,7 +126,7 @@ reason = "RATE from a pclk register, synchronized into both source clocks of the
 [[crossing]]
 scheme = "synchroniser"
 from = ["lane_en"]
-reason = "LANE_EN bit from a pclk register, synchronized into the lane clock and clk_core"
+reason = "LANE_EN bit from a pclk register, synchronized into the lane clock; the read side takes rd_enable from the line controller instead"
 
 [[crossing]]
 scheme = "synchroniser"

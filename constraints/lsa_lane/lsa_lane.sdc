@@ -98,7 +98,7 @@ set_input_delay {*}$outside -min 0 $sensor_inputs
 set core_clock [expr {$functional ? "clk_core" : "scan_clk"}]
 set outside [at_mean_arrival $core_clock]
 
-set core_inputs [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata* rd_start}]
+set core_inputs [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata* rd_enable rd_start}]
 set_input_delay {*}$outside -max 500 $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
 

@@ -30,6 +30,7 @@ module lsa_lane (
   output logic        stat_overflow,
   output logic        rd_avail,
   output logic [3:0]  rd_tag,
+  input  logic        rd_enable,          // the line controller's view of LANE_EN for this lane
   input  logic        rd_start,
   input  logic [11:0] rd_weight,
   output logic [79:0] rd_data,
@@ -45,7 +46,6 @@ module lsa_lane (
   logic         lane_link_rst_n;          // FIFO write side and lane end of cfg
   logic         core_link_rst_n;          // FIFO read side and core end of cfg
   logic         lane_enable_lane;
-  logic         lane_enable_core;
 
   logic         cal_read;
   logic [5:0]   cal_column;
@@ -152,11 +152,9 @@ module lsa_lane (
     .q  (lane_enable_lane)
   );
 
-  lsa_sync u_enable_core_sync (
-    .clk(core_clock),
-    .d  (lane_en),
-    .q  (lane_enable_core)
-  );
+  // The read side takes its enable from the line controller, which holds it
+  // high while a line that includes the lane is in progress, so a lane never
+  // releases a line that the controller has started.
 
   // SENSOR SIDE
   lsa_lane_framing u_framing (
@@ -337,7 +335,7 @@ module lsa_lane (
     .clk              (core_clock),
     .rst_n            (core_link_rst_n),
     .scan_en          (scan_en),
-    .lane_enable      (lane_enable_core),
+    .lane_enable      (rd_enable),
     .write_pointer    (write_pointer),
     .line_tag         (line_tag),
     .rd_start         (rd_start),

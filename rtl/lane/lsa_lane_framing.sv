@@ -37,6 +37,8 @@ module lsa_lane_framing (
   logic        pushing;
 
   logic        swath_start;
+  logic        swath_seen;                // a swath start since rst_n, so the position counts hold
+  logic        swath_boundary;
   logic        at_boundary;
   logic        checking;
   logic        sol_error;
@@ -76,6 +78,13 @@ module lsa_lane_framing (
   assign row = swath_start ? 3'd0 : next_row;
   assign line_time = swath_start ? 3'd0 : next_time;
 
+  // SWATH PARITY
+  // The parity counts every valid word after an idle cycle that carries
+  // sensor_sol, and, once the position counts hold, every one at a line-time
+  // boundary without it: the idle cycle ended a swath there, so a first word
+  // that lacks sensor_sol is a framing error of a swath that has started.
+  assign swath_boundary = valid_s0 && !valid_prev && (sol_s0 || (swath_seen && at_boundary));
+
   // FRAMING CHECK
   assign checking = tracking && lane_enable;
   assign sol_error = valid_s0 && sol_s0 && !swath_start && !at_boundary;
@@ -104,6 +113,7 @@ module lsa_lane_framing (
       next_row <= 3'd0;
       next_time <= 3'd0;
       parity <= 1'b0;
+      swath_seen <= 1'b0;
     end else begin
       if (valid_s0) begin
         next_column <= column + 6'd1;
@@ -118,8 +128,11 @@ module lsa_lane_framing (
           next_time <= line_time;
         end
       end
-      if (swath_start) begin
+      if (swath_boundary) begin
         parity <= !parity;
+      end
+      if (swath_start) begin
+        swath_seen <= 1'b1;
       end
     end
   end

@@ -3,7 +3,7 @@ module lsa_lane_read (
   input  logic        clk,
   input  logic        rst_n,              // FIFO read side reset
   input  logic        scan_en,
-  input  logic        lane_enable,        // lane_en seen on clk_core
+  input  logic        lane_enable,        // rd_enable from the line controller
   input  logic        write_pointer,      // FIFO line pointer of the write side
   input  logic [3:0]  line_tag,           // held by the write side while the line waits
   input  logic        rd_start,

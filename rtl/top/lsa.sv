@@ -61,6 +61,7 @@ module lsa #(
   logic              core_rst_n;
   logic              apb_rst_n;
   logic              core_rst_seen_n;         // rst_core_n on pclk
+  logic              sensor_rst_core_n;       // rst_sensor_n on clk_core
 
   logic [7:0]        lane_en;
   logic              rate;
@@ -75,6 +76,7 @@ module lsa #(
   logic [7:0][31:0]  cfg_rdata;
   logic [7:0]        stat_framing;
   logic [7:0]        stat_overflow;
+  logic [7:0]        rd_enable;
   logic [7:0]        rd_avail;
   logic [7:0][3:0]   rd_tag;
   logic [7:0]        rd_start;
@@ -183,6 +185,14 @@ module lsa #(
     .rst_n    (core_rst_seen_n)
   );
 
+  // The line controller clears its parity flip bits while this is low.
+  lsa_reset_sync u_reset_sensor_core (
+    .clk      (core_clock),
+    .arst_n   (rst_sensor_n),
+    .test_mode(test_mode),
+    .rst_n    (sensor_rst_core_n)
+  );
+
   // LANES
   lsa_lane u_lane0 (
     .clk_hs       (clk_hs),
@@ -209,6 +219,7 @@ module lsa #(
     .cfg_rdata    (cfg_rdata[0]),
     .stat_framing (stat_framing[0]),
     .stat_overflow(stat_overflow[0]),
+    .rd_enable    (rd_enable[0]),
     .rd_avail     (rd_avail[0]),
     .rd_tag       (rd_tag[0]),
     .rd_start     (rd_start[0]),
@@ -242,6 +253,7 @@ module lsa #(
     .cfg_rdata    (cfg_rdata[1]),
     .stat_framing (stat_framing[1]),
     .stat_overflow(stat_overflow[1]),
+    .rd_enable    (rd_enable[1]),
     .rd_avail     (rd_avail[1]),
     .rd_tag       (rd_tag[1]),
     .rd_start     (rd_start[1]),
@@ -275,6 +287,7 @@ module lsa #(
     .cfg_rdata    (cfg_rdata[2]),
     .stat_framing (stat_framing[2]),
     .stat_overflow(stat_overflow[2]),
+    .rd_enable    (rd_enable[2]),
     .rd_avail     (rd_avail[2]),
     .rd_tag       (rd_tag[2]),
     .rd_start     (rd_start[2]),
@@ -308,6 +321,7 @@ module lsa #(
     .cfg_rdata    (cfg_rdata[3]),
     .stat_framing (stat_framing[3]),
     .stat_overflow(stat_overflow[3]),
+    .rd_enable    (rd_enable[3]),
     .rd_avail     (rd_avail[3]),
     .rd_tag       (rd_tag[3]),
     .rd_start     (rd_start[3]),
@@ -341,6 +355,7 @@ module lsa #(
     .cfg_rdata    (cfg_rdata[4]),
     .stat_framing (stat_framing[4]),
     .stat_overflow(stat_overflow[4]),
+    .rd_enable    (rd_enable[4]),
     .rd_avail     (rd_avail[4]),
     .rd_tag       (rd_tag[4]),
     .rd_start     (rd_start[4]),
@@ -374,6 +389,7 @@ module lsa #(
     .cfg_rdata    (cfg_rdata[5]),
     .stat_framing (stat_framing[5]),
     .stat_overflow(stat_overflow[5]),
+    .rd_enable    (rd_enable[5]),
     .rd_avail     (rd_avail[5]),
     .rd_tag       (rd_tag[5]),
     .rd_start     (rd_start[5]),
@@ -407,6 +423,7 @@ module lsa #(
     .cfg_rdata    (cfg_rdata[6]),
     .stat_framing (stat_framing[6]),
     .stat_overflow(stat_overflow[6]),
+    .rd_enable    (rd_enable[6]),
     .rd_avail     (rd_avail[6]),
     .rd_tag       (rd_tag[6]),
     .rd_start     (rd_start[6]),
@@ -440,6 +457,7 @@ module lsa #(
     .cfg_rdata    (cfg_rdata[7]),
     .stat_framing (stat_framing[7]),
     .stat_overflow(stat_overflow[7]),
+    .rd_enable    (rd_enable[7]),
     .rd_avail     (rd_avail[7]),
     .rd_tag       (rd_tag[7]),
     .rd_start     (rd_start[7]),
@@ -659,9 +677,11 @@ module lsa #(
   lsa_line_controller u_linectl (
     .clock        (core_clock),
     .rst_n        (core_rst_n),
+    .sensor_rst_n (sensor_rst_core_n),
     .scan_en      (scan_en),
     .lane_en      (lane_en),
     .map_shift    (map_shift),
+    .rd_enable    (rd_enable),
     .rd_avail     (rd_avail),
     .rd_tag       (rd_tag),
     .pos_value    (pos_value),

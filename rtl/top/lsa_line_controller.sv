@@ -2,11 +2,13 @@
 module lsa_line_controller (
   input  logic            clock,
   input  logic            rst_n,
+  input  logic            sensor_rst_n,       // rst_sensor_n on clk_core
   input  logic            scan_en,
   input  logic [7:0]      lane_en,            // LANE_EN on pclk
   input  logic [4:0]      map_shift,          // MAP_SHIFT on pclk
 
   // LANES
+  output logic [7:0]      rd_enable,
   input  logic [7:0]      rd_avail,
   input  logic [7:0][3:0] rd_tag,
   input  logic [31:0]     pos_value,
@@ -57,11 +59,19 @@ module lsa_line_controller (
   localparam logic [6:0] STEP_LAST = 7'd84;
 
   logic [7:0]       enable_seen;
+  logic [4:0]       shift_sync;
+  logic [4:0]       shift_sync_q;
   logic [4:0]       shift_seen;
   logic [7:0]       avail_q;
   logic [7:0][3:0]  tag_q;
+  logic [7:0]       parity_flip;
+  logic [7:0][3:0]  tag_seen;
   logic [3:0]       tag_ones;
   logic [3:0]       tag_zeros;
+  logic             reference_parity;
+  logic             index_equal;
+  logic             parity_equal;
+  logic             realign_q;
   logic             admit;
   logic             sample_clock;
   logic [31:0]      pos_q;
@@ -93,11 +103,34 @@ module lsa_line_controller (
     .q  (enable_seen)
   );
 
+  // MAP_SHIFT changes only by a write or rst_apb_n, at least two pclk cycles
+  // apart. Each bit passes its own synchronizer and may come out one cycle
+  // later than the others, so the five bits are taken only when they agree in
+  // two successive cycles, and a mix of old and new bits is never used.
   lsa_sync #(.WIDTH(5)) u_map_shift_sync (
     .clk(clock),
     .d  (map_shift),
-    .q  (shift_seen)
+    .q  (shift_sync)
   );
+
+  always_ff @(posedge clock) begin
+    shift_sync_q <= shift_sync;
+    if (shift_sync == shift_sync_q) begin
+      shift_seen <= shift_sync;
+    end
+  end
+
+  // READ SIDE ENABLES
+  // Each lane's read side releases its waiting line when its rd_enable is low.
+  // The bit follows LANE_EN as seen here, except while a line that includes
+  // the lane is in progress, so the lanes agree with every sampled mask.
+  always_ff @(posedge clock) begin
+    for (int k = 0; k < 8; k++) begin
+      if (!line_busy || !lane_mask[k]) begin
+        rd_enable[k] <= enable_seen[k];
+      end
+    end
+  end
 
   // LANE STATE
   always_ff @(posedge clock) begin
@@ -106,13 +139,43 @@ module lsa_line_controller (
   end
 
   // ADMISSION
-  // Tags are equal when every tag bit is one, or zero, in all enabled lanes.
+  // A lane's swath parity is taken through its flip bit. Tags are equal when
+  // every tag bit is one, or zero, in all enabled lanes. The reference parity
+  // is that of the lowest enabled lane.
   always_comb begin
     tag_ones = 4'hF;
     tag_zeros = 4'hF;
-    for (int k = 0; k < 8; k++) begin
-      tag_ones = tag_ones & (tag_q[k] | {4{!enable_seen[k]}});
-      tag_zeros = tag_zeros & (~tag_q[k] | {4{!enable_seen[k]}});
+    reference_parity = 1'b0;
+    for (int k = 7; k >= 0; k--) begin
+      tag_seen[k] = {tag_q[k][3] ^ parity_flip[k], tag_q[k][2:0]};
+      tag_ones = tag_ones & (tag_seen[k] | {4{!enable_seen[k]}});
+      tag_zeros = tag_zeros & (~tag_seen[k] | {4{!enable_seen[k]}});
+      if (enable_seen[k]) begin
+        reference_parity = tag_seen[k][3];
+      end
+    end
+  end
+
+  assign index_equal = (tag_ones[2:0] | tag_zeros[2:0]) == 3'h7;
+  assign parity_equal = tag_ones[3] || tag_zeros[3];
+
+  // REALIGNMENT
+  // After a line discarded for unequal tags the lanes are in step again (the
+  // lane that lost a line has restarted at a swath start, and every FIFO has
+  // been emptied), but a framing fault may have left a lane's parity counting
+  // one swath start more or fewer. At the next line whose line-time indices
+  // all agree, the flip bits are set so that every enabled lane's parity
+  // equals the reference, and that line is sent. rst_core_n and rst_sensor_n
+  // clear the flip bits.
+  always_ff @(posedge clock) begin
+    if (!rst_n || !sensor_rst_n) begin
+      parity_flip <= 8'd0;
+    end else if (admit && realign_q && index_equal && !parity_equal) begin
+      for (int k = 0; k < 8; k++) begin
+        if (enable_seen[k]) begin
+          parity_flip[k] <= parity_flip[k] ^ tag_seen[k][3] ^ reference_parity;
+        end
+      end
     end
   end
 
@@ -128,8 +191,8 @@ module lsa_line_controller (
   always_ff @(posedge sample_clock) begin
     pos_q <= pos_value;
     lane_mask <= enable_seen;
-    line_tag_q <= tag_ones;
-    tags_equal_q <= (tag_ones | tag_zeros) == 4'hF;
+    line_tag_q <= {reference_parity, tag_ones[2:0]};
+    tags_equal_q <= index_equal && (parity_equal || realign_q);
     free_q <= slot_free;
   end
 
@@ -164,8 +227,10 @@ module lsa_line_controller (
       pending_drop <= 1'b0;
       pending_align <= 1'b0;
       pending_damaged <= 1'b0;
+      realign_q <= 1'b0;
     end else begin
       if (decide) begin
+        realign_q <= !tags_equal_q;
         send_q <= send;
         line_number_q <= line_number_q + 16'd1;
       end
