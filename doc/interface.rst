@@ -76,7 +76,8 @@ Block ports
    * - ``apb_irq``
      - out
      - ``pclk``
-     - OR of the enabled sticky error flags, registered on ``pclk``
+     - OR of the enabled sticky error flags, registered on ``pclk``, within 4 ``pclk`` cycles of a
+       change of a flag or of ``IRQ_EN``
    * - ``test_mode``
      - in
      - static
@@ -105,9 +106,14 @@ swath. ``sensor_sol`` is high on word 0 of row 0 of every line-time and low on e
   next word would be word 0 of row 0.
 - Software must keep ``RATE`` changes to the idle time between swaths, and at least 20 ns apart,
   counting the change that ``rst_apb_n`` makes. Two changes closer than one switch of the clock
-  mux could open both of its gates.
+  mux could open both of its gates. The first swath after a change must start at least 20 ns
+  after the write.
 
-Each lane checks framing while it is enabled. A framing error is any of:
+The eight sensor groups carry the same swaths, with their line-time boundaries within 64 words of
+one another.
+
+Each lane checks framing from its first swath start after its ``LANE_EN`` bit is set until the
+bit is cleared. A framing error is any of:
 
 - ``sensor_sol`` on a word that is not word 0 of row 0,
 - a word at word 0 of row 0 without ``sensor_sol``,
@@ -125,7 +131,8 @@ Output stream
 
 A line leaves as one header beat followed by 64 data beats. ``out_last`` is high on the 64th data
 beat only. ``out_valid`` stays high and ``out_data`` stays unchanged while ``out_ready`` is low.
-Beats of two lines never interleave.
+Beats of two lines never interleave. Data beat 0 is offered in the cycle after the header beat
+moves.
 
 Header beat:
 
@@ -195,7 +202,9 @@ sticky overflow flag is set.
 Lane enable
 -----------
 
-``LANE_EN`` bit K enables lane K. Setting it takes effect at the next swath start of that lane.
+``LANE_EN`` bit K enables lane K. Setting it takes effect at the lane's first swath start at least
+20 ns after the write. Until then the line controller waits for the lane, so a bit set during a
+swath costs the other lanes' remaining lines of that swath and the first line of the next.
 Clearing it takes effect at once: the lane stops reading calibration and accumulator memory,
 drops its uncommitted line, marks every accumulator empty, and empties its FIFO as soon as a read
 in progress has ended. A disabled lane keeps its swath parity and line-time count. The line
@@ -231,7 +240,8 @@ Recipe bank swap
 
 A write of 1 to ``SWAP`` bit 0 requests a swap of the map and region table banks. The swap takes
 place in the first cycle in which the line controller is between lines, at once when it is idle,
-and ``STATUS`` bit 24 is set until then. While it is set, writes to the shadow map and the shadow
+and ``STATUS`` bit 24 is set until then. A request while one is pending is absorbed into it. While
+it is set, writes to the shadow map and the shadow
 region table are refused with ``PSLVERR`` and change nothing. Reads of the shadow banks are
 served. The line controller reads only the active bank, and APB reaches only the shadow bank, so
 the two never meet on one memory.
@@ -277,7 +287,8 @@ registers are ignored and answered normally.
    * - 0x0014
      - ``STATUS``
      - R/W1C
-     - [0] alignment, [1] drop, [2] damaged (sticky, write 1 to clear); [15:8] lane framing
+     - [0] alignment, [1] drop, [2] damaged, set when a sent line missed a lane word (sticky,
+       write 1 to clear); [15:8] lane framing
        flags, [23:16] lane overflow flags (read only, cleared in each lane); [24] swap pending
    * - 0x0018
      - ``SWAP``
@@ -318,7 +329,8 @@ Lane registers, by lane word address:
        (read only)
 
 A calibration access is refused with ``PSLVERR`` unless the lane has stopped reading calibration,
-which is when its ``LANE_EN`` bit is clear and the disable has reached the lane. A lane in reset
+which is when its ``LANE_EN`` bit is clear and the disable has reached the lane. An access that
+starts after the write that clears the bit has completed is served. A lane in reset
 (``rst_sensor_n`` or ``rst_core_n``) refuses every access. Map and region table writes are
 refused while a swap is pending. Every access to a ``clk_core`` register is refused while
 ``rst_core_n`` is in effect.
@@ -376,7 +388,7 @@ and that port. From the rising edge of the pin:
      - Ends after
    * - ``rst_apb_n``
      - APB
-     - the pin rises; a transfer that starts while the slave is still leaving reset is held with
+     - the pin rises; a transfer that starts within 3 ``pclk`` cycles after it is held with
        ``apb_pready`` low and then served
    * - ``rst_core_n``
      - output stream, line start
@@ -389,7 +401,7 @@ and that port. From the rising edge of the pin:
      - 8 lane cycles, since the lane clock mux and then the lane's own synchronizer must release
    * - ``rst_sensor_n``
      - APB access to lane registers
-     - 8 lane cycles and 4 ``pclk`` cycles
+     - 8 lane cycles plus 4 ``pclk`` cycles
 
 The first access or transfer after a reset ends is served normally. An access that is cut by a
 reset is answered with ``PSLVERR`` or held until the slave leaves reset, and whether a write that
@@ -424,7 +436,9 @@ Where requests meet
        its last word, so they never touch one line.
    * - Output buffer slots
      - A slot is written by one line and then sent. Sending may start while the line is still
-       being written, one word behind. A line that finds no free slot is discarded.
+       being written, one word behind. A line that finds no free slot is discarded. A slot is
+       free again once its last data word has been read from the buffer, while up to two of its
+       data beats may still wait at the port.
    * - cfg transfers to lanes
      - One at a time, in APB order.
    * - ``out_ready`` and line admission
