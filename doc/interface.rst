@@ -188,7 +188,12 @@ seven line-times of a swath give no line. The line pushed in line-time t is tagg
 parity and t mod 8.
 
 The swath parity is 0 after ``rst_sensor_n`` and toggles at every swath start, in enabled and
-disabled lanes alike, so every lane shows the same parity whatever its enable history.
+disabled lanes alike, so every lane shows the same parity whatever its enable history. Once the
+lane has seen a swath start since ``rst_sensor_n``, it also toggles at a word after an idle cycle
+that lacks ``sensor_sol`` but comes at a line-time boundary, because the idle cycle ended a swath
+there. A framing fault can still make one lane count a swath start that the others do not (an
+idle cycle in place of word 511, followed by a word with ``sensor_sol``), and the line controller
+realigns the parities after it (Line controller).
 
 Line commit
 -----------
@@ -206,8 +211,10 @@ Lane enable
 20 ns after the write. Until then the line controller waits for the lane, so a bit set during a
 swath costs the other lanes' remaining lines of that swath and the first line of the next.
 Clearing it takes effect at once: the lane stops reading calibration and accumulator memory,
-drops its uncommitted line, marks every accumulator empty, and empties its FIFO as soon as a read
-in progress has ended. A disabled lane keeps its swath parity and line-time count. The line
+drops its uncommitted line, marks every accumulator empty, and empties its FIFO once no line
+that includes the lane is in progress. A line that has started with the lane in its mask is read
+whole from the lane, whenever the bit is cleared. A disabled lane keeps its swath parity and
+line-time count. The line
 controller starts a line only when ``LANE_EN`` is not zero and every enabled lane has a line. A
 disabled lane gets no ``rd_start`` and adds zero.
 
@@ -222,6 +229,19 @@ tag, and counts the line. Then:
 - Otherwise, if neither output buffer slot is free, the line is read and discarded, and the drop
   flag is set.
 - Otherwise the line is written into a free slot and sent.
+
+The controller takes each lane's swath parity through a flip bit of its own, and the flip bits
+are cleared by ``rst_core_n`` and ``rst_sensor_n``. After a line discarded for unequal tags, the
+next line whose line-time indices agree in every enabled lane is taken as equal. The flip bits
+are then set so that every enabled lane's parity equals that of the lowest enabled lane, and the
+line goes on as above. The header's parity is the lowest enabled lane's, through its flip bit.
+So after a framing error on one lane, the lanes are aligned again at the first line of the next
+swath, or earlier when the lane has restarted a whole number of eight line-times behind the
+others.
+
+Each line controller step uses ``LANE_EN`` and ``MAP_SHIFT`` as synchronized to ``clk_core``.
+``MAP_SHIFT`` is taken only when its five bits have agreed in two successive cycles, so a line
+uses either the old or the new shift for all of its words.
 
 The map row is (``pos_value`` >> ``MAP_SHIFT``) mod 32. Word k of the line takes region code
 byte (k mod 8) of map entry (row * 8 + k / 8) of the active bank. The weight of sector s for that
@@ -409,9 +429,10 @@ was cut takes effect is not defined.
 
 Swath parity after ``rst_sensor_n``: the lanes release their resets on their own lane clocks, so
 two lanes can disagree by one cycle. If a swath start falls within that cycle, the lanes disagree
-on the swath parity, every later line is discarded with the alignment flag set, and only another
-``rst_sensor_n`` clears it. Release ``rst_sensor_n`` so that the first swath start comes at least
-12 lane cycles after the pin rises. An idle input at the release is not enough on its own.
+on the swath parity, and the first line after it is discarded with the alignment flag set before
+the line controller realigns them. Release ``rst_sensor_n`` so that the first swath start comes
+at least 12 lane cycles after the pin rises to avoid the loss. An idle input at the release is
+not enough on its own.
 
 Where requests meet
 -------------------
@@ -487,7 +508,12 @@ static inputs, they are timed on ``clk_core``, so the spine sees only ``clk_core
    * - ``lane_en``
      - in
      - static; ``scan_clk`` in shift
-     - the lane's ``LANE_EN`` bit, synchronized in each domain; in shift as ``clk_sel``
+     - the lane's ``LANE_EN`` bit, synchronized into the lane clock; in shift as ``clk_sel``
+   * - ``rd_enable``
+     - in
+     - ``clk_core``
+     - the line controller's view of the lane's ``LANE_EN`` bit, held high while a line that
+       includes the lane is in progress; while it is low the read side releases a waiting line
    * - ``cfg_req``
      - in
      - ``clk_core``

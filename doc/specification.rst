@@ -96,7 +96,8 @@ been seen clear. The lane's ``cfg`` handshake uses the same pair of resets.
 
 Core side, on ``clk_core``: the read controller, the weight multiply and the ``rd_data``
 register (see Latency), the lane end of the ``cfg`` handshake, and the synchronizers of the lane
-status flags. The multiply of the 16-bit line value by the 12-bit weight is split into partial
+status flags. The read controller takes its enable from the line controller's ``rd_enable``, not
+from ``lane_en``, so that it never releases a line that the controller has started. The multiply of the 16-bit line value by the 12-bit weight is split into partial
 products and a final add in two stages.
 
 Calibration registers are served on the lane clock, between the ``cfg`` synchronizers, from the
@@ -106,9 +107,11 @@ so the SRAMs never see two requests in one cycle.
 Top
 ---
 
-- Line controller: admits lines (interface note, Line controller), reads the map row, issues
-  ``rd_start`` to the enabled lanes, columns 2 and 3 one and two cycles after columns 0 and 1,
-  and completes every line to 64 words.
+- Line controller: admits lines (interface note, Line controller), realigns the lanes' swath
+  parities after a discard, reads the map row, issues ``rd_start`` to the enabled lanes, columns
+  2 and 3 one and two cycles after columns 0 and 1, and completes every line to 64 words. It
+  drives each lane's ``rd_enable`` from its synchronized ``LANE_EN`` and holds it high while a
+  line that includes the lane is in progress.
 - Recipe map: two 256 x 64 single-port SRAMs, active and shadow, exchanged by the swap. The map
   row's eight entries are read into a 64-code register before the lanes are started.
 - Region table: two banks of ``REGIONS`` x 8 x 12-bit weights in flops, split by column. The
@@ -283,7 +286,9 @@ Modes:
 The clock groups are asynchronous, except ``clk_hs`` and ``clk_hr``, which are logically
 exclusive behind the mux. Every crossing goes through a two-flop synchronizer or is data held
 stable under a synchronized handshake, and is bounded by a maximum delay of one period of the
-faster clock.
+faster clock. The one multi-bit level that crosses bit by bit, ``MAP_SHIFT``, is used only once
+its bits have agreed in two successive cycles, since the bits may leave their synchronizers one
+cycle apart.
 
 Port budgets count from the mean clock arrival at the registers behind the ports, and the
 chip's clock tree is balanced to the insertion delay that the block publishes. At the top the

@@ -298,8 +298,12 @@ class Lane:
                 self._process(word)
             self._advance()
             return
+        if self.previous_idle and self.swaths and self.column == 0 and self.row == 0:
+            # A first word without sol at a line-time boundary still starts a swath for the parity.
+            self.parity ^= 1
         self.previous_idle = False
         if not self.active:
+            self._advance()
             return
         if not self.running:
             self._advance()
@@ -331,9 +335,12 @@ class Block:
         self.recipe = Recipe(regions)
         self.lane_enable = 0
         self.map_shift = 0
+        self.parity_flip = [0] * LANES
         self.reset_core()
 
     def reset_core(self):
+        self.parity_flip = [0] * LANES
+        self.realign = False
         self.line_number = 0
         self.drop = False
         self.alignment = False
@@ -347,6 +354,7 @@ class Block:
             lane.reset_fifo()
 
     def reset_sensor(self):
+        self.parity_flip = [0] * LANES
         for lane in self.lanes:
             lane.reset_sensor()
 
@@ -384,16 +392,24 @@ class Block:
         self.line_number = (self.line_number + 1) & 0xFFFF
         mask = self.lane_enable
         lines = {k: self.lanes[k].take() for k in range(LANES) if (mask >> k) & 1}
-        tags = {line.tag for line in lines.values()}
-        if len(tags) != 1:
+        seen = {k: line.tag ^ (self.parity_flip[k] << 3) for k, line in lines.items()}
+        indices = {tag & 7 for tag in seen.values()}
+        parities = {tag >> 3 for tag in seen.values()}
+        reference = seen[min(seen)] >> 3
+        if len(indices) != 1 or (len(parities) != 1 and not self.realign):
+            # After a discard, the next line whose line-time indices agree realigns the parities.
+            self.realign = True
             self.alignment = True
             self.status_alignment = True
             return "alignment"
+        for k in seen:
+            self.parity_flip[k] ^= (seen[k] >> 3) ^ reference
+        self.realign = False
         if not slot_free:
             self.drop = True
             self.status_drop = True
             return "drop"
-        tag = tags.pop()
+        tag = (reference << 3) | indices.pop()
         header = pack_header(pos, number, tag, self.drop, self.alignment, self.damaged)
         self.drop = self.alignment = self.damaged = False
         weights = self.recipe.weights(pos, self.map_shift)

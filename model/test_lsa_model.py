@@ -3,7 +3,7 @@ import random
 import pytest
 
 from lsa_model import (
-    Block, Lane, Recipe, calibration_word, corrected, join_word, make_tag, output_pixel, pack_header,
+    Block, Lane, Line, Recipe, calibration_word, corrected, join_word, make_tag, output_pixel, pack_header,
     product, split_beat, sum_line, swath_words, unpack_header, GAIN_ONE, LANES, LINE_VALUE_MAX,
     OUT_MAX, PIXELS, PRODUCT_MAX, WORDS,
 )
@@ -358,15 +358,98 @@ def test_line_numbers_count_discarded_lines_and_flags_go_to_the_next_header():
     assert fields["tag"] == make_tag(1, 7)
 
 
-def test_unequal_tags_are_discarded_with_the_alignment_flag():
+def test_unequal_tags_are_discarded_and_the_next_agreeing_line_realigns():
     block = block_with_unity()
     block.set_lane_enable(0x03)
     block.lanes[1].parity = 1
     results = run_swath(block, 8, identify)
     assert results == ["alignment"]
-    results = run_swath(block, 8, identify)
-    assert results == ["alignment"]
     assert block.status_alignment
+    results = run_swath(block, 8, identify)
+    fields = unpack_header(results[0].header)
+    assert fields["alignment"] == 1 and fields["tag"] == make_tag(0, 7)
+    results = run_swath(block, 9, identify)
+    assert [unpack_header(line.header)["alignment"] for line in results] == [0, 0]
+
+
+def test_unequal_line_time_indices_are_never_realigned():
+    block = block_with_unity()
+    block.set_lane_enable(0x03)
+    zeros = [[0] * PIXELS for _ in range(WORDS)]
+
+    def offer(first, second):
+        block.lanes[0].committed = Line(first, zeros)
+        block.lanes[1].committed = Line(second, zeros)
+        return block.start(0)
+
+    assert offer(make_tag(0, 3), make_tag(1, 3)) == "alignment"
+    assert offer(make_tag(0, 4), make_tag(1, 5)) == "alignment"
+    assert block.parity_flip[:2] == [0, 0]
+    line = offer(make_tag(1, 5), make_tag(0, 5))
+    assert unpack_header(line.header)["tag"] == make_tag(1, 5)
+    assert block.parity_flip[:2] == [0, 1]
+    line = offer(make_tag(1, 6), make_tag(0, 6))
+    assert unpack_header(line.header)["alignment"] == 0
+    assert offer(make_tag(0, 7), make_tag(0, 7)) == "alignment"
+
+
+def two_lane_stream(swaths, fault=None):
+    """Groups 0 and 1 carry the same swaths, and fault(swath, words) edits group 1's copy. A line's
+    value names its swath (mod 4) and the line-time in which it opened."""
+    streams = [[], []]
+    for number, linetimes in enumerate(swaths):
+        def pixel(t, row, column, i, number=number):
+            return (number % 4) * 1000 + ((t - row) % 8) * 100 + row
+        words = [None] * 7 + list(swath_words(linetimes, pixel))
+        streams[0] += words
+        streams[1] += fault(number, list(words)) if fault else words
+    streams[0].append(None)
+    streams[1].append(None)
+    return streams
+
+
+def run_two_lanes(block, streams):
+    results = []
+    for first, second in zip(*streams):
+        block.step([first, second] + [None] * 6)
+        result = block.start(0)
+        if result is not None:
+            results.append(result)
+    return results
+
+
+def test_idle_in_place_of_word_511_before_sol_realigns_at_the_next_swath():
+    def fault(number, words):
+        if number == 0:
+            words[7 + 9 * 512 + 511] = None
+        return words
+
+    block = block_with_unity()
+    block.set_lane_enable(0x03)
+    results = run_two_lanes(block, two_lane_stream([14, 12, 12, 12], fault))
+    assert block.lanes[1].framing
+    sent = [result for result in results if not isinstance(result, str)]
+    # swath 1 gives lines 7 and 8, swath 2 loses its first line, swaths 3 and 4 give five each
+    assert results.count("alignment") == 1
+    assert len(sent) == 2 + 4 + 10
+    assert all(line.lanes[0].values == line.lanes[1].values for line in sent)
+
+
+def test_first_word_without_sol_realigns_after_the_lost_swath():
+    def fault(number, words):
+        if number == 1:
+            words[7] = (True, False, words[7][2])
+        return words
+
+    block = block_with_unity()
+    block.set_lane_enable(0x03)
+    results = run_two_lanes(block, two_lane_stream([10, 10, 10, 10, 10], fault))
+    assert block.lanes[1].framing
+    sent = [result for result in results if not isinstance(result, str)]
+    assert results.count("alignment") == 1
+    # swath 1 gives three lines, swath 2 none, swath 3 loses its first line, then three each
+    assert len(sent) == 3 + 2 + 3 + 3
+    assert all(line.lanes[0].values == line.lanes[1].values for line in sent)
 
 
 def test_no_line_starts_with_no_lane_enabled():
