@@ -314,6 +314,5 @@ requirements. Each stays open until the last column names a run that shows it fi
        (73.8 and 19.2 ps at FF on release 1.1's lane) inside the lane, and the top keeps its
        whole clock-to-pin time.
      - lane SIGNOFF PASS once the record of its figures was renewed (run lane-route-6,
-       make-signoff-7's lane); open at the top: the top has not been rebuilt
-       against the new lane (see run lane-route-6 for flat shift timing of that lane with
-       make-signoff-6's top)
+       make-signoff-7's lane); flat hold in shift at FF +5.1 ps on make-signoff-7's top, built
+       against that lane, whose own sign-off failed on setup and the skew (run make-signoff-7)

@@ -352,6 +352,17 @@ the clocks are ideal. A dash means the stage was not reached, so the figure does
      - DRC and LVS pass
      - lane SIGNOFF PASS; top SIGNOFF FAIL on one slew pin (``wire1103/A`` 320.7 ps); skew
        100.5 ps at SS and 93.5 ps at FF, flat shift hold -11.4 ps
+   * - make-signoff-7
+     - 175c0c5
+     - both
+     - ``make signoff`` from a clean checkout to GDS and ``signoff`` at both levels
+     - top -4.1 (sign-off, ``pos_q[13]``)
+     - -4.1
+     - top +2.9 (sign-off)
+     - 0
+     - DRC and LVS pass
+     - lane SIGNOFF FAIL on the record alone (PASS after ``--record``); top SIGNOFF FAIL on
+       slack, levels and record; skew 110.0 ps at SS and 105.5 ps at FF, flat shift hold +5.1 ps
    * - top-route-13
      - e9f967f (on make-signoff-4's build, from its third ECO round)
      - ``lsa``
@@ -481,3 +492,6 @@ Records
   slew pin and misses the skew at SS by 0.5 ps.
 - ``lane_route_6.rst``: the lane rebuilt with the hold check on ``clk_sel`` and ``lane_en`` in
   shift (finding C-1); its view's new hold arcs.
+- ``make_signoff_7.rst``: ``make signoff`` from a clean checkout of 175c0c5; the lane signs off
+  once its record is renewed, the top misses setup at one port register and the skew at a
+  lockup latch, and flat hold in shift is met.
