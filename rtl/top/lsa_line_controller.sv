@@ -66,6 +66,7 @@ module lsa_line_controller (
   logic [7:0][3:0]  tag_q;
   logic [7:0]       parity_flip;
   logic [7:0][3:0]  tag_seen;
+  logic [7:0]       parity_seen;
   logic [3:0]       tag_ones;
   logic [3:0]       tag_zeros;
   logic             reference_parity;
@@ -142,16 +143,20 @@ module lsa_line_controller (
   // A lane's swath parity is taken through its flip bit. Tags are equal when
   // every tag bit is one, or zero, in all enabled lanes. The reference parity
   // is that of the lowest enabled lane.
+  for (genvar k = 0; k < 8; k++) begin : gen_tag
+    assign parity_seen[k] = tag_q[k][3] ^ parity_flip[k];
+    assign tag_seen[k] = {parity_seen[k], tag_q[k][2:0]};
+  end
+
   always_comb begin
     tag_ones = 4'hF;
     tag_zeros = 4'hF;
     reference_parity = 1'b0;
     for (int k = 7; k >= 0; k--) begin
-      tag_seen[k] = {tag_q[k][3] ^ parity_flip[k], tag_q[k][2:0]};
       tag_ones = tag_ones & (tag_seen[k] | {4{!enable_seen[k]}});
       tag_zeros = tag_zeros & (~tag_seen[k] | {4{!enable_seen[k]}});
       if (enable_seen[k]) begin
-        reference_parity = tag_seen[k][3];
+        reference_parity = parity_seen[k];
       end
     end
   end
@@ -173,7 +178,7 @@ module lsa_line_controller (
     end else if (admit && realign_q && index_equal && !parity_equal) begin
       for (int k = 0; k < 8; k++) begin
         if (enable_seen[k]) begin
-          parity_flip[k] <= parity_flip[k] ^ tag_seen[k][3] ^ reference_parity;
+          parity_flip[k] <= parity_flip[k] ^ parity_seen[k] ^ reference_parity;
         end
       end
     end
