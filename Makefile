@@ -457,6 +457,24 @@ test-top-view-check:
 scan-shift:
 	tests/scan/run.sh $(DESIGN) $(BUILD_DIR)/final.v $(foreach block,$(BLOCKS),build/$(block)/final.v)
 
+# MAP_SHIFT CROSSING
+# The line controller's map rows while MAP_SHIFT writes cross bit by bit, with a synchronizer
+# model whose bits come out one cycle apart at random. test-map-shift runs the bench on a copy
+# of the controller that takes the synchronized bits as they come, and passes only if the bench
+# fails there.
+MAP_SHIFT_DIR ?= build/map_shift
+.PHONY: map-shift test-map-shift
+map-shift:
+	tests/map_shift/run.sh --out $(MAP_SHIFT_DIR)
+
+test-map-shift:
+	mkdir -p $(MAP_SHIFT_DIR)
+	sed 's/if (shift_sync == shift_sync_q) begin/if (1'"'"'b1) begin/' rtl/top/lsa_line_controller.sv \
+	  > $(MAP_SHIFT_DIR)/lsa_line_controller_unfiltered.sv
+	! cmp -s rtl/top/lsa_line_controller.sv $(MAP_SHIFT_DIR)/lsa_line_controller_unfiltered.sv
+	tests/map_shift/run.sh --out $(MAP_SHIFT_DIR)/unfiltered --must-fail \
+	  --controller $(MAP_SHIFT_DIR)/lsa_line_controller_unfiltered.sv
+
 # CONTINUOUS INTEGRATION
 # The README's test command: function checks, the lane flow through placement, early
 # sign-off of both levels and the project's own short tests.

@@ -64,6 +64,8 @@ own_group() {
     GROUP=own
     step model_tests python3 -m pytest -q model
     step xprop tests/xprop/run.sh
+    step map_shift tests/map_shift/run.sh
+    step map_shift_fails make test-map-shift
     step block_settings scripts/test_block_settings.sh
 }
 
