@@ -6,10 +6,31 @@ sensor groups, APB, ``pos_value`` and ``out_ready``, models each lane's sensor s
 FIFO, and keeps a scoreboard of the line controller. Every header and data beat is checked
 against the calibration and recipe that the bench wrote, and ``STATUS``, ``LANE_STATUS`` and
 ``apb_irq`` are checked against the scoreboard's flags. The bench has twelve runs, one test
-each, with about 650 us of simulated time in all.
+each, with about 830 us of simulated time in all.
 
 The lane has no bench of its own. The lane's sign-off runs the same bench with the lane under
 test in place of ``lsa_lane``, so the lane is judged only through the top's ports.
+
+Realignment and lane enable
+---------------------------
+
+The ``framing`` run ends with two phases on lanes 0 and 1 alone. In the first, lane 1 loses word
+511 of line-time 9 of a 14 line-time swath to an idle cycle and takes the sol of line-time 10 as a
+swath start, so its parity runs one ahead of lane 0's. Three clean swaths of 12 line-times follow,
+5 to 30 idle cycles apart. The first line of the second swath is discarded with the alignment flag,
+the next one realigns the parities, and the four swaths must give 2, 4, 5 and 5 lines. In the
+second phase, after ``rst_sensor_n``, the first word of lane 1's second swath lacks sol. The lane
+sets its framing flag, and its parity still counts the swath start. That swath gives no line, and
+the first line of the next swath is discarded because lane 0 still holds a line of the swath
+before. Every later line must come out. The bench counts the lines of each swath at markers in
+the next swath, and its scoreboard keeps a parity flip bit per lane as the line controller does.
+
+The ``enables`` run ends with 30 swaths of 8 line-times on lanes 0 and 1. A write of 0x01 to
+``LANE_EN`` starts in the cycle that commits the swath's only line, and each swath is queued one
+lane cycle later against ``pclk`` than the one before, over three ``pclk`` periods. The line must
+come out whole, from both lanes or, if the controller sampled the new mask, from lane 0 alone.
+The bench allows either outcome for a line whose header was not yet out at the write, and checks
+the data of the one that came out. No header and no ``STATUS`` read may show the damaged flag.
 
 Mutants
 -------

@@ -205,6 +205,7 @@ module lsa_tb;
   int lines_dropped_seen;
   int lines_aligned_seen;
   int damaged_lines;
+  int alternate_lines;            // lines read whole from the mask of a LANE_EN write that met their start
   realtime header_times [$];
   int header_numbers [$];
 
@@ -215,12 +216,17 @@ module lsa_tb;
   bit align_maybe [$];
   byte damaged_next;
 
+  // Parity flip bit of each lane, and a line discarded for unequal tags as the last decision
+  bit parity_flip [LANES];
+  bit realign;
+
   // OUTPUT CHECKER STATE
   StartedLine current;
   int beat_index;
   bit in_line;
   logic [31:0] current_pos;
   bit match_bank [2];
+  bit match_alternate [2];
   bit line_damaged;
   bit previous_valid;
   bit previous_ready;
@@ -459,10 +465,14 @@ module lsa_tb;
     endcase
   endfunction
 
+  // A line whose header is not out yet may have been started with the old mask or with the new one
   function automatic void set_lane_enable(logic [7:0] mask);
     lane_en_reg = mask;
     for (int k = 0; k < lane_limit; k++)
       lane_model[k].set_enable(mask[k]);
+    foreach (started[n])
+      if ((started[n].mask & ~int'(mask)) != 0 && (started[n].mask & int'(mask)) != 0)
+        started[n].alternate_mask = started[n].mask & int'(mask);
   endfunction
 
   // A SWAP write on its way: lines near it may use either bank until the swap is seen done
@@ -663,8 +673,8 @@ module lsa_tb;
 
   function automatic void queue_swath(int linetimes, int pattern = PATTERN_MIXED, int mutate = 0,
                                       logic [7:0] mutate_mask = 0, int mutate_t = 0, int mutate_row = 0,
-                                      int mutate_column = 0);
-    stimulus.add_swath(linetimes, pattern, mutate, mutate_mask, mutate_t, mutate_row, mutate_column);
+                                      int mutate_column = 0, logic [7:0] lanes = 8'hFF);
+    stimulus.add_swath(linetimes, pattern, mutate, mutate_mask, mutate_t, mutate_row, mutate_column, lanes);
   endfunction
 
   function automatic void queue_idle(int cycles, logic [7:0] lanes = 8'hFF);
@@ -767,13 +777,16 @@ module lsa_tb;
   end
 
   // LINE CONTROLLER SCOREBOARD
-  // A line starts once every enabled lane holds a committed line.
+  // A line starts once every enabled lane holds a committed line. Each lane's parity is seen through its flip bit,
+  // and the lowest enabled lane gives the reference.
 
   function automatic void controller_step();
     StartedLine line;
     int mask;
-    logic [3:0] tag;
-    bit first;
+    int lowest;
+    bit seen [LANES];
+    bit index_equal;
+    bit parity_equal;
     mask = lane_en_reg;
     if (mask == 0)
       return;
@@ -788,21 +801,31 @@ module lsa_tb;
     line.bank = active_bank;
     line.bank_either = in_swap_window();
     line.shift = map_shift_reg;
-    line.tags_equal = 1;
-    first = 1;
+    lowest = first_lane(mask);
+    index_equal = 1;
+    parity_equal = 1;
     for (int k = 0; k < lane_limit; k++) begin
       if (mask[k]) begin
         line.lines[k] = lane_model[k].take();
         if (line.lines[k].uncertain)
           line.optional = 1;
-        if (first)
-          tag = line.lines[k].tag;
-        else if (line.lines[k].tag != tag)
-          line.tags_equal = 0;
-        first = 0;
+        seen[k] = line.lines[k].tag[3] ^ parity_flip[k];
+        if (line.lines[k].tag[2:0] != line.lines[lowest].tag[2:0])
+          index_equal = 0;
+        if (seen[k] != seen[lowest])
+          parity_equal = 0;
       end
     end
-    line.tag = tag;
+
+    // After a discard for unequal tags, the first line with equal line-time indices is taken as equal
+    if (realign && index_equal && !parity_equal)
+      for (int k = 0; k < lane_limit; k++)
+        if (mask[k])
+          parity_flip[k] = parity_flip[k] ^ seen[k] ^ seen[lowest];
+    line.tags_equal = index_equal && (parity_equal || realign);
+    line.tag = {seen[lowest], line.lines[lowest].tag[2:0]};
+    realign = !line.tags_equal;
+
     if (!line.tags_equal) begin
       status_alignment = FLAG_SET;
     end else if (outstanding >= 2) begin
@@ -966,6 +989,8 @@ module lsa_tb;
     current_pos = pos;
     match_bank[0] = 1;
     match_bank[1] = 1;
+    match_alternate[0] = current.alternate_mask != 0;
+    match_alternate[1] = current.alternate_mask != 0;
     line_damaged = 0;
     in_line = 1;
     beat_index = 0;
@@ -1057,7 +1082,9 @@ module lsa_tb;
 
   function automatic void check_data_beat(logic [63:0] beat);
     logic [63:0] wanted [2];
+    logic [63:0] alternate [2];
     logic [63:0] care;
+    logic [63:0] care_alternate;
     bit any;
     if (current == null)
       return;
@@ -1066,7 +1093,13 @@ module lsa_tb;
       bank = (b == 0) ? current.bank : 1 - current.bank;
       if (b == 1 && !current.bank_either) begin
         match_bank[1] = 0;
+        match_alternate[1] = 0;
         continue;
+      end
+      if (current.alternate_mask != 0) begin
+        alternate[b] = expected_beat(current, bank, current_pos, beat_index, current.alternate_mask, care_alternate);
+        if ((beat & care_alternate) != alternate[b])
+          match_alternate[b] = 0;
       end
       wanted[b] = expected_beat(current, bank, current_pos, beat_index, 255, care);
       if ((beat & care) != wanted[b])
@@ -1077,7 +1110,7 @@ module lsa_tb;
     if (vector_check && vector_expect.exists(current.number * 65) && beat != vector_expect[current.number * 65 + beat_index + 1])
       fail($sformatf("line %0d beat %0d is %h, the vector file expects %h", current.number, beat_index, beat,
                      vector_expect[current.number * 65 + beat_index + 1]));
-    if (match_bank[0] || match_bank[1])
+    if (match_bank[0] || match_bank[1] || match_alternate[0] || match_alternate[1])
       return;
     if (current.maybe_damaged) begin
       // Words lost to a lane reset count as zero: some subset of the lanes must explain the beat
@@ -1097,11 +1130,17 @@ module lsa_tb;
       fail($sformatf("line %0d beat %0d is %h, expected %h with bank %0d or %h with bank %0d (%s)", current.number,
                      beat_index, beat, wanted[0], current.bank, wanted[1], 1 - current.bank,
                      current.lines[first_lane(current.mask)].name()));
+    else if (current.alternate_mask != 0)
+      fail($sformatf("line %0d beat %0d is %h, expected %h from lanes %h or %h from lanes %h (%s)", current.number,
+                     beat_index, beat, wanted[0], current.mask, alternate[0], current.alternate_mask,
+                     current.lines[first_lane(current.mask)].name()));
     else
       fail($sformatf("line %0d beat %0d is %h, expected %h (%s)", current.number, beat_index, beat, wanted[0],
                      current.lines[first_lane(current.mask)].name()));
     match_bank[0] = 1;
     match_bank[1] = 1;
+    match_alternate[0] = current.alternate_mask != 0;
+    match_alternate[1] = current.alternate_mask != 0;
   endfunction
 
   function automatic int first_lane(int mask);
@@ -1121,6 +1160,11 @@ module lsa_tb;
     last_free_time = $realtime;
     if (vector_check && vector_expect.exists(current.number * 65))
       vector_lines_checked++;
+    if (current.alternate_mask != 0 && !match_bank[0] && !match_bank[1] && !line_damaged) begin
+      alternate_lines++;
+      if (verbose)
+        note($sformatf("line %0d was read from lanes %h alone", current.number, current.alternate_mask));
+    end
     if (line_damaged) begin
       damaged_next = FLAG_SET;
       status_damaged = FLAG_SET;
@@ -1162,6 +1206,9 @@ module lsa_tb;
     status_alignment = FLAG_CLEAR;
     status_drop = FLAG_CLEAR;
     status_damaged = FLAG_CLEAR;
+    realign = 0;
+    for (int k = 0; k < lane_limit; k++)
+      parity_flip[k] = 0;
     active_bank = 0;
     swap_window = 0;
     current = null;
@@ -1180,8 +1227,10 @@ module lsa_tb;
   function automatic void sensor_reset_assert();
     rst_sensor_n = 0;
     sensor_in_reset = 1;
-    for (int k = 0; k < lane_limit; k++)
+    for (int k = 0; k < lane_limit; k++) begin
       lane_model[k].reset_sensor();
+      parity_flip[k] = 0;
+    end
     // A line whose read may be under way is completed with zeros; one not yet started may never start.
     // The scoreboard starts a line at its commit, about 30 ns ahead of the first rd_start.
     foreach (started[n]) begin
@@ -1446,6 +1495,7 @@ module lsa_tb;
     lines_sent = 0;
     checked_beats = 0;
     damaged_lines = 0;
+    alternate_lines = 0;
     lines_dropped_seen = 0;
     lines_aligned_seen = 0;
     in_line = 0;

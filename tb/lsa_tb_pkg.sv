@@ -270,7 +270,8 @@ package lsa_tb_pkg;
       end
     endfunction
 
-    // One lane cycle; returns 1 when a line was committed
+    // One lane cycle; returns 1 when a line was committed. The position counts follow every valid word, whatever
+    // the lane's state, since the parity reads them at the first word after an idle cycle.
     function bit step(bit valid, bit sol, logic [47:0] word, realtime now);
       bit at_start;
       int lines_before;
@@ -300,16 +301,19 @@ package lsa_tb_pkg;
         advance();
         return 0;
       end
+
+      // A first word without sol at a line-time boundary counts as a swath start for the parity
+      at_start = (column == 0 && row == 0);
+      if (previous_idle && at_start && swaths > 0)
+        parity = !parity;
       previous_idle = 0;
-      if (!active)
-        return 0;
-      if (!running) begin
+      if (!active || !running) begin
         advance();
         return 0;
       end
-      at_start = (column == 0 && row == 0);
       if (sol != at_start) begin
         framing_error();
+        advance();
         return 0;
       end
       if (at_start && pending_commit)
@@ -352,13 +356,15 @@ package lsa_tb_pkg;
       endcase
     endfunction
 
-    // One swath on every lane; mutate 1 loses a word, 2 adds one, 3 puts an idle cycle before it, 4 puts an idle
-    // cycle before it and clears its sol, on the lanes of mask
+    // One swath on the lanes of lanes; mutate 1 loses a word, 2 adds one, 3 puts an idle cycle before it, 4 puts an
+    // idle cycle before it and clears its sol, 5 replaces it with an idle cycle, 6 clears its sol, on the lanes of mask
     function void add_swath(int linetimes, int pattern, int mutate, logic [7:0] mask, int mutate_t, int mutate_row,
-                            int mutate_column);
+                            int mutate_column, logic [7:0] lanes = 8'hFF);
       int swath;
       swath = swaths++;
       for (int k = 0; k < LANES; k++) begin
+        if (!lanes[k])
+          continue;
         for (int w = 0; w < linetimes * LINE_WORDS; w++) begin
           int t;
           int r;
@@ -380,8 +386,10 @@ package lsa_tb_pkg;
             continue;
           if (here && (mutate == 3 || mutate == 4))
             queue[k].push_back(64'd0);
-          if (here && mutate == 4)
+          if (here && (mutate == 4 || mutate == 6))
             entry[48] = 0;
+          if (here && mutate == 5)
+            entry = 64'd0;
           queue[k].push_back(entry);
           if (here && mutate == 2)
             queue[k].push_back({14'd0, 1'b1, 1'b0, data});
@@ -415,6 +423,7 @@ package lsa_tb_pkg;
     int number;
     logic [3:0] tag;
     int mask;
+    int alternate_mask;           // the mask of a LANE_EN write that the controller may have sampled instead
     LineData lines [LANES];
     bit tags_equal;
     bit drop_expected;
@@ -429,6 +438,7 @@ package lsa_tb_pkg;
 
     function new();
       done = 0;
+      alternate_mask = 0;
       optional = 0;
       maybe_damaged = 0;
       bank_either = 0;

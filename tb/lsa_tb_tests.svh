@@ -6,6 +6,7 @@ realtime boundary_delay = 111.0;       // marker to the first region write
 int start_limit = 5;
 realtime start_delay = 23.0;           // marker to the SWAP write
 int release_limit = 3;
+int commit_limit = 30;
 int round_limit = 3;
 int random_limit = 6;
 
@@ -91,6 +92,22 @@ function automatic void expect_lines(int lines_before, int count, string what);
   if (lines_sent - lines_before != count)
     fail($sformatf("%s: %0d lines came out, expected %0d", what, lines_sent - lines_before, count));
 endfunction
+
+// Lines out of each swath queued ahead, counted at markers id, id + 1 and so on in line-time 4 of the second swath
+// onwards. No line of a swath is out before its line-time 8, and every line of the swath before it is out by then.
+task automatic count_swath_lines(int id, int counts [$], string what);
+  int lines_before;
+  lines_before = lines_sent;
+  for (int n = 0; n < counts.size(); n++) begin
+    if (n + 1 < counts.size())
+      wait_marker(id + n);
+    else
+      settle();
+    if (lines_sent - lines_before != counts[n])
+      fail($sformatf("%s: swath %0d gave %0d lines, expected %0d", what, n + 1, lines_sent - lines_before, counts[n]));
+    lines_before = lines_sent;
+  end
+endtask
 
 function automatic void core_reset_assert();
   rst_core_n = 0;
@@ -601,6 +618,9 @@ endtask
 // 6: FRAMING
 task automatic test_framing();
   int lines_before;
+  int aligned_before;
+  int base;
+  int counts [$];
   init_block(COLUMNS_FEW);
   enable_lanes(8'hFF);
   apb_write(ADDR_IRQ_EN, 32'h19);
@@ -681,6 +701,55 @@ task automatic test_framing();
   expect_lines(lines_before, 0 + 1 + 1, "swaths separated by idle cycles");
   check_status("framing");
   apb_write(ADDR_IRQ_EN, 32'h0);
+
+  // Lane 1 loses word 511 of line-time 9 to an idle cycle, drops that line and restarts at the sol of line-time 10,
+  // so its parity runs one swath start ahead of lane 0's. Lane 0 still holds line-time 9 when swath 2 begins. The
+  // first line of swath 2 is discarded for its tags, and the next one realigns the parities and is sent.
+  clear_status();
+  enable_lanes(8'h03);
+  counts = '{2, 4, 5, 5};
+  aligned_before = lines_aligned_seen;
+  queue_idle(16, 8'h03);
+  queue_swath(14, PATTERN_MIXED, 5, 8'h02, 9, 7, 63, 8'h03);
+  for (int n = 0; n < 3; n++) begin
+    queue_idle(5 + random_below(26), 8'h03);
+    base = queue_end();
+    queue_swath(12, PATTERN_MIXED, 0, 0, 0, 0, 0, 8'h03);
+    mark_at(700 + n, base, 4, 0, 0);
+  end
+  queue_idle(40, 8'h03);
+  count_swath_lines(700, counts, "idle cycle for word 511 on lane 1");
+  if (lines_aligned_seen - aligned_before != 1)
+    fail($sformatf("idle cycle for word 511 on lane 1: %0d lines discarded for their tags, expected 1",
+                   lines_aligned_seen - aligned_before));
+  check_status("idle cycle for word 511 on lane 1");
+  check_lane_status(1, "idle cycle for word 511 on lane 1");
+
+  // Lane 1's second swath starts without sol. Its parity still counts that swath start, but lane 0 holds a line of
+  // swath 2 when swath 3 begins, so the first line of swath 3 meets an older tag and is discarded. rst_sensor_n
+  // first puts both lanes back to parity 0.
+  clear_status();
+  sensor_reset(SENSOR_RESET_MIN);
+  counts = '{3, 0, 1, 1, 1};
+  aligned_before = lines_aligned_seen;
+  queue_idle(16, 8'h03);
+  queue_swath(10, PATTERN_MIXED, 0, 0, 0, 0, 0, 8'h03);
+  for (int n = 0; n < 4; n++) begin
+    queue_idle(5 + random_below(26), 8'h03);
+    base = queue_end();
+    if (n == 0)
+      queue_swath(8, PATTERN_MIXED, 6, 8'h02, 0, 0, 0, 8'h03);
+    else
+      queue_swath((n == 1) ? 9 : 8, PATTERN_MIXED, 0, 0, 0, 0, 0, 8'h03);
+    mark_at(710 + n, base, 4, 0, 0);
+  end
+  queue_idle(40, 8'h03);
+  count_swath_lines(710, counts, "first word without sol on lane 1");
+  if (lines_aligned_seen - aligned_before != 1)
+    fail($sformatf("first word without sol on lane 1: %0d lines discarded for their tags, expected 1",
+                   lines_aligned_seen - aligned_before));
+  check_status("first word without sol on lane 1");
+  check_lane_status(1, "first word without sol on lane 1");
 endtask
 
 // 7: RST_SENSOR_N RELEASE AROUND A MID-SWATH SOL, WITH LANE SKEW
@@ -754,6 +823,9 @@ task automatic test_enables();
   bit error;
   bit aborted;
   int cycles;
+  int column;
+  int alternate_before;
+  int outcomes [3];
   init_block(COLUMNS_FEW);
 
   // LANE_EN zero: no line at all
@@ -841,6 +913,52 @@ task automatic test_enables();
   swath_and_settle(8);
   expect_lines(lines_before, 1, "swath after LANE_EN cleared at a rd_start");
   check_status("enables");
+
+  // LANE_EN goes from 0x03 to 0x01 in a write that starts at the commit of the swath's only line. Each swath is
+  // queued on a pclk edge with one more idle cycle than the one before, so the commit moves over three pclk periods
+  // in lane cycle steps. The line must come out whole from both lanes, or from lane 0 alone if the controller
+  // already saw the write, and never damaged.
+  column = -1;
+  for (int c = 0; c < word_limit && column < 0; c++)
+    if (COLUMNS_FEW[c] && weight_of(active_bank, map_shift_reg, 32'(map_rows[0]) << map_shift_reg, c, 1) > 0)
+      column = c;
+  if (column < 0)
+    fail("bench: no calibrated word of the map row is weighted in lane 1, so its words cannot be seen");
+  clear_status();
+  enable_lanes(8'h03);
+  outcomes = '{0, 0, 0};
+  for (int n = 0; n < commit_limit; n++) begin
+    @(posedge pclk);
+    queue_idle(16 + n, 8'h03);
+    base = queue_end();
+    queue_swath(8, PATTERN_MIXED, 0, 0, 0, 0, 0, 8'h03);
+    mark_at(600 + n, base, 8, 0, 0);
+    queue_idle(8, 8'h03);
+    lines_before = lines_sent;
+    alternate_before = alternate_lines;
+    wait_marker(600 + n);
+    apb_transfer(ADDR_LANE_EN, 1, 32'h01, 1, rdata, error, cycles, aborted);
+    check_answer(ADDR_LANE_EN, 1, rdata, error, aborted, 0);
+    wait_sensor_drained();
+    wait_output_done();
+    expect_lines(lines_before, 1, $sformatf("LANE_EN cleared %0d lane cycles into the sweep", n));
+
+    // Clear the damaged flag after each point, so that every damaged line is counted once
+    apb_read(ADDR_STATUS, rdata);
+    if (rdata[2]) begin
+      outcomes[2]++;
+      fail($sformatf("LANE_EN cleared %0d lane cycles into the sweep: STATUS damaged is set", n));
+      apb_write(ADDR_STATUS, 32'h4);
+    end else if (alternate_lines != alternate_before) begin
+      outcomes[1]++;
+    end else begin
+      outcomes[0]++;
+    end
+    apb_write(ADDR_LANE_EN, 32'h03);
+  end
+  note($sformatf("LANE_EN cleared at the commit: %0d lines from lanes 0 and 1, %0d from lane 0 alone, %0d damaged",
+                 outcomes[0], outcomes[1], outcomes[2]));
+  check_status("LANE_EN cleared at the commit");
 endtask
 
 // 9: APB
