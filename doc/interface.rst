@@ -235,9 +235,9 @@ are cleared by ``rst_core_n`` and ``rst_sensor_n``. After a line discarded for u
 next line whose line-time indices agree in every enabled lane is taken as equal. The flip bits
 are then set so that every enabled lane's parity equals that of the lowest enabled lane, and the
 line goes on as above. The header's parity is the lowest enabled lane's, through its flip bit.
-So after a framing error on one lane, the lanes are aligned again at the first line of the next
-swath, or earlier when the lane has restarted a whole number of eight line-times behind the
-others.
+So after a framing error on one lane, the line that follows the discard realigns the parities,
+usually the second line of the next swath, or one in the same swath when the lane has restarted
+a whole number of eight line-times behind the others.
 
 Each line controller step uses ``LANE_EN`` and ``MAP_SHIFT`` as synchronized to ``clk_core``.
 ``MAP_SHIFT`` is taken only when its five bits have agreed in two successive cycles, so a line

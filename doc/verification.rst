@@ -41,8 +41,8 @@ bench never move it. At the top a mutant in lane logic sits in one lane instance
 lane level in all eight copies of the lane.
 
 Each survivor of the earlier runs now has a directed check in the bench, or an argument below
-that no test at the top's ports can see it. One of them, lane 109, is visible only at the lane's
-own ports and stays open.
+that no test at the top's ports can see it. Two of them, lanes 93 and 109, are visible only at
+the lane's own ports and stay open.
 
 .. list-table::
    :header-rows: 1
@@ -72,9 +72,8 @@ own ports and stays open.
      - run ``vectors``: one word of the bright swath with offset 4064 and gain 24575
    * - lane 93
      - ``u_read.discard``, ``!accept`` held at 1
-     - a ``rd_start`` in the first cycle with ``lane_en`` seen low both reads the line and
-       releases it, so the line is offered again once ``LANE_EN`` is set
-     - run ``enables``: ``LANE_EN`` cleared in the cycle of column 2's ``rd_start``
+     - a ``rd_start`` in a cycle with ``rd_enable`` low both reads the line and releases it
+     - open, see (g)
    * - lane 97
      - ``u_pipeline.commit[5]`` without reset
      - a commit on its way to the write pointer survives a FIFO reset and shows a line after it
@@ -210,3 +209,9 @@ selects, and for that word the selected file was read in S5 at the same address 
 designs. Row 0 words do not use the read data. Reads do not change the memory, and the extra
 reads are three words ahead of the write, so they never share an address with it. Only power
 differs. The check can set aside reads that no output uses, but it did not set this one aside.
+
+(g) Lane 93. The mutant acts only when ``rd_start`` comes while ``rd_enable`` is low. The line
+controller holds a lane's ``rd_enable`` high from the start of every line that includes the lane
+until the line has ended, and it sends ``rd_start`` only to those lanes, so the two never meet at
+the top. The run ``enables`` caught it while the lane synchronized ``LANE_EN`` itself. Catching
+it now needs a bench of the lane alone, as for (c). This survivor is open.

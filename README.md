@@ -98,8 +98,8 @@ records how the top came to be routed with its clock nets first.
 | SLVT share | at most 35% of cells | 31.3% of the signed-off lane's 20,867 cells; 18.9% of the routed top's 24,928 | lane-route-5, make-signoff-4 (scripts/targets.sh) |
 | Throughput | 512 lane cycles per line, no line dropped | 512, 0 (bench run workload) | CI bench, 99a58df |
 | FIFO read to first output word | 11 core cycles | assertion in the line controller, held in every bench run | CI bench, 99a58df |
-| Coverage | 90% lines and branches | top 99.0% lines, 99.3% branches; lane 100% and 100% | signoff coverage of each level, 1913408 |
-| Mutants | 26 of 30, 14 of 20 | top 28 of 30, 19 of 20; lane 28 of 30, 19 of 20; every survivor has a check or a written argument (`doc/verification.rst`), lane survivor 109 stays open | signoff mutants of each level, dad5ce7 |
+| Coverage | 90% lines and branches | top 99.0% lines, 99.3% branches; lane 100% and 100% | signoff coverage of each level, 5f00a3b |
+| Mutants | 26 of 30, 14 of 20 | top 28 of 30, 19 of 20; lane 28 of 30, 18 of 20; every survivor has a check or a written argument (`doc/verification.rst`), lane survivors 93 and 109 are visible only at the lane's ports and stay open | signoff mutants of each level, 5f00a3b |
 | Lane clock pulses over 40 switches | none under 450 ps | shortest 500 ps, 41 of 41 lines intact (RTL); all eight lanes as the rebuilt lane's netlist (zero-delay cells): every lane at least 500.0 ps, bad mux caught; lane 0 as that netlist with routed delays: 475.4 ps at SS, 492.9 ps at FF, no short pulse, bad mux caught | clock-mux test, 81e8388; make-signoff-4, f6d0a1b |
 | Four-state outputs after reset | no control output unknown | RTL and the final netlists of both levels: pass, and the run without `rst_core_n` fails as it must (`runs/four_state_netlists.rst` for the scan outputs before their gates) | four-state test, make-signoff-4 |
 | Scan chains flushed | every chain | lane's final netlist: 937 and 356 flops (make-signoff-4); routed top's final netlist with the lanes': all 18 chains, 14,151 scan flops, and the swapped-input negative check fails as it must (make-signoff-4; the same in top-route-11, 10 and 9) | scan shift test, make-signoff-4 |
@@ -112,7 +112,7 @@ records how the top came to be routed with its clock nets first.
 | `rtl/` | SystemVerilog: `common/` wrappers, `lane/` the lane partition, `top/` the top |
 | `model/` | bit-exact Python reference model and its tests |
 | `tb/` | self-checking top-level bench (twelve runs) and behavioural SRAM models |
-| `tests/` | vectors from the model, the clock-mux test, the four-state test, the scan shift test, cell models for Icarus |
+| `tests/` | vectors from the model, the clock-mux test, the four-state test, the scan shift test, the `MAP_SHIFT` crossing test, cell models for Icarus |
 | `constraints/` | SDC per level and mode (hs, hr, shift) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and settings per level |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
@@ -130,7 +130,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, used where it l
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (about 15 minutes on 15 cores): function checks of both levels, the lane flow through placement with its checks, early sign-off of both levels, the model tests, the four-state test and the check that the lane's settings are the same under the top's make |
+| `make ci` | the test command (about 15 minutes on 15 cores): function checks of both levels, the lane flow through placement with its checks, early sign-off of both levels, the model tests, the four-state test, the `MAP_SHIFT` crossing test and its failing copy, and the check that the lane's settings are the same under the top's make |
 | `make all DESIGN=lsa_lane` | the lane through placement, its picture and floorplan check |
 | `make gds abstract DESIGN=lsa_lane` | the lane to GDS and its views for the top (LEF, Liberty a corner, SPEF) |
 | `make gds DESIGN=lsa` | the top to GDS, after the lane |
@@ -141,6 +141,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, used where it l
 | `make top-view-check` | after `make handoff`, the top's Liberty views in a one-instance wrapper against flat timing of both levels, port by port; `make test-top-view-check` shows it failing on a view with one output's clock-to-output moved by 20 ps |
 | `make scan-shift DESIGN=NAME` | the scan shift simulation of every chain of a level's final netlist |
 | `tests/clock_mux/run.sh` | 40 lane-clock switches at random phases: about 10 minutes on the RTL, 18 minutes with lane 0 as a netlist, three hours with all eight; `--sdf` with `--sdf-corner` annotates lane 0 with routed delays from `tests/clock_mux/write_sdf.tcl` (50 minutes a corner) |
+| `make map-shift` | the line controller alone with a synchronizer model whose bits leave one `clk_core` cycle apart at random, 2,000 lines decided around `MAP_SHIFT` writes, each of which must read its map row under the old or the new shift; `make test-map-shift` shows it failing on a copy of the controller without the agreement check |
 | `tests/xprop/run.sh` | four-state check of the control outputs after reset, on the RTL or, with `--lane-netlist` and `--top-netlist`, on the final netlists |
 | `signoff run signoff/NAME.toml` | sign-off of one level |
 | `make openroad DESIGN=lsa SCRIPT=scripts/clock_groups.tcl GROUPS_DB=... GROUPS_MODE=hs GROUPS_CLOCK=clk_core GROUPS_CORNER=ss` | clock arrival at the registers of each clock gate, a report |
