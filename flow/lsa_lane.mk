@@ -9,10 +9,14 @@ MACRO_CELLS := fakeram7_64x28 fakeregfile_128x64 fakeregfile_64x64
 CLOCK_PERIOD_PS := 1000
 
 # FLOORPLAN
-# The core is sized from the scan netlist at 54% (cells, taps and macros over the core),
-# with the height 1.46 times the width, the shape that the top's floorplan gives a lane.
+# The core was sized from the scan netlist at 54% (cells, taps and macros over the core), with
+# the height 1.46 times the width, the shape that the top's floorplan gives a lane. That size,
+# 70.632 x 103.140 um (a die of 7,551.3 um2 against the goal of 7,560 um2), is now fixed:
+# sized again from make-signoff-8's netlist, 1% larger after a small RTL change, the die came
+# to 7,624.3 um2. The floorplan check holds the utilization at 54% +/- 1 on the fixed core.
 CORE_UTILIZATION := 54
 CORE_ASPECT      := 1.46
+CORE_SIZE_UM     := 70.632 103.140
 MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M6
 PIN_LAYER        := M5

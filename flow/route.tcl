@@ -78,6 +78,16 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 30
 hold_cells 0
 legalize_repairs 6_groute_repair_timing.rpt
 
+# ELECTRICAL REPAIR AFTER THE TIMING REPAIR
+# The setup repair can take a buffer out and hand its loads to the driver before it. In
+# make-signoff-8's lane a BUFx2 fanout buffer was left with 32 loads at 290 ps on the global
+# routes, over the repair's target, and read 382 ps at sign-off against the limit of 320 ps.
+if { !$clock_first } {
+  estimate_parasitics -global_routing
+  repair_design -slew_margin 30
+  legalize_repairs 6_groute_repair_design_final.rpt
+}
+
 # With the clock nets first, every net is routed again on the repaired placement, and the
 # slack of the repairs is reported here, from the routes that they started from.
 if { $clock_first } {

@@ -77,9 +77,15 @@ proc height_of { inst } {
 # second sizes the core for cells, taps and macros together.
 set tap_area 0.0
 foreach pass {sizing final} {
-  set core_area [expr { ($cell_area + $macro_area + $tap_area) / $utilization }]
-  set core_width [snap [expr { sqrt($core_area / $aspect) }] $site_width]
-  set core_height [snap [expr { $core_area / $core_width }] $row_height]
+  if { [env_list CORE_SIZE_UM] != "" } {
+    lassign $::env(CORE_SIZE_UM) core_width core_height
+    set core_width [snap $core_width $site_width]
+    set core_height [snap $core_height $row_height]
+  } else {
+    set core_area [expr { ($cell_area + $macro_area + $tap_area) / $utilization }]
+    set core_width [snap [expr { sqrt($core_area / $aspect) }] $site_width]
+    set core_height [snap [expr { $core_area / $core_width }] $row_height]
+  }
   set x0 $margin_west
   set y0 $margin_south
   set x1 [expr { $x0 + $core_width }]
