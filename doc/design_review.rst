@@ -316,3 +316,39 @@ requirements. Each stays open until the last column names a run that shows it fi
      - lane SIGNOFF PASS once the record of its figures was renewed (run lane-route-6,
        make-signoff-7's lane); flat hold in shift at FF +5.1 ps on make-signoff-7's top, built
        against that lane, whose own sign-off failed on setup and the skew (run make-signoff-7)
+   * - C-2
+     - A one-word framing fault on one lane splits the swath parities for good: an idle cycle in
+       place of word 511 before a word with ``sensor_sol`` gives that lane a swath start of its
+       own, and a first word without ``sensor_sol`` gives it one fewer. Every later line is
+       discarded with the alignment flag until ``rst_sensor_n``.
+     - high
+     - A lane also counts a first word after an idle cycle at a line-time boundary. After a
+       discard for unequal tags, the line controller takes the next line whose line-time indices
+       agree as equal and sets a parity flip bit per lane (interface note, Line controller).
+     - bench run ``framing`` (both faults), model tests
+   * - C-3
+     - A ``LANE_EN`` clear between a line's start and its ``rd_start`` makes the lane release the
+       line, which is sent with that lane's words as zeros and the damaged flag.
+     - high
+     - The lane's read side takes ``rd_enable`` from the line controller, which holds it high
+       while a line that includes the lane is in progress.
+     - bench run ``enables`` (30 points over three ``pclk`` periods)
+   * - C-4
+     - ``MAP_SHIFT`` crosses into ``clk_core`` as five separately synchronized bits, so a line
+       decided in the cycle of a change can take a map row of neither shift.
+     - medium
+     - The line controller takes the bits only when they agree in two successive cycles.
+     - ``make map-shift`` (synchronizer model with bits one cycle apart)
+   * - C-5
+     - Open. With the parities realigned only after a discard, a fault of C-2's first kind in the
+       line-time that completes a swath's first line (line-time 7) still lets one line through
+       that mixes two swaths, when the swath is too short for the faulty lane to deliver a line
+       before it ends (under 15 line-times): the other lane holds that first line, and the
+       faulty lane's first line of the next swath carries the same tag, since its parity, one
+       swath start ahead, equals that of the swath before. The lines after it realign. A second
+       framing fault before the realigning line can do the same. Found by reading the mend; the
+       model shows the mixed line with three swaths of 12 line-times, and its test of this case
+       is kept as an expected failure.
+     - medium
+     - none yet; a line held through an overflow could be marked stale and discarded
+     - open

@@ -237,7 +237,10 @@ are then set so that every enabled lane's parity equals that of the lowest enabl
 line goes on as above. The header's parity is the lowest enabled lane's, through its flip bit.
 So after a framing error on one lane, the line that follows the discard realigns the parities,
 usually the second line of the next swath, or one in the same swath when the lane has restarted
-a whole number of eight line-times behind the others.
+a whole number of eight line-times behind the others. One case is still open: when the fault that gave a
+lane an extra swath start fell in line-time 7 of a swath of under 15 line-times, the first line of
+the next swath is sent mixing the two swaths before the parities realign (Design review, Findings
+during closure, C-5).
 
 Each line controller step uses ``LANE_EN`` and ``MAP_SHIFT`` as synchronized to ``clk_core``.
 ``MAP_SHIFT`` is taken only when its five bits have agreed in two successive cycles, so a line

@@ -441,6 +441,8 @@ it (MX), so every lane faces the spine with its interface edge. The spine lies b
 it is a channel and is held to 12 um, as are the 3.984 um channels between columns.
 
 - Lanes are 71.712 x 105.3 um (7,551.3 um2), from their cells and 1,709 um2 of macros at 54%.
+  The core is fixed at that size (70.632 x 103.140 um), so that a change of the synthesized
+  cells moves the utilization and not the outline that the top's floorplan expects.
 - The top's regions (spine, south strip and east column, 9,046 um2) hold 3,009 um2 of cells,
   55 um2 of taps and 1,685 um2 of SRAMs after synthesis, 52.5% (52% gave 73,004 um2 once the
   bank chain had added its registers).

@@ -497,3 +497,17 @@ def test_vector_file_matches_the_model():
     generator = importlib.util.module_from_spec(spec)
     spec.loader.exec_module(generator)
     assert generator.OUTPUT.read_text() == generator.render()
+
+
+@pytest.mark.xfail(strict=True, reason="finding C-5 (design review) is open: one line mixes two swaths")
+def test_idle_in_place_of_word_511_of_the_first_line_mixes_no_swaths():
+    def fault(number, words):
+        if number == 0:
+            words[7 + 7 * 512 + 511] = None
+        return words
+
+    block = block_with_unity()
+    block.set_lane_enable(0x03)
+    results = run_two_lanes(block, two_lane_stream([12, 12, 12], fault))
+    sent = [result for result in results if not isinstance(result, str)]
+    assert all(line.lanes[0].values == line.lanes[1].values for line in sent)
