@@ -363,6 +363,29 @@ the clocks are ideal. A dash means the stage was not reached, so the figure does
      - DRC and LVS pass
      - lane SIGNOFF FAIL on the record alone (PASS after ``--record``); top SIGNOFF FAIL on
        slack, levels and record; skew 110.0 ps at SS and 105.5 ps at FF, flat shift hold +5.1 ps
+   * - make-signoff-8
+     - a3de7f1
+     - both
+     - ``make signoff`` from a clean checkout; the lane to GDS and sign-off, the top's flow not
+       finished when this was written
+     - lane +20.1 (sign-off)
+     - 0
+     - lane +7.2 (sign-off)
+     - 0
+     - lane DRC and LVS pass
+     - the mended RTL; lane SIGNOFF FAIL on its die goal (7,624.3 um2) and on slew (21 pins, worst
+       381.9 ps), both from the flow
+   * - lane-route-7
+     - f17d386 (sign-off again on 8e35e17, bench only changed)
+     - ``lsa_lane``
+     - GDS and sign-off
+     - +29.3
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 checks, record renewed; fixed core outline (7,551.3 um2), electrical
+       repair after the global route's timing repair; no top built on it yet
    * - top-route-13
      - e9f967f (on make-signoff-4's build, from its third ECO round)
      - ``lsa``
@@ -495,3 +518,5 @@ Records
 - ``make_signoff_7.rst``: ``make signoff`` from a clean checkout of 175c0c5; the lane signs off
   once its record is renewed, the top misses setup at one port register and the skew at a
   lockup latch, and flat hold in shift is met.
+- ``lane_route_7.rst``: the lane of the mended RTL, after make-signoff-8's lane failed on its die
+  goal and on slew; a fixed core outline and a second electrical repair at the global route.

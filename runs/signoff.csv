@@ -18,16 +18,16 @@ lsa,wire_length_um,296586
 lsa_lane,bench_cycles,24920
 lsa_lane,bench_cycles_per_line,512
 lsa_lane,bench_lines_dropped,0
-lsa_lane,cell_area_um2,2414.59
+lsa_lane,cell_area_um2,2450.56
 lsa_lane,core_area_um2,7284.98
 lsa_lane,die_area_um2,7551.27
-lsa_lane,excepted_endpoints,1944
+lsa_lane,excepted_endpoints,1942
 lsa_lane,exceptions,17
-lsa_lane,hold_slack_ns,0.00178
+lsa_lane,hold_slack_ns,0.001959
 lsa_lane,max_delays_ns,11
 lsa_lane,period_ns,1
-lsa_lane,power_mw,53.8945
-lsa_lane,setup_slack_ns,0.010058
-lsa_lane,synth_cells,18025
-lsa_lane,timed_endpoints,9855
-lsa_lane,wire_length_um,95917.7
+lsa_lane,power_mw,53.9433
+lsa_lane,setup_slack_ns,0.029252
+lsa_lane,synth_cells,18213
+lsa_lane,timed_endpoints,9849
+lsa_lane,wire_length_um,99183.9
