@@ -64,6 +64,9 @@ lock compared: **SIGNOFF PASS**, 28 checks, gate simulation 24 of 24, mutants as
 the record of the lane's figures renewed in ``runs/signoff.csv`` (not compared in that run). The
 lane's final netlist has sha256 f9f79a4a017c18cb. Excerpts: ``runs/excerpts/lane_route_7.txt``.
 
+On the same build, ``make targets DESIGN=lsa_lane`` passes (utilization 54.53%, SLVT share
+31.30%) and ``make scan-shift DESIGN=lsa_lane`` passes.
+
 Not run on this lane: the top. make-signoff-8's top was built on the lane of the old flow
 (outline 72.036 x 105.840 um), so no top yet stands on this lane, and the view check and the
 flat timing across both levels wait for one.

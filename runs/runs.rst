@@ -518,5 +518,8 @@ Records
 - ``make_signoff_7.rst``: ``make signoff`` from a clean checkout of 175c0c5; the lane signs off
   once its record is renewed, the top misses setup at one port register and the skew at a
   lockup latch, and flat hold in shift is met.
+- ``make_signoff_8.rst``: ``make signoff`` from a clean checkout of a3de7f1, the mended RTL; the
+  lane fails on its die goal and on slew, both from the lane flow, and the top was unfinished
+  when recorded.
 - ``lane_route_7.rst``: the lane of the mended RTL, after make-signoff-8's lane failed on its die
   goal and on slew; a fixed core outline and a second electrical repair at the global route.
