@@ -32,6 +32,14 @@ come out whole, from both lanes or, if the controller sampled the new mask, from
 The bench allows either outcome for a line whose header was not yet out at the write, and checks
 the data of the one that came out. No header and no ``STATUS`` read may show the damaged flag.
 
+The ``MAP_SHIFT`` crossing cannot be seen in the bench, whose zero-delay synchronizers change
+all bits in one cycle. ``make map-shift`` runs the line controller alone with a synchronizer model
+in which each bit of a change leaves on the first or second ``clk_core`` edge at random, times
+2,000 lines so that their decision steps fall on both sides of a write (shift pairs that differ
+in four or five bits), and requires every line to read all eight map entries from the row of the
+old or the new shift. ``make test-map-shift`` runs it on a copy of the controller without the
+agreement check and passes only when the bench fails there. Both run in CI.
+
 Mutants
 -------
 
