@@ -40,8 +40,18 @@ proc read_corner_libraries { corner } {
 # registers' mean clock arrival, and every clock is propagated. The constraints must read
 # without a warning.
 proc read_mode_built { mode } {
-  set ::clock_tree_built 1
   read_libraries
+  read_mode_on_tree $mode
+}
+
+# The same with the libraries already read. Each port budget's reference register, the one
+# nearest the mean arrival, is chosen once, from the delays of the moment the constraints are
+# read; a session that times extracted wires reads them first, as sign-off does. Read before
+# the wires, the routed top's pos_value budget counted from a register 18 ps earlier than
+# sign-off's, and the ECO's +14.2 ps at u_linectl.pos_q[13] was -4.1 ps at sign-off
+# (make-signoff-7).
+proc read_mode_on_tree { mode } {
+  set ::clock_tree_built 1
   read_mode_checked $mode
   set_propagated_clock [all_clocks]
   open_held_clock_gates

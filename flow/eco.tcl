@@ -8,7 +8,10 @@ if { ![grt::have_routes] } {
   error "$::env(ECO_FROM).odb holds no global routes"
 }
 drop_duplicate_guides
-read_mode_built $mode
+# The mode is read after the parasitics (eco_parasitics below, read_mode_on_tree in
+# flow/common.tcl).
+read_libraries
+set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE)
 
 # LOCKING
@@ -118,6 +121,7 @@ proc eco_parasitics {} {
   }
 }
 eco_parasitics
+read_mode_on_tree $mode
 report_scenes "$mode before"
 
 # REPAIR

@@ -6,13 +6,14 @@ set mode $::env(ECO_MODE)
 # ECO_ROUND names the round: eco or eco2.
 set round $::env(ECO_ROUND)
 read_db $build_dir/6_$round.odb
-read_mode_built $mode
+read_libraries
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set spef $build_dir/reports/6_${round}_$mode.spef
 write_spef $spef
 read_spef $spef
 file delete $spef
+read_mode_on_tree $mode
 
 proc logged { mode when } {
   set file [open $::build_dir/logs/6_3_${::round}_$mode.log]
