@@ -122,6 +122,13 @@ proc eco_parasitics {} {
 }
 eco_parasitics
 read_mode_on_tree $mode
+# Reading the mode sources the platform's wire values again, after which the repairs found no
+# estimated parasitics (EST-0027). In make-signoff-9 the sessions after a round's first, which
+# call eco_parasitics only here, read their setup 9 to 87 ps under the previous session's
+# figure and repaired on it: the first round's hs session ended at -122.6 ps by its own
+# estimate, and the second round's extraction read -103.2 ps in hr. The parasitics are set
+# again, and the reference registers that the mode chose on the first setting stay.
+eco_parasitics
 report_scenes "$mode before"
 
 # REPAIR

@@ -12,8 +12,10 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set spef $build_dir/reports/6_${round}_$mode.spef
 write_spef $spef
 read_spef $spef
-file delete $spef
 read_mode_on_tree $mode
+# The extraction again after the mode's wire values (flow/eco.tcl, after read_mode_on_tree)
+read_spef $spef
+file delete $spef
 
 proc logged { mode when } {
   set file [open $::build_dir/logs/6_3_${::round}_$mode.log]
