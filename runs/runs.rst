@@ -386,6 +386,28 @@ the clocks are ideal. A dash means the stage was not reached, so the figure does
      - 0
      - SIGNOFF PASS, 28 checks, record renewed; fixed core outline (7,551.3 um2), electrical
        repair after the global route's timing repair; no top built on it yet
+   * - make-signoff-9
+     - 0b971a1, then bb33adc on its build from the top's clock-first route
+     - both
+     - lane GDS and sign-off; top routed, stopped in its third ECO round
+     - lane +29.3 (sign-off)
+     - 0
+     - lane +2.0 (sign-off)
+     - 0
+     - top: 0 route violations
+     - lane SIGNOFF PASS, 29 checks (netlist lane-route-7's); the top's ECO read its port
+       budgets as sign-off does (bb33adc), and its sessions after a round's first read setup
+       9 to 87 ps low for want of estimated parasitics (mended in 5eb0015)
+   * - make-signoff-10
+     - 5eb0015 on make-signoff-9's build from the top's routed database
+     - both
+     - running when this table was written (ECO rounds)
+     - (running)
+     - (running)
+     - (running)
+     - (running)
+     - (running)
+     - not recorded
    * - top-route-13
      - e9f967f (on make-signoff-4's build, from its third ECO round)
      - ``lsa``
@@ -523,3 +545,7 @@ Records
   when recorded.
 - ``lane_route_7.rst``: the lane of the mended RTL, after make-signoff-8's lane failed on its die
   goal and on slew; a fixed core outline and a second electrical repair at the global route.
+- ``make_signoff_9.rst``: ``make signoff`` from a clean checkout of 0b971a1, carried on as that of
+  bb33adc from the top's clock-first route; the lane signs off, the ECO's port budgets are read as
+  sign-off reads them, and the run stopped on the ECO sessions' missing parasitics; the skew
+  across both levels traced to the lanes' early registers.

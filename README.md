@@ -25,11 +25,18 @@ lane's read side takes `rd_enable` from the line controller; `MAP_SHIFT` is used
 bits agree in two successive cycles). The bench's `framing` and `enables` runs and
 `make map-shift` fail on the RTL before (53232b6) and pass on it. A case that the realignment
 leaves open, C-5, is listed, with the model's test of it kept as an expected failure. The lane
-of the mended RTL gives SIGNOFF PASS (28 checks) with the lane flow of f17d386 (run lane-route-7,
-`runs/lane_route_7.rst`); no top has been built on that lane yet, so the mended block is not
-signed off. `make signoff` of a3de7f1 (run make-signoff-8) failed the lane on its die goal and
-on slew, the two faults of the lane flow that f17d386 fixes, and its top had not finished when
-recorded. Lane mutant 93 is out of the top's reach since the mend and is listed as open.
+of the mended RTL gives SIGNOFF PASS with the lane flow of f17d386 (run lane-route-7,
+`runs/lane_route_7.rst`, 28 checks; and in `make signoff` of 0b971a1 and bb33adc, run
+make-signoff-9, 29 checks, the same netlist). No top on that lane has finished its flow, so the
+mended block is not signed off. make-signoff-9's top was stopped in its ECO: bb33adc makes the
+ECO read its port budgets from the register that sign-off reads them from (make-signoff-7's top
+had failed at `u_linectl.pos_q[13]` by 4.1 ps where the ECO read +14.2 ps), and 5eb0015 mends
+the parasitics that bb33adc left unset in the sessions after a round's first
+(`runs/make_signoff_9.rst`). Run make-signoff-10, `make signoff` of 5eb0015 on make-signoff-9's
+build from the top's routed database, had not finished when this was written; its result is not
+recorded here. `make signoff` of a3de7f1 (run make-signoff-8) failed the lane on its die goal and
+on slew, the two faults of the lane flow that f17d386 fixes. Lane mutant 93 is out of the top's
+reach since the mend and is listed as open.
 
 **Release 1.1 (commit f6d0a1b) passes sign-off at both levels from a clean checkout.
 `make signoff` rebuilt the lane and the top from their sources to GDS, and `signoff` gave
@@ -87,7 +94,7 @@ records how the top came to be routed with its clock nets first.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | release 1.1: SIGNOFF PASS, 29 checks, and with the release bars (`--release`); netlist byte for byte lane-route-5's (28 checks there). Mended RTL: SIGNOFF PASS, 28 checks, die 7,551.3 um2, setup +29.3 ps, hold +2.0 ps (lane-route-7); with the lane flow before f17d386 SIGNOFF FAIL on the die goal and slew (make-signoff-8) | make-signoff-4, f6d0a1b; lane-route-5, fe9694f; lane-route-7, f17d386 and 8e35e17 |
+| Lane sign-off | SIGNOFF PASS | release 1.1: SIGNOFF PASS, 29 checks, and with the release bars (`--release`); netlist byte for byte lane-route-5's (28 checks there). Mended RTL: SIGNOFF PASS, 28 checks, die 7,551.3 um2, setup +29.3 ps, hold +2.0 ps (lane-route-7); the same netlist from `make signoff`: SIGNOFF PASS, 29 checks (make-signoff-9); with the lane flow before f17d386 SIGNOFF FAIL on the die goal and slew (make-signoff-8) | make-signoff-4, f6d0a1b; lane-route-5, fe9694f; lane-route-7, f17d386 and 8e35e17; make-signoff-9, bb33adc |
 | Line loss on allowed input (C-2 to C-4) | no line lost or mixed beyond the interface note's rules | a framing fault of either kind realigns at the line after the discard, a `LANE_EN` clear at 30 points over three `pclk` periods gives no damaged line, and no line reads a mixed map row in 2,000 lines around `MAP_SHIFT` writes; all three checks fail on 53232b6. Open: C-5, one mixed line after an extra swath start in line-time 7 of a short swath (model, expected failure) | bench runs `framing` and `enables`, `make map-shift`, model tests, 8e35e17 |
 | `make signoff` from a clean checkout | every step passes | f6d0a1b: every step passes but `top_targets`, which fails on the listed misses below (`clk_core` skew and insertion, flat hold in shift); the top's scan shift passes on all 18 chains (`runs/make_signoff_4.rst`). Before: 47ce4b8 stopped in the top's third ECO round (`runs/make_signoff_3.rst`), a6003bf stopped on a script error (`runs/make_signoff_2.rst`), release 1.0 (140a926) top SIGNOFF OPEN (`runs/release_1_0.rst`) | make-signoff-4, f6d0a1b |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; with the release bars: SIGNOFF PASS, 30 checks (top-route-11, dc8dc8a: SIGNOFF PASS, 29 checks; release 1.0: SIGNOFF OPEN) | make-signoff-4, f6d0a1b |
@@ -110,7 +117,7 @@ records how the top came to be routed with its clock nets first.
 | Die area | at most 7,560 um2 lane, 73,000 um2 top (goals) | lane 7,551.3 um2; top 72,918.6 um2 (321.894 x 226.530 um), routed to GDS | lane-route-5, top-route-9 |
 | Spine and channels between lanes | at most 12 um | 11.88 um spine, 3.98 um channels | top-route-9 |
 | Global route overflow, top | none | 0, clock nets routed first (0 after 34 rounds in top-route-9; 159 and 58 in probes with 15 rounds, runs top-route-6 and 7) | top-route-10, 045288f |
-| `clk_core` skew across both levels, insertion at top flops | 100 ps, 350 ps | release 1.1: 118.2 ps and 567.3 ps at SS, 116.0 ps and 385.0 ps at FF, flat on the routed top (miss). With the ECO's skew balance of a661ab4, on a copy of that build from its fourth ECO round: skew 99.4 ps at SS and 98.0 ps at FF (met in that continued build; from a clean checkout of 74a560d, run make-signoff-6: 100.5 ps at SS, 0.5 ps over, and 93.5 ps at FF, with the top at SIGNOFF FAIL on one slew pin), insertion 567.9 and 385.8 ps (miss) (top-route-11: 165.9 and 611.3 ps at SS; top-route-3: 111.7 and 552.9 ps) | make-signoff-4, top-route-16 (scripts/targets.sh) |
+| `clk_core` skew across both levels, insertion at top flops | 100 ps, 350 ps | release 1.1: 118.2 ps and 567.3 ps at SS, 116.0 ps and 385.0 ps at FF, flat on the routed top (miss). With the ECO's skew balance of a661ab4, on a copy of that build from its fourth ECO round: skew 99.4 ps at SS and 98.0 ps at FF (met in that continued build; from a clean checkout of 74a560d, run make-signoff-6: 100.5 ps at SS, 0.5 ps over, and 93.5 ps at FF, with the top at SIGNOFF FAIL on one slew pin), insertion 567.9 and 385.8 ps (miss) (top-route-11: 165.9 and 611.3 ps at SS; top-route-3: 111.7 and 552.9 ps). make-signoff-7 (175c0c5): 110.0 ps at SS and 105.5 ps at FF (miss); on its layout the top's own registers span 63.2 ps at SS, and the earliest late arrival lies in a lane, which the ECO's balance does not delay (`runs/make_signoff_9.rst`) | make-signoff-4, top-route-16, make-signoff-7 (scripts/targets.sh) |
 | Lane clock skew in each lane, insertion into lanes | 80 ps, 595 ps | 21.6 ps, 507.2 ps at SS, flat on the routed top | make-signoff-4 (scripts/targets.sh) |
 | Flat timing, both netlists, SS and FF | 0 ps | setup +15.2 ps (hs, hr, SS); hold +7.4 ps in hs and hr at FF, +11.2 ps in shift at SS; hold -15.6 ps in shift at FF (25 endpoints: the worst at `apb_irq` and `apb_pready`, whose budget the flat session counts from another register than the top's constraints, as in top-route-11, which sign-off meets; and `u_lane5`'s enable and `u_lane7`'s clock select synchronizers at -10.7 and -7.2 ps, which sign-off does not time, since the lane's constraints drop the hold check on `lane_en` and `clk_sel` in every mode (finding C-1 in `doc/design_review.rst`)) (miss; top-route-11: -16.0 ps at 37 endpoints) | make-signoff-4 (scripts/targets.sh) |
 | SLVT share | at most 35% of cells | 31.3% of the signed-off lane's 20,867 cells; 18.9% of the routed top's 24,928 | lane-route-5, make-signoff-4 (scripts/targets.sh) |
