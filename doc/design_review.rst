@@ -340,15 +340,16 @@ requirements. Each stays open until the last column names a run that shows it fi
      - The line controller takes the bits only when they agree in two successive cycles.
      - ``make map-shift`` (synchronizer model with bits one cycle apart)
    * - C-5
-     - Open. With the parities realigned only after a discard, a fault of C-2's first kind in the
-       line-time that completes a swath's first line (line-time 7) still lets one line through
-       that mixes two swaths, when the swath is too short for the faulty lane to deliver a line
-       before it ends (under 15 line-times): the other lane holds that first line, and the
-       faulty lane's first line of the next swath carries the same tag, since its parity, one
-       swath start ahead, equals that of the swath before. The lines after it realign. A second
-       framing fault before the realigning line can do the same. Found by reading the mend; the
-       model shows the mixed line with three swaths of 12 line-times, and its test of this case
-       is kept as an expected failure.
-     - medium
-     - none yet; a line held through an overflow could be marked stale and discarded
-     - open
+     - A lane's FIFO keeps a committed line until it is read, across any number of swath starts,
+       and the line controller told a held line from a newer one only by the 1-bit swath parity
+       and the 3-bit line-time index. A line that one lane held while another lane had none was
+       therefore summed, with no flag, with the other lane's line of the same line-time two swath
+       starts later: after a swath with no line, when the other lane was enabled during the swath
+       or lost the line to a framing error, or one swath later when a fault of C-2's first kind in
+       line-time 7 gave the other lane a swath start of its own.
+     - high
+     - The line controller counts how long each lane's line has been available. A line that has
+       waited 256 ``clk_core`` cycles when a line of another enabled lane becomes available is of
+       another line-time, and the line that includes it is discarded with the alignment flag
+       (interface note, Line controller).
+     - bench run ``framing`` (the three cases, each failing on bbc584e), model tests

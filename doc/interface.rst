@@ -123,8 +123,9 @@ bit is cleared. A framing error is any of:
 
 On a framing error the lane drops the line that is not yet committed, marks every accumulator
 empty, sets its sticky framing flag, and ignores its input until the next swath start. The other
-lanes may still hold a committed line of that swath. The first line of the next swath then meets
-unequal tags and is discarded with the alignment flag, and the lanes are aligned again after it.
+lanes may still hold a committed line of that swath. The first line of the next swath that gives
+lines then meets unequal tags or that old line (Line controller) and is discarded with the
+alignment flag, and the lanes are aligned again after it.
 
 Output stream
 -------------
@@ -209,7 +210,8 @@ Lane enable
 
 ``LANE_EN`` bit K enables lane K. Setting it takes effect at the lane's first swath start at least
 20 ns after the write. Until then the line controller waits for the lane, so a bit set during a
-swath costs the other lanes' remaining lines of that swath and the first line of the next.
+swath costs the other lanes' remaining lines of that swath and the first line of the next swath
+that gives lines.
 Clearing it takes effect at once: the lane stops reading calibration and accumulator memory,
 drops its uncommitted line, marks every accumulator empty, and empties its FIFO once no line
 that includes the lane is in progress. A line that has started with the lane in its mask is read
@@ -230,17 +232,26 @@ tag, and counts the line. Then:
   flag is set.
 - Otherwise the line is written into a free slot and sent.
 
+A lane's line is stale once it has been available to the controller for 256 ``clk_core``
+cycles, and a stale line becomes old when a line of another enabled lane becomes available after
+it. Tags that include an old line count as unequal. The same line becomes available in every lane
+within 64 lane clock cycles (Sensor input), at most 102.4 ns, while a line of another line-time
+is committed at another line-time boundary, at least 448 lane clock cycles (448 ns) away, so an
+old line is always of another swath or line-time than the line that made it old, whatever the
+tags say. A line held through a swath start, whether a framing error, a short swath or a
+``LANE_EN`` write kept the other lanes from giving its partners, is thus never summed with a line
+of a later swath. Lines that have all waited for a lane that gives none, and meet no newer line,
+are of one line-time and go on as above.
+
 The controller takes each lane's swath parity through a flip bit of its own, and the flip bits
 are cleared by ``rst_core_n`` and ``rst_sensor_n``. After a line discarded for unequal tags, the
-next line whose line-time indices agree in every enabled lane is taken as equal. The flip bits
-are then set so that every enabled lane's parity equals that of the lowest enabled lane, and the
-line goes on as above. The header's parity is the lowest enabled lane's, through its flip bit.
-So after a framing error on one lane, the line that follows the discard realigns the parities,
-usually the second line of the next swath, or one in the same swath when the lane has restarted
-a whole number of eight line-times behind the others. One case is still open: when the fault that gave a
-lane an extra swath start fell in line-time 7 of a swath of under 15 line-times, the first line of
-the next swath is sent mixing the two swaths before the parities realign (Design review, Findings
-during closure, C-5).
+next line whose line-time indices agree in every enabled lane, and that holds no old line, is
+taken as equal. The flip bits are then set so that every enabled lane's parity equals that of the
+lowest enabled lane, and the line goes on as above. The header's parity is the lowest enabled
+lane's, through its flip bit. So after a framing error on one lane, the line that follows the
+discard realigns the parities, usually the second line of the next swath that gives lines, or one
+in the same swath when the lane has restarted a whole number of eight line-times behind the
+others.
 
 Each line controller step uses ``LANE_EN`` and ``MAP_SHIFT`` as synchronized to ``clk_core``.
 ``MAP_SHIFT`` is taken only when its five bits have agreed in two successive cycles, so a line

@@ -107,7 +107,8 @@ so the SRAMs never see two requests in one cycle.
 Top
 ---
 
-- Line controller: admits lines (interface note, Line controller), realigns the lanes' swath
+- Line controller: admits lines (interface note, Line controller), times each lane's waiting
+  line so that a line held from an earlier line-time is discarded, realigns the lanes' swath
   parities after a discard, reads the map row, issues ``rd_start`` to the enabled lanes, columns
   2 and 3 one and two cycles after columns 0 and 1, and completes every line to 64 words. It
   drives each lane's ``rd_enable`` from its synchronized ``LANE_EN`` and holds it high while a

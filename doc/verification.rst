@@ -6,7 +6,8 @@ sensor groups, APB, ``pos_value`` and ``out_ready``, models each lane's sensor s
 FIFO, and keeps a scoreboard of the line controller. Every header and data beat is checked
 against the calibration and recipe that the bench wrote, and ``STATUS``, ``LANE_STATUS`` and
 ``apb_irq`` are checked against the scoreboard's flags. The bench has twelve runs, one test
-each, with about 830 us of simulated time in all.
+each but ``framing``, which also runs the held-line phases, with about 910 us of simulated time in
+all.
 
 The lane has no bench of its own. The lane's sign-off runs the same bench with the lane under
 test in place of ``lsa_lane``, so the lane is judged only through the top's ports.
@@ -24,6 +25,18 @@ sets its framing flag, and its parity still counts the swath start. That swath g
 the first line of the next swath is discarded because lane 0 still holds a line of the swath
 before. Every later line must come out. The bench counts the lines of each swath at markers in
 the next swath, and its scoreboard keeps a parity flip bit per lane as the line controller does.
+
+Three more phases follow, in which lane 0 holds its line of line-time 7 of a swath while lane 1
+gives none, and lane 1 later gives a line of the same tag. In the first, ``LANE_EN`` goes from
+0x01 to 0x03 in line-time 3 of a 12 line-time swath, and a swath of 3 line-times follows. In the
+second, lane 1 sees ``sensor_sol`` on word 5 of line-time 4, a framing error, and a swath of 2
+line-times follows. In the third, lane 1 loses word 511 of line-time 7 of a swath of 9 to 14
+line-times to an idle cycle and counts a swath start of its own. Each phase ends with swaths of 12
+line-times, and the swaths must give 0, 0, 4 and 5 lines in the first two phases and 0, 4, 5 and
+5 in the third, with one line discarded with the alignment flag in each. The scoreboard takes
+lines committed 256 ``clk_core`` cycles or more apart as of two line-times, as the line controller
+does, so a line that sums them fails the run. On the RTL before the mend (bbc584e) all three
+phases fail: each sends the held line summed with lane 1's line of the later swath.
 
 The ``enables`` run ends with 30 swaths of 8 line-times on lanes 0 and 1. A write of 0x01 to
 ``LANE_EN`` starts in the cycle that commits the swath's only line, and each swath is queued one

@@ -16,6 +16,10 @@ SUM_BITS = 22
 MAP_ENTRIES = 256
 MAP_ROWS = 32
 
+# Lines of one line-time are committed within 64 lane cycles of one another, lines of two
+# line-times at least 448 apart; lines committed this many cycles apart or more are of two.
+OLD_SPREAD = 256
+
 
 # ARITHMETIC
 
@@ -168,6 +172,7 @@ class Line:
         self.tag = tag
         self.values = values
         self.source = source
+        self.committed_at = 0
 
 
 class Lane:
@@ -177,6 +182,7 @@ class Lane:
         self.index = index
         self.calibration = list(calibration) if calibration else [calibration_word(0, GAIN_ONE)] * 256
         self.enabled = False
+        self.cycles = 0
         self.reset_sensor()
 
     def reset_sensor(self):
@@ -226,6 +232,7 @@ class Lane:
         self.active = False
 
     def _commit(self):
+        self.filling.committed_at = self.cycles
         self.committed = self.filling
         self.filling = None
         self.pending_commit = False
@@ -279,6 +286,7 @@ class Lane:
 
     def step(self, valid, sol=False, word=0):
         """One lane cycle of the sensor port."""
+        self.cycles += 1
         if not valid:
             if self.active and self.running:
                 # The swath ends, and the lane goes on checking: a word without sol after the idle is an error.
@@ -396,8 +404,12 @@ class Block:
         indices = {tag & 7 for tag in seen.values()}
         parities = {tag >> 3 for tag in seen.values()}
         reference = seen[min(seen)] >> 3
-        if len(indices) != 1 or (len(parities) != 1 and not self.realign):
-            # After a discard, the next line whose line-time indices agree realigns the parities.
+        commits = [line.committed_at for line in lines.values()]
+        old = max(commits) - min(commits) >= OLD_SPREAD
+        if old or len(indices) != 1 or (len(parities) != 1 and not self.realign):
+            # A line held while another lane's line of a later line-time came is discarded as for
+            # unequal tags. After a discard, the next line whose line-time indices agree realigns
+            # the parities.
             self.realign = True
             self.alignment = True
             self.status_alignment = True

@@ -499,7 +499,6 @@ def test_vector_file_matches_the_model():
     assert generator.OUTPUT.read_text() == generator.render()
 
 
-@pytest.mark.xfail(strict=True, reason="finding C-5 (design review) is open: one line mixes two swaths")
 def test_idle_in_place_of_word_511_of_the_first_line_mixes_no_swaths():
     def fault(number, words):
         if number == 0:
@@ -510,4 +509,23 @@ def test_idle_in_place_of_word_511_of_the_first_line_mixes_no_swaths():
     block.set_lane_enable(0x03)
     results = run_two_lanes(block, two_lane_stream([12, 12, 12], fault))
     sent = [result for result in results if not isinstance(result, str)]
+    assert all(line.lanes[0].values == line.lanes[1].values for line in sent)
+
+
+def test_line_held_across_a_swath_without_lines_is_not_summed_with_a_later_one():
+    def fault(number, words):
+        if number == 0:
+            index = 7 + 4 * 512 + 5
+            words[index] = (True, True, words[index][2])
+        return words
+
+    block = block_with_unity()
+    block.set_lane_enable(0x03)
+    results = run_two_lanes(block, two_lane_stream([12, 2, 12, 12], fault))
+    assert block.lanes[1].framing
+    assert block.lanes[0].overflow
+    sent = [result for result in results if not isinstance(result, str)]
+    # swath 1 gives none, swath 2 is too short, swath 3 loses its first line, swath 4 gives five
+    assert results.count("alignment") == 1
+    assert len(sent) == 4 + 5
     assert all(line.lanes[0].values == line.lanes[1].values for line in sent)

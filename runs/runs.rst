@@ -401,7 +401,17 @@ the clocks are ideal. A dash means the stage was not reached, so the figure does
    * - make-signoff-10
      - 5eb0015 on make-signoff-9's build from the top's routed database
      - both
-     - running when this table was written (ECO rounds)
+     - top ECO rounds 1 to 3; ended by the end of its session in round 4's route
+     - top +10.7 (ECO, after round 3)
+     - not read
+     - top +9.8 (ECO, after round 3)
+     - 0 (make-signoff-9's route)
+     - top: not read
+     - no sign-off of the top; build not kept (``runs/make_signoff_10.rst``)
+   * - make-signoff-11
+     - the mend of C-5 (line controller), clean build
+     - both
+     - running when this table was written
      - (running)
      - (running)
      - (running)

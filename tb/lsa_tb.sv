@@ -132,6 +132,9 @@ module lsa_tb;
   // Minimum reset lengths, in ns
   localparam realtime CORE_RESET_MIN = 20.0;
   localparam realtime SENSOR_RESET_MIN = 20.0;
+  // Lines of one line-time are committed within 64 lane cycles of one another and lines of two line-times at least
+  // 448 apart, so lines committed 256 clk_core cycles or more apart are of two line-times (Line controller).
+  localparam realtime OLD_SPREAD = 256.0 * 2.0 * CORE_HALF;
   localparam realtime APB_RESET_MIN = 40.0;
 
   // Reset ends, counted from the rising pin (interface note, Resets): the sensor input in lane cycles, APB access
@@ -787,6 +790,8 @@ module lsa_tb;
     bit seen [LANES];
     bit index_equal;
     bit parity_equal;
+    realtime first_commit;
+    realtime last_commit;
     mask = lane_en_reg;
     if (mask == 0)
       return;
@@ -804,9 +809,15 @@ module lsa_tb;
     lowest = first_lane(mask);
     index_equal = 1;
     parity_equal = 1;
+    first_commit = lane_model[lowest].fifo.commit_time;
+    last_commit = first_commit;
     for (int k = 0; k < lane_limit; k++) begin
       if (mask[k]) begin
         line.lines[k] = lane_model[k].take();
+        if (line.lines[k].commit_time < first_commit)
+          first_commit = line.lines[k].commit_time;
+        if (line.lines[k].commit_time > last_commit)
+          last_commit = line.lines[k].commit_time;
         if (line.lines[k].uncertain)
           line.optional = 1;
         seen[k] = line.lines[k].tag[3] ^ parity_flip[k];
@@ -817,12 +828,14 @@ module lsa_tb;
       end
     end
 
-    // After a discard for unequal tags, the first line with equal line-time indices is taken as equal
-    if (realign && index_equal && !parity_equal)
+    // A line held while another lane's line of a later line-time came is discarded as if its tags were unequal.
+    // After a discard for unequal tags, the first line with equal line-time indices is taken as equal.
+    line.old = last_commit - first_commit >= OLD_SPREAD;
+    if (realign && index_equal && !parity_equal && !line.old)
       for (int k = 0; k < lane_limit; k++)
         if (mask[k])
           parity_flip[k] = parity_flip[k] ^ seen[k] ^ seen[lowest];
-    line.tags_equal = index_equal && (parity_equal || realign);
+    line.tags_equal = index_equal && (parity_equal || realign) && !line.old;
     line.tag = {seen[lowest], line.lines[lowest].tag[2:0]};
     realign = !line.tags_equal;
 
@@ -1510,7 +1523,10 @@ module lsa_tb;
       "backpressure": test_backpressure();
       "resets": test_resets();
       "reset_min": test_reset_min();
-      "framing": test_framing();
+      "framing": begin
+        test_framing();
+        test_held();
+      end
       "release": test_release();
       "enables": test_enables();
       "apb": test_apb();

@@ -357,7 +357,8 @@ package lsa_tb_pkg;
     endfunction
 
     // One swath on the lanes of lanes; mutate 1 loses a word, 2 adds one, 3 puts an idle cycle before it, 4 puts an
-    // idle cycle before it and clears its sol, 5 replaces it with an idle cycle, 6 clears its sol, on the lanes of mask
+    // idle cycle before it and clears its sol, 5 replaces it with an idle cycle, 6 clears its sol, 7 sets its sol, on
+    // the lanes of mask
     function void add_swath(int linetimes, int pattern, int mutate, logic [7:0] mask, int mutate_t, int mutate_row,
                             int mutate_column, logic [7:0] lanes = 8'hFF);
       int swath;
@@ -388,6 +389,8 @@ package lsa_tb_pkg;
             queue[k].push_back(64'd0);
           if (here && (mutate == 4 || mutate == 6))
             entry[48] = 0;
+          if (here && mutate == 7)
+            entry[48] = 1;
           if (here && mutate == 5)
             entry = 64'd0;
           queue[k].push_back(entry);
@@ -426,6 +429,7 @@ package lsa_tb_pkg;
     int alternate_mask;           // the mask of a LANE_EN write that the controller may have sampled instead
     LineData lines [LANES];
     bit tags_equal;
+    bit old;                      // lines of two line-times: the older one is discarded with the alignment flag
     bit drop_expected;
     bit either_drop;
     int bank;
@@ -444,6 +448,7 @@ package lsa_tb_pkg;
       bank_either = 0;
       either_drop = 0;
       drop_expected = 0;
+      old = 0;
     endfunction
   endclass
 

@@ -752,6 +752,89 @@ task automatic test_framing();
   check_lane_status(1, "first word without sol on lane 1");
 endtask
 
+// 6b: A LINE HELD ACROSS SWATHS
+// Lane 0 holds a line of line-time 7 that lane 1 never gives, through swaths that give no line, until lane 1 gives
+// a line of the same tag in a later swath. Those two lines must never be summed: the held line is discarded with
+// the alignment flag, which costs the first line of the next swath that gives lines, and the lines after it go
+// out. Each case is counted per swath, besides the scoreboard's check of every line.
+task automatic test_held();
+  int aligned_before;
+  int base;
+  int length;
+  int counts [$];
+  init_block(COLUMNS_FEW);
+  apb_write(ADDR_IRQ_EN, 32'h0);
+
+  // Case A, no fault: lane 1 is enabled in line-time 3 of swath 1 and joins at swath 2, which has 3 line-times.
+  // Lane 0 holds line-time 7 of swath 1, whose tag lane 1's line-time 7 of swath 3 carries again.
+  enable_lanes(8'h01);
+  clear_status();
+  aligned_before = lines_aligned_seen;
+  queue_idle(16);
+  base = queue_end();
+  queue_swath(12);
+  mark_at(800, base, 3, 2, 0);
+  for (int n = 0; n < 3; n++) begin
+    queue_idle(5 + random_below(26));
+    base = queue_end();
+    queue_swath((n == 0) ? 3 : 12);
+    mark_at(801 + n, base, (n == 0) ? 2 : 4, 4, 0);
+  end
+  queue_idle(40);
+  wait_marker(800);
+  apb_write(ADDR_LANE_EN, 32'h03);
+  counts = '{0, 0, 4, 5};
+  count_swath_lines(801, counts, "lane 1 enabled in swath 1, no line in swath 2");
+  if (lines_aligned_seen - aligned_before != 1)
+    fail($sformatf("lane 1 enabled in swath 1, no line in swath 2: %0d lines discarded for their tags, expected 1",
+                   lines_aligned_seen - aligned_before));
+  check_status("lane 1 enabled in swath 1, no line in swath 2");
+  check_lane_status(0, "lane 1 enabled in swath 1, no line in swath 2");
+  check_lane_status(1, "lane 1 enabled in swath 1, no line in swath 2");
+
+  // Case B: sol on word 5 of line-time 4 of swath 1 on lane 1, a framing error; swath 2 has 2 line-times
+  clear_status();
+  aligned_before = lines_aligned_seen;
+  queue_idle(16);
+  queue_swath(12, PATTERN_MIXED, 7, 8'h02, 4, 0, 5);
+  for (int n = 0; n < 3; n++) begin
+    queue_idle(5 + random_below(26));
+    base = queue_end();
+    queue_swath((n == 0) ? 2 : 12);
+    mark_at(810 + n, base, (n == 0) ? 1 : 4, 4, 0);
+  end
+  queue_idle(40);
+  counts = '{0, 0, 4, 5};
+  count_swath_lines(810, counts, "framing error in line-time 4 on lane 1, no line in swath 2");
+  if (lines_aligned_seen - aligned_before != 1)
+    fail($sformatf("framing error in line-time 4 on lane 1: %0d lines discarded for their tags, expected 1",
+                   lines_aligned_seen - aligned_before));
+  check_status("framing error in line-time 4 on lane 1, no line in swath 2");
+  check_lane_status(1, "framing error in line-time 4 on lane 1, no line in swath 2");
+
+  // Case C: an idle cycle for word 511 of line-time 7 on lane 1, which then counts a swath start of its own at the
+  // sol of line-time 8; swath 1 has 9 to 14 line-times, so lane 1 gives no line in it
+  clear_status();
+  aligned_before = lines_aligned_seen;
+  length = 9 + random_below(6);
+  queue_idle(16);
+  queue_swath(length, PATTERN_MIXED, 5, 8'h02, 7, 7, 63);
+  for (int n = 0; n < 3; n++) begin
+    queue_idle(5 + random_below(26));
+    base = queue_end();
+    queue_swath(12);
+    mark_at(820 + n, base, 4, 4, 0);
+  end
+  queue_idle(40);
+  counts = '{0, 4, 5, 5};
+  count_swath_lines(820, counts, $sformatf("idle cycle for word 511 of line-time 7 on lane 1, swath of %0d", length));
+  if (lines_aligned_seen - aligned_before != 1)
+    fail($sformatf("idle cycle for word 511 of line-time 7 on lane 1: %0d lines discarded for their tags, expected 1",
+                   lines_aligned_seen - aligned_before));
+  check_status("idle cycle for word 511 of line-time 7 on lane 1");
+  check_lane_status(1, "idle cycle for word 511 of line-time 7 on lane 1");
+endtask
+
 // 7: RST_SENSOR_N RELEASE AROUND A MID-SWATH SOL, WITH LANE SKEW
 // A release offset cycles after lane 0's sol is driven: lane k takes its sol in lane cycle skew[k] - offset + 1
 // after the release. Every lane must see it before the pin rises or at least SENSOR_SOL_GAP cycles after it,

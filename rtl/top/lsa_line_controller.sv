@@ -58,12 +58,25 @@ module lsa_line_controller (
   localparam logic [6:0] STEP_WRITE = 7'd21;
   localparam logic [6:0] STEP_LAST = 7'd84;
 
+  // A line that has been available for STALE_CYCLES cycles is stale. The
+  // lanes' line-time boundaries lie within 64 words of one another, so the
+  // same line becomes available in every lane within 64 lane clock cycles
+  // (102.4 ns at clk_hr), while a line of any other line-time is committed at
+  // another boundary, at least 448 lane clock cycles (448 ns at clk_hs) away.
+  localparam logic [8:0] STALE_CYCLES = 9'd256;
+
   logic [7:0]       enable_seen;
   logic [4:0]       shift_sync;
   logic [4:0]       shift_sync_q;
   logic [4:0]       shift_seen;
   logic [7:0]       avail_q;
   logic [7:0][3:0]  tag_q;
+  logic [7:0][8:0]  wait_q;
+  logic [7:0]       arrive;
+  logic [7:0]       stale;
+  logic [7:0]       old_q;
+  logic [7:0]       old;
+  logic             old_line;
   logic [7:0]       parity_flip;
   logic [7:0][3:0]  tag_seen;
   logic [7:0]       parity_seen;
@@ -139,6 +152,33 @@ module lsa_line_controller (
     tag_q <= rd_tag;
   end
 
+  // STALE LINES
+  // Each lane's count runs from the first cycle in which its line is
+  // available and rests at STALE_CYCLES. A stale line is old when a line of
+  // another enabled lane becomes available after it, since the two cannot be
+  // of one line-time: a line that starts with an old line in its mask is
+  // discarded for unequal tags. Lines that have all waited, for a lane that
+  // has none, are of one line-time and go on.
+  for (genvar k = 0; k < 8; k++) begin : gen_wait
+    always_ff @(posedge clock) begin
+      if (!rst_n || !avail_q[k]) begin
+        wait_q[k] <= 9'd0;
+        old_q[k] <= 1'b0;
+      end else begin
+        if (!stale[k]) begin
+          wait_q[k] <= wait_q[k] + 9'd1;
+        end
+        old_q[k] <= old[k];
+      end
+    end
+
+    assign arrive[k] = avail_q[k] && (wait_q[k] == 9'd0) && enable_seen[k];
+    assign stale[k] = wait_q[k] == STALE_CYCLES;
+    assign old[k] = old_q[k] || (stale[k] && (arrive != 8'd0));
+  end
+
+  assign old_line = (old & enable_seen) != 8'd0;
+
   // ADMISSION
   // A lane's swath parity is taken through its flip bit. Tags are equal when
   // every tag bit is one, or zero, in all enabled lanes. The reference parity
@@ -169,13 +209,13 @@ module lsa_line_controller (
   // lane that lost a line has restarted at a swath start, and every FIFO has
   // been emptied), but a framing fault may have left a lane's parity counting
   // one swath start more or fewer. At the next line whose line-time indices
-  // all agree, the flip bits are set so that every enabled lane's parity
-  // equals the reference, and that line is sent. rst_core_n and rst_sensor_n
-  // clear the flip bits.
+  // all agree and none is old, the flip bits are set so that every enabled
+  // lane's parity equals the reference, and that line is sent. rst_core_n and
+  // rst_sensor_n clear the flip bits.
   always_ff @(posedge clock) begin
     if (!rst_n || !sensor_rst_n) begin
       parity_flip <= 8'd0;
-    end else if (admit && realign_q && index_equal && !parity_equal) begin
+    end else if (admit && realign_q && index_equal && !parity_equal && !old_line) begin
       for (int k = 0; k < 8; k++) begin
         if (enable_seen[k]) begin
           parity_flip[k] <= parity_flip[k] ^ parity_seen[k] ^ reference_parity;
@@ -197,7 +237,7 @@ module lsa_line_controller (
     pos_q <= pos_value;
     lane_mask <= enable_seen;
     line_tag_q <= {reference_parity, tag_ones[2:0]};
-    tags_equal_q <= index_equal && (parity_equal || realign_q);
+    tags_equal_q <= index_equal && (parity_equal || realign_q) && !old_line;
     free_q <= slot_free;
   end
 

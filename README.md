@@ -14,29 +14,31 @@ horizontal spine, the east column with the two map SRAMs and the output buffer, 
 logic in the spine and the east column. The placed top is in `runs/pictures/lsa_place.png`, the
 routed lane in `runs/pictures/lsa_lane_route.png` (run lane-route-3).
 
-**Status: the RTL on main is newer than every layout that has passed at both levels.** Three
-faults of release 1.1's RTL lose or corrupt lines on input that the interface note allows
-(`doc/design_review.rst`, C-2 to C-4): a one-word framing fault on one lane split the lanes'
-swath parities until `rst_sensor_n`, a `LANE_EN` clear between a line's start and its
-`rd_start` sent that lane's words as zeros, and `MAP_SHIFT` crossed into `clk_core` as five
-loose bits. Commit a3de7f1 mends all three (a lane also counts a first word without `sensor_sol`
-at a line-time boundary, and the line controller realigns the parities after a discard; the
-lane's read side takes `rd_enable` from the line controller; `MAP_SHIFT` is used only once its
-bits agree in two successive cycles). The bench's `framing` and `enables` runs and
-`make map-shift` fail on the RTL before (53232b6) and pass on it. A case that the realignment
-leaves open, C-5, is listed, with the model's test of it kept as an expected failure. The lane
-of the mended RTL gives SIGNOFF PASS with the lane flow of f17d386 (run lane-route-7,
-`runs/lane_route_7.rst`, 28 checks; and in `make signoff` of 0b971a1 and bb33adc, run
-make-signoff-9, 29 checks, the same netlist). No top on that lane has finished its flow, so the
-mended block is not signed off. make-signoff-9's top was stopped in its ECO: bb33adc makes the
-ECO read its port budgets from the register that sign-off reads them from (make-signoff-7's top
-had failed at `u_linectl.pos_q[13]` by 4.1 ps where the ECO read +14.2 ps), and 5eb0015 mends
-the parasitics that bb33adc left unset in the sessions after a round's first
-(`runs/make_signoff_9.rst`). Run make-signoff-10, `make signoff` of 5eb0015 on make-signoff-9's
-build from the top's routed database, had not finished when this was written; its result is not
-recorded here. `make signoff` of a3de7f1 (run make-signoff-8) failed the lane on its die goal and
-on slew, the two faults of the lane flow that f17d386 fixes. Lane mutant 93 is out of the top's
-reach since the mend and is listed as open.
+**Status: the RTL on main is newer than every layout that has passed at both levels. The last
+finished and signed-off layout is release 1.1's (commit f6d0a1b), and none of the mends below is
+in it.** Four faults of release 1.1's RTL lose, corrupt or mix lines on input that the interface
+note allows (Design review, Findings during closure, C-2 to C-5): a one-word framing fault on one
+lane split the lanes' swath parities until `rst_sensor_n`, a `LANE_EN` clear between a line's
+start and its `rd_start` sent that lane's words as zeros, `MAP_SHIFT` crossed into `clk_core` as
+five loose bits, and a line that one lane held while another lane had none was summed, with no
+flag, with the other lane's line of the same tag one or two swath starts later. Commit a3de7f1
+mends the first three (a lane also counts a first word without `sensor_sol` at a line-time
+boundary, and the line controller realigns the parities after a discard; the lane's read side
+takes `rd_enable` from the line controller; `MAP_SHIFT` is used only once its bits agree in two
+successive cycles), and the line controller now discards a line that has waited 256 `clk_core`
+cycles when another lane's line becomes available after it (C-5), which costs the first line of
+the next swath that gives lines. The bench's `framing` and `enables` runs and `make map-shift`
+fail on the RTL before each mend (53232b6; bbc584e for C-5, whose three cases are in the
+`framing` run) and pass on it. The mend of C-5 is in the top's RTL alone, so the lane of the
+mended RTL is still the one that gives SIGNOFF PASS with the lane flow of f17d386 (run
+lane-route-7, `runs/lane_route_7.rst`, 28 checks; and in `make signoff` of 0b971a1 and bb33adc,
+run make-signoff-9, 29 checks, the same netlist). No top on that lane has finished its flow, so
+the mended block is not signed off: make-signoff-9's top was stopped in its ECO
+(`runs/make_signoff_9.rst`), and make-signoff-10, its ECO run again with 5eb0015, was stopped by
+the end of its session in the fourth ECO round (`runs/make_signoff_10.rst`). Run
+make-signoff-11, `make signoff` of the C-5 mend from a clean build, had not finished when this was
+written; its result is not recorded here. Lane mutant 93 is out of the top's reach since the
+mend of C-3 and is listed as open.
 
 **Release 1.1 (commit f6d0a1b) passes sign-off at both levels from a clean checkout.
 `make signoff` rebuilt the lane and the top from their sources to GDS, and `signoff` gave
@@ -95,7 +97,7 @@ records how the top came to be routed with its clock nets first.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Lane sign-off | SIGNOFF PASS | release 1.1: SIGNOFF PASS, 29 checks, and with the release bars (`--release`); netlist byte for byte lane-route-5's (28 checks there). Mended RTL: SIGNOFF PASS, 28 checks, die 7,551.3 um2, setup +29.3 ps, hold +2.0 ps (lane-route-7); the same netlist from `make signoff`: SIGNOFF PASS, 29 checks (make-signoff-9); with the lane flow before f17d386 SIGNOFF FAIL on the die goal and slew (make-signoff-8) | make-signoff-4, f6d0a1b; lane-route-5, fe9694f; lane-route-7, f17d386 and 8e35e17; make-signoff-9, bb33adc |
-| Line loss on allowed input (C-2 to C-4) | no line lost or mixed beyond the interface note's rules | a framing fault of either kind realigns at the line after the discard, a `LANE_EN` clear at 30 points over three `pclk` periods gives no damaged line, and no line reads a mixed map row in 2,000 lines around `MAP_SHIFT` writes; all three checks fail on 53232b6. Open: C-5, one mixed line after an extra swath start in line-time 7 of a short swath (model, expected failure) | bench runs `framing` and `enables`, `make map-shift`, model tests, 8e35e17 |
+| Line loss on allowed input (C-2 to C-5) | no line lost or mixed beyond the interface note's rules | a framing fault of either kind realigns at the line after the discard, a `LANE_EN` clear at 30 points over three `pclk` periods gives no damaged line, and no line reads a mixed map row in 2,000 lines around `MAP_SHIFT` writes; all three checks fail on 53232b6. A line held across a swath with no line (after a `LANE_EN` write or a framing error) or across a lane's own swath start in line-time 7 is discarded with the alignment flag instead of being summed with a later swath's line; the three cases fail on bbc584e | bench runs `framing` and `enables`, `make map-shift`, model tests; 8e35e17 and the C-5 mend |
 | `make signoff` from a clean checkout | every step passes | f6d0a1b: every step passes but `top_targets`, which fails on the listed misses below (`clk_core` skew and insertion, flat hold in shift); the top's scan shift passes on all 18 chains (`runs/make_signoff_4.rst`). Before: 47ce4b8 stopped in the top's third ECO round (`runs/make_signoff_3.rst`), a6003bf stopped on a script error (`runs/make_signoff_2.rst`), release 1.0 (140a926) top SIGNOFF OPEN (`runs/release_1_0.rst`) | make-signoff-4, f6d0a1b |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; with the release bars: SIGNOFF PASS, 30 checks (top-route-11, dc8dc8a: SIGNOFF PASS, 29 checks; release 1.0: SIGNOFF OPEN) | make-signoff-4, f6d0a1b |
 | Top setup and hold at sign-off, SS and FF | 0 ps | setup +13.6 ps and hold +7.4 ps, met in hs, hr and shift at SS, TT and FF (top-route-11: +9.0 and +5.9 ps; release 1.0: setup -42.6 ps, hold -0.1 ps) | make-signoff-4, f6d0a1b |
