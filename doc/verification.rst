@@ -116,10 +116,14 @@ the lane's own ports and stay open.
      - ``u_lane1.u_read.rd_avail`` without reset
      - ``rd_avail`` rises while the read side is held in reset
      - run ``rate``: ``rst_sensor_n`` on ``clk_hr`` with lane 1 enabled alone
-   * - top 95
-     - ``u_lane0.u_pipeline.acc_read_enable[2]`` on for every accumulator read
-     - register file 2 is read in cycles that select another register file
+   * - top 96
+     - ``u_lane0.u_pipeline.acc_read_enable``, one register file's select held at 1
+     - that register file is read in cycles that select another register file
      - equivalent, see (f)
+   * - top 10
+     - ``u_lane4``, pixel 1's saturation compare, bit 0 of ``scaled`` inverted
+     - the compare ``scaled > 4095`` sees bit 0 inverted
+     - equivalent, see (h)
 
 Results of the mutants check of each level, before and after these checks:
 
@@ -144,6 +148,11 @@ Results of the mutants check of each level, before and after these checks:
      - 28 of 30
      - 19 of 20
      - 16, 18, 95
+
+The draw follows the RTL text, so the mend of C-5 in the line controller drew the top's mutants
+anew: on 0aecce3 the bench catches 27 of 30 and 19 of 20, and the survivors are 10, 16, 18 and
+96 (16 and 18 the same mutants as before, 96 the same kind as 95). One mutant of the draw sits in
+the new wait counts (93, caught by run ``enables``).
 
 The checks added about 7 us of simulated time to the twelve runs (644 us before, 651 us after).
 
@@ -224,7 +233,8 @@ synchronizers, the synchronizer of the HS enable, and the HR enable) drive nothi
 three resets are asserted. ``rst_sensor_n`` then clears both gate enables on the next edge of
 each source clock, so both designs are in one state before any release.
 
-(f) Top 95. Register file 2 is read on every accumulator read, not only for accumulators 4 and 5.
+(f) Top 96 (95 in the draw before). A register file is read on every accumulator read, not only
+for its own two accumulators.
 The pipeline takes the read data of the register file that the word's S6 accumulator index
 selects, and for that word the selected file was read in S5 at the same address in both
 designs. Row 0 words do not use the read data. Reads do not change the memory, and the extra
@@ -236,3 +246,7 @@ controller holds a lane's ``rd_enable`` high from the start of every line that i
 until the line has ended, and it sends ``rd_start`` only to those lanes, so the two never meet at
 the top. The run ``enables`` caught it while the lane synchronized ``LANE_EN`` itself. Catching
 it now needs a bench of the lane alone, as for (c). This survivor is open.
+
+(h) Top 10. ``scaled > 4095`` is true exactly when a bit of ``scaled`` above bit 11 is set, so
+bit 0 takes no part in it: with bit 0 inverted the compare gives the same result for every
+value, and no port can see it.
