@@ -409,7 +409,8 @@ the clocks are ideal. A dash means the stage was not reached, so the figure does
      - top: not read
      - no sign-off of the top; build not kept (``runs/make_signoff_10.rst``)
    * - make-signoff-11
-     - the mend of C-5 (line controller), clean build
+     - 0aecce3 (the mend of C-5), clean build; the lane's flow began on bbc584e's tree, whose lane
+       sources are the same
      - both
      - running when this table was written
      - (running)

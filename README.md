@@ -36,8 +36,9 @@ run make-signoff-9, 29 checks, the same netlist). No top on that lane has finish
 the mended block is not signed off: make-signoff-9's top was stopped in its ECO
 (`runs/make_signoff_9.rst`), and make-signoff-10, its ECO run again with 5eb0015, was stopped by
 the end of its session in the fourth ECO round (`runs/make_signoff_10.rst`). Run
-make-signoff-11, `make signoff` of the C-5 mend from a clean build, had not finished when this was
-written; its result is not recorded here. Lane mutant 93 is out of the top's reach since the
+make-signoff-11, `make signoff` of 0aecce3 from a clean build, rebuilt the lane byte for byte to
+lane-route-7's netlist (sha256 f9f79a4a017c18cb) and had not finished the top when this was
+written; its sign-off results are not recorded here. Lane mutant 93 is out of the top's reach since the
 mend of C-3 and is listed as open.
 
 **Release 1.1 (commit f6d0a1b) passes sign-off at both levels from a clean checkout.
