@@ -412,13 +412,14 @@ the clocks are ideal. A dash means the stage was not reached, so the figure does
      - 0aecce3 (the mend of C-5), clean build; the lane's flow began on bbc584e's tree, whose lane
        sources are the same
      - both
-     - running when this table was written
-     - (running)
-     - (running)
-     - (running)
-     - (running)
-     - (running)
-     - not recorded
+     - lane GDS and sign-off; top in its first ECO round's route when this was written
+     - lane +29.3 (sign-off); top +8.2 (ECO round 1, hr)
+     - 0
+     - lane +2.0 (sign-off); top +10.0 (ECO round 1)
+     - 0
+     - lane DRC and LVS pass; top: 0 after the detailed route
+     - lane SIGNOFF PASS, 29 checks (netlist lane-route-7's); top not signed off
+       (``runs/make_signoff_11.rst``)
    * - top-route-13
      - e9f967f (on make-signoff-4's build, from its third ECO round)
      - ``lsa``
