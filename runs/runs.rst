@@ -412,10 +412,10 @@ the clocks are ideal. A dash means the stage was not reached, so the figure does
      - 0aecce3 (the mend of C-5), clean build; the lane's flow began on bbc584e's tree, whose lane
        sources are the same
      - both
-     - lane GDS and sign-off; top in its first ECO round's route when this was written
-     - lane +29.3 (sign-off); top +8.2 (ECO round 1, hr)
+     - lane GDS and sign-off; top in its second ECO round's route when this was written
+     - lane +29.3 (sign-off); top +9.2 (ECO round 2, hs)
      - 0
-     - lane +2.0 (sign-off); top +10.0 (ECO round 1)
+     - lane +2.0 (sign-off); top +4.6 (ECO round 2, hr)
      - 0
      - lane DRC and LVS pass; top: 0 after the detailed route
      - lane SIGNOFF PASS, 29 checks (netlist lane-route-7's); top not signed off

@@ -38,7 +38,7 @@ the mended block is not signed off: make-signoff-9's top was stopped in its ECO
 the end of its session in the fourth ECO round (`runs/make_signoff_10.rst`). Run
 make-signoff-11, `make signoff` of 0aecce3 from a clean build, rebuilt the lane byte for byte to
 lane-route-7's netlist (sha256 f9f79a4a017c18cb), and the lane gave SIGNOFF PASS there with 29
-checks; its top was routed with no violation and was in its first ECO round when this was
+checks; its top was routed with no violation and was in its second ECO round when this was
 written (`runs/make_signoff_11.rst`), so the top of that layout has no sign-off result. Lane mutant 93 is out of the top's reach since the
 mend of C-3 and is listed as open.
 
