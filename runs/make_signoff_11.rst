@@ -25,3 +25,7 @@ what follows is all that had finished.
 - Not finished when written: the top's second ECO round and any after it, GDS, the top's sign-off, its targets, scan
   shift, the flat four-state test, the view check and the clock-mux tests at FF and on the routed
   lane netlist. So the top of this layout is not signed off, and the block is not.
+
+The run ended with its session in the second ECO round's route, and its build was not kept.
+Run make-signoff-12 (``runs/make_signoff_12.rst``) is ``make signoff`` of the same RTL again from
+an empty build folder.

@@ -38,8 +38,10 @@ the mended block is not signed off: make-signoff-9's top was stopped in its ECO
 the end of its session in the fourth ECO round (`runs/make_signoff_10.rst`). Run
 make-signoff-11, `make signoff` of 0aecce3 from a clean build, rebuilt the lane byte for byte to
 lane-route-7's netlist (sha256 f9f79a4a017c18cb), and the lane gave SIGNOFF PASS there with 29
-checks; its top was routed with no violation and was in its second ECO round when this was
-written (`runs/make_signoff_11.rst`), so the top of that layout has no sign-off result. Lane mutant 93 is out of the top's reach since the
+checks; it ended with its session in the top's second ECO round (`runs/make_signoff_11.rst`).
+Run make-signoff-12, `make signoff` of 0d79b19 (the same RTL) from a clean build, repeated the
+lane and its sign-off with the same figures, and its top was in its fourth ECO round when this was
+written (`runs/make_signoff_12.rst`), so the top of the mended RTL has no sign-off result yet. Lane mutant 93 is out of the top's reach since the
 mend of C-3 and is listed as open.
 
 **Release 1.1 (commit f6d0a1b) passes sign-off at both levels from a clean checkout.
@@ -98,7 +100,7 @@ records how the top came to be routed with its clock nets first.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | release 1.1: SIGNOFF PASS, 29 checks, and with the release bars (`--release`); netlist byte for byte lane-route-5's (28 checks there). Mended RTL: SIGNOFF PASS, 28 checks, die 7,551.3 um2, setup +29.3 ps, hold +2.0 ps (lane-route-7); the same netlist from `make signoff`: SIGNOFF PASS, 29 checks (make-signoff-9, and make-signoff-11 of 0aecce3, the RTL with the mend of C-5); with the lane flow before f17d386 SIGNOFF FAIL on the die goal and slew (make-signoff-8) | make-signoff-4, f6d0a1b; lane-route-5, fe9694f; lane-route-7, f17d386 and 8e35e17; make-signoff-9, bb33adc; make-signoff-11, 0aecce3 |
+| Lane sign-off | SIGNOFF PASS | release 1.1: SIGNOFF PASS, 29 checks, and with the release bars (`--release`); netlist byte for byte lane-route-5's (28 checks there). Mended RTL: SIGNOFF PASS, 28 checks, die 7,551.3 um2, setup +29.3 ps, hold +2.0 ps (lane-route-7); the same netlist from `make signoff`: SIGNOFF PASS, 29 checks (make-signoff-9, and make-signoff-11 and make-signoff-12 of the RTL with the mend of C-5); with the lane flow before f17d386 SIGNOFF FAIL on the die goal and slew (make-signoff-8) | make-signoff-4, f6d0a1b; lane-route-5, fe9694f; lane-route-7, f17d386 and 8e35e17; make-signoff-9, bb33adc; make-signoff-11, 0aecce3; make-signoff-12, 0d79b19 |
 | Line loss on allowed input (C-2 to C-5) | no line lost or mixed beyond the interface note's rules | a framing fault of either kind realigns at the line after the discard, a `LANE_EN` clear at 30 points over three `pclk` periods gives no damaged line, and no line reads a mixed map row in 2,000 lines around `MAP_SHIFT` writes; all three checks fail on 53232b6. A line held across a swath with no line (after a `LANE_EN` write or a framing error) or across a lane's own swath start in line-time 7 is discarded with the alignment flag instead of being summed with a later swath's line; the three cases fail on bbc584e | bench runs `framing` and `enables`, `make map-shift`, model tests; 8e35e17 and the C-5 mend |
 | `make signoff` from a clean checkout | every step passes | f6d0a1b: every step passes but `top_targets`, which fails on the listed misses below (`clk_core` skew and insertion, flat hold in shift); the top's scan shift passes on all 18 chains (`runs/make_signoff_4.rst`). Before: 47ce4b8 stopped in the top's third ECO round (`runs/make_signoff_3.rst`), a6003bf stopped on a script error (`runs/make_signoff_2.rst`), release 1.0 (140a926) top SIGNOFF OPEN (`runs/release_1_0.rst`) | make-signoff-4, f6d0a1b |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; with the release bars: SIGNOFF PASS, 30 checks (top-route-11, dc8dc8a: SIGNOFF PASS, 29 checks; release 1.0: SIGNOFF OPEN) | make-signoff-4, f6d0a1b |
