@@ -423,13 +423,13 @@ the clocks are ideal. A dash means the stage was not reached, so the figure does
    * - make-signoff-12
      - 0d79b19 (RTL of 0aecce3), clean build
      - both
-     - lane GDS and sign-off; top in its fourth ECO round's route when this was written
+     - lane GDS and sign-off; top in its fifth ECO round's route when this was written
      - lane +29.3 (sign-off); top +13.0 (ECO round 4, hs and hr)
      - 0
      - lane +2.0 (sign-off); top +10.1 (ECO round 4, after its sessions)
      - 0
      - lane DRC and LVS pass; top: 0 after the detailed route and after rounds 1 and 2, 2 after
-       round 3
+       rounds 3 and 4
      - lane SIGNOFF PASS, 29 checks (netlist lane-route-7's); top not yet signed off
        (``runs/make_signoff_12.rst``)
    * - top-route-13

@@ -40,7 +40,7 @@ make-signoff-11, `make signoff` of 0aecce3 from a clean build, rebuilt the lane 
 lane-route-7's netlist (sha256 f9f79a4a017c18cb), and the lane gave SIGNOFF PASS there with 29
 checks; it ended with its session in the top's second ECO round (`runs/make_signoff_11.rst`).
 Run make-signoff-12, `make signoff` of 0d79b19 (the same RTL) from a clean build, repeated the
-lane and its sign-off with the same figures, and its top was in its fourth ECO round when this was
+lane and its sign-off with the same figures, and its top was in its fifth and last ECO round when this was
 written (`runs/make_signoff_12.rst`), so the top of the mended RTL has no sign-off result yet. Lane mutant 93 is out of the top's reach since the
 mend of C-3 and is listed as open.
 
