@@ -423,15 +423,16 @@ the clocks are ideal. A dash means the stage was not reached, so the figure does
    * - make-signoff-12
      - 0d79b19 (RTL of 0aecce3), clean build
      - both
-     - lane GDS and sign-off; top in its fifth ECO round's route when this was written
-     - lane +29.3 (sign-off); top +13.0 (ECO round 4, hs and hr)
+     - lane and top to GDS, sign-off of both, targets of both
+     - lane +29.3; top +11.3 (sign-off)
      - 0
-     - lane +2.0 (sign-off); top +10.1 (ECO round 4, after its sessions)
+     - lane +2.0; top +7.1 (sign-off)
      - 0
-     - lane DRC and LVS pass; top: 0 after the detailed route and after rounds 1 and 2, 2 after
-       rounds 3 and 4
-     - lane SIGNOFF PASS, 29 checks (netlist lane-route-7's); top not yet signed off
-       (``runs/make_signoff_12.rst``)
+     - lane DRC and LVS pass; top: 0 after the detailed route and rounds 1 and 2, 2 after rounds
+       3 and 4, 1 after round 5 (a spacing on M3, which sign-off's routing check fails); DRC and
+       LVS pass
+     - lane SIGNOFF PASS, 29 checks; top SIGNOFF FAIL on routing, electrical (15 pins up to
+       5.7 ps over the slew limit at FF) and record (``runs/make_signoff_12.rst``)
    * - top-route-13
      - e9f967f (on make-signoff-4's build, from its third ECO round)
      - ``lsa``

@@ -32,16 +32,24 @@ fail on the RTL before each mend (53232b6; bbc584e for C-5, whose three cases ar
 `framing` run) and pass on it. The mend of C-5 is in the top's RTL alone, so the lane of the
 mended RTL is still the one that gives SIGNOFF PASS with the lane flow of f17d386 (run
 lane-route-7, `runs/lane_route_7.rst`, 28 checks; and in `make signoff` of 0b971a1 and bb33adc,
-run make-signoff-9, 29 checks, the same netlist). No top on that lane has finished its flow, so
-the mended block is not signed off: make-signoff-9's top was stopped in its ECO
+run make-signoff-9, 29 checks, the same netlist). Before make-signoff-12 no top on that lane had finished its flow:
+make-signoff-9's top was stopped in its ECO
 (`runs/make_signoff_9.rst`), and make-signoff-10, its ECO run again with 5eb0015, was stopped by
 the end of its session in the fourth ECO round (`runs/make_signoff_10.rst`). Run
 make-signoff-11, `make signoff` of 0aecce3 from a clean build, rebuilt the lane byte for byte to
 lane-route-7's netlist (sha256 f9f79a4a017c18cb), and the lane gave SIGNOFF PASS there with 29
 checks; it ended with its session in the top's second ECO round (`runs/make_signoff_11.rst`).
-Run make-signoff-12, `make signoff` of 0d79b19 (the same RTL) from a clean build, repeated the
-lane and its sign-off with the same figures, and its top was in its fifth and last ECO round when this was
-written (`runs/make_signoff_12.rst`), so the top of the mended RTL has no sign-off result yet. Lane mutant 93 is out of the top's reach since the
+Run make-signoff-12, `make signoff` of 0d79b19 (the same RTL) from a clean build, is
+the newest full layout of the mended RTL (`runs/make_signoff_12.rst`): the lane gave SIGNOFF PASS
+again with the same figures, and the top was built to GDS through five ECO rounds, but its
+sign-off is **SIGNOFF FAIL** (27 passed) on three checks: routing (one spacing on M3 that the last
+round's route left, at the east end of the spine above lane 6), electrical (15 loads of one
+repeater's net up to 5.7 ps over the 320 ps slew limit at FF) and record (the figures moved
+beyond 2% of release 1.1's record, not renewed since the run does not sign off). Its setup
+(+11.3 ps), hold (+7.1 ps), DRC, LVS and the rest pass. On that layout `clk_core` skew across both
+levels is 95.9 ps at SS and 91.8 ps at FF (met), insertion at the top's flops 606.8 ps and
+404.2 ps (miss), flat timing is met in every mode, and the top's utilization at the floorplan,
+50.93%, is 0.07 points under its band (miss). So the mended block is not signed off. Lane mutant 93 is out of the top's reach since the
 mend of C-3 and is listed as open.
 
 **Release 1.1 (commit f6d0a1b) passes sign-off at both levels from a clean checkout.
@@ -103,9 +111,9 @@ records how the top came to be routed with its clock nets first.
 | Lane sign-off | SIGNOFF PASS | release 1.1: SIGNOFF PASS, 29 checks, and with the release bars (`--release`); netlist byte for byte lane-route-5's (28 checks there). Mended RTL: SIGNOFF PASS, 28 checks, die 7,551.3 um2, setup +29.3 ps, hold +2.0 ps (lane-route-7); the same netlist from `make signoff`: SIGNOFF PASS, 29 checks (make-signoff-9, and make-signoff-11 and make-signoff-12 of the RTL with the mend of C-5); with the lane flow before f17d386 SIGNOFF FAIL on the die goal and slew (make-signoff-8) | make-signoff-4, f6d0a1b; lane-route-5, fe9694f; lane-route-7, f17d386 and 8e35e17; make-signoff-9, bb33adc; make-signoff-11, 0aecce3; make-signoff-12, 0d79b19 |
 | Line loss on allowed input (C-2 to C-5) | no line lost or mixed beyond the interface note's rules | a framing fault of either kind realigns at the line after the discard, a `LANE_EN` clear at 30 points over three `pclk` periods gives no damaged line, and no line reads a mixed map row in 2,000 lines around `MAP_SHIFT` writes; all three checks fail on 53232b6. A line held across a swath with no line (after a `LANE_EN` write or a framing error) or across a lane's own swath start in line-time 7 is discarded with the alignment flag instead of being summed with a later swath's line; the three cases fail on bbc584e | bench runs `framing` and `enables`, `make map-shift`, model tests; 8e35e17 and the C-5 mend |
 | `make signoff` from a clean checkout | every step passes | f6d0a1b: every step passes but `top_targets`, which fails on the listed misses below (`clk_core` skew and insertion, flat hold in shift); the top's scan shift passes on all 18 chains (`runs/make_signoff_4.rst`). Before: 47ce4b8 stopped in the top's third ECO round (`runs/make_signoff_3.rst`), a6003bf stopped on a script error (`runs/make_signoff_2.rst`), release 1.0 (140a926) top SIGNOFF OPEN (`runs/release_1_0.rst`) | make-signoff-4, f6d0a1b |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; with the release bars: SIGNOFF PASS, 30 checks (top-route-11, dc8dc8a: SIGNOFF PASS, 29 checks; release 1.0: SIGNOFF OPEN) | make-signoff-4, f6d0a1b |
-| Top setup and hold at sign-off, SS and FF | 0 ps | setup +13.6 ps and hold +7.4 ps, met in hs, hr and shift at SS, TT and FF (top-route-11: +9.0 and +5.9 ps; release 1.0: setup -42.6 ps, hold -0.1 ps) | make-signoff-4, f6d0a1b |
-| Top DRC, LVS, routing | clean | no route violation after the detailed route and after each of five ECO rounds; routing, LVS and DRC checks pass | make-signoff-4, f6d0a1b |
+| Top sign-off | SIGNOFF PASS | mended RTL: SIGNOFF FAIL, 27 passed, failed routing (one M3 spacing), electrical (15 pins up to 325.7 ps at FF, limit 320 ps) and record (make-signoff-12, 0d79b19). Release 1.1: SIGNOFF PASS, 30 checks; with the release bars: SIGNOFF PASS, 30 checks (top-route-11, dc8dc8a: SIGNOFF PASS, 29 checks; release 1.0: SIGNOFF OPEN) | make-signoff-12, 0d79b19; make-signoff-4, f6d0a1b |
+| Top setup and hold at sign-off, SS and FF | 0 ps | mended RTL: setup +11.3 ps, hold +7.1 ps in every mode and corner (make-signoff-12, 0d79b19). Release 1.1: setup +13.6 ps and hold +7.4 ps, met in hs, hr and shift at SS, TT and FF (top-route-11: +9.0 and +5.9 ps; release 1.0: setup -42.6 ps, hold -0.1 ps) | make-signoff-4, f6d0a1b |
+| Top DRC, LVS, routing | clean | mended RTL: DRC and LVS pass; the routes of the third, fourth and fifth ECO rounds ended their 20 passes with 2, 2 and 1 violations at one spot above lane 6, and sign-off's routing check fails on the last (make-signoff-12, 0d79b19). Release 1.1: no route violation after the detailed route and after each of five ECO rounds; routing, LVS and DRC checks pass | make-signoff-4, f6d0a1b |
 | Top clock-pin slew (typical) and slew | 60 ps; 320 ps | 52.6 ps, no pin over; worst slew 317.7 ps at SS (top-route-11: 56.8 and 313.4 ps; top-route-10: 90.7 ps at 16 pins, 11 pins up to 429.1 ps) | make-signoff-4, f6d0a1b |
 | Lane views against flat timing | within a few ps | every sampled pin of every lane within 5 ps in hs, hr and shift at SS and FF, 296 pin checks (`make view-check`; top-route-10's views: outputs' hold 7.2 to 23.7 ps optimistic) | make-signoff-4, f6d0a1b |
 | Top views against flat timing | within a few ps | release 1.1's views (`make handoff` on make-signoff-4's layouts): 392 port checks in hs, hr and shift at SS and FF, all within 3.6 ps, `scan_out[0]` within 2.6 ps (`make top-view-check`, `runs/make_signoff_4.rst`; top-route-11's views: `scan_out[0]` 6.5 ps off) | make-signoff-4, f6d0a1b |
@@ -119,13 +127,13 @@ records how the top came to be routed with its clock nets first.
 | Lane DRC, LVS, routing, equivalence, gate simulation | clean | clean | lane-route-5, fe9694f |
 | Lane clock-pin slew (typical) | 60 ps | 34.2 ps | lane-route-4, 1913408 |
 | Lane power on the workload run | none set | 53.9 mW, an estimate, since the SRAMs' power comes from their views and the stated macro power | lane-route-4, 1913408 |
-| Utilization at floorplan | 54% lanes, 52% top | 54.0% lane; top 52.5% over its regions | lane-route-5, top-route-9 |
+| Utilization at floorplan | 54% lanes, 52% top | 54.0% lane; top 52.5% over its regions (top-route-9); mended RTL: lane 54.5%, top 50.93% of 8,985.1 um2, 0.07 points under the band of 1 point (miss) | lane-route-5, top-route-9, make-signoff-12 |
 | Die area | at most 7,560 um2 lane, 73,000 um2 top (goals) | lane 7,551.3 um2; top 72,918.6 um2 (321.894 x 226.530 um), routed to GDS | lane-route-5, top-route-9 |
 | Spine and channels between lanes | at most 12 um | 11.88 um spine, 3.98 um channels | top-route-9 |
 | Global route overflow, top | none | 0, clock nets routed first (0 after 34 rounds in top-route-9; 159 and 58 in probes with 15 rounds, runs top-route-6 and 7) | top-route-10, 045288f |
-| `clk_core` skew across both levels, insertion at top flops | 100 ps, 350 ps | release 1.1: 118.2 ps and 567.3 ps at SS, 116.0 ps and 385.0 ps at FF, flat on the routed top (miss). With the ECO's skew balance of a661ab4, on a copy of that build from its fourth ECO round: skew 99.4 ps at SS and 98.0 ps at FF (met in that continued build; from a clean checkout of 74a560d, run make-signoff-6: 100.5 ps at SS, 0.5 ps over, and 93.5 ps at FF, with the top at SIGNOFF FAIL on one slew pin), insertion 567.9 and 385.8 ps (miss) (top-route-11: 165.9 and 611.3 ps at SS; top-route-3: 111.7 and 552.9 ps). make-signoff-7 (175c0c5): 110.0 ps at SS and 105.5 ps at FF (miss); on its layout the top's own registers span 63.2 ps at SS, and the earliest late arrival lies in a lane, which the ECO's balance does not delay (`runs/make_signoff_9.rst`) | make-signoff-4, top-route-16, make-signoff-7 (scripts/targets.sh) |
+| `clk_core` skew across both levels, insertion at top flops | 100 ps, 350 ps | mended RTL (make-signoff-12, 0d79b19): skew 95.9 ps at SS and 91.8 ps at FF (met), insertion 606.8 ps at SS at `scan_lockup_16_31` and 404.2 ps at FF (miss). Release 1.1: 118.2 ps and 567.3 ps at SS, 116.0 ps and 385.0 ps at FF, flat on the routed top (miss). With the ECO's skew balance of a661ab4, on a copy of that build from its fourth ECO round: skew 99.4 ps at SS and 98.0 ps at FF (met in that continued build; from a clean checkout of 74a560d, run make-signoff-6: 100.5 ps at SS, 0.5 ps over, and 93.5 ps at FF, with the top at SIGNOFF FAIL on one slew pin), insertion 567.9 and 385.8 ps (miss) (top-route-11: 165.9 and 611.3 ps at SS; top-route-3: 111.7 and 552.9 ps). make-signoff-7 (175c0c5): 110.0 ps at SS and 105.5 ps at FF (miss); on its layout the top's own registers span 63.2 ps at SS, and the earliest late arrival lies in a lane, which the ECO's balance does not delay (`runs/make_signoff_9.rst`) | make-signoff-12, make-signoff-4, top-route-16, make-signoff-7 (scripts/targets.sh) |
 | Lane clock skew in each lane, insertion into lanes | 80 ps, 595 ps | 21.6 ps, 507.2 ps at SS, flat on the routed top | make-signoff-4 (scripts/targets.sh) |
-| Flat timing, both netlists, SS and FF | 0 ps | setup +15.2 ps (hs, hr, SS); hold +7.4 ps in hs and hr at FF, +11.2 ps in shift at SS; hold -15.6 ps in shift at FF (25 endpoints: the worst at `apb_irq` and `apb_pready`, whose budget the flat session counts from another register than the top's constraints, as in top-route-11, which sign-off meets; and `u_lane5`'s enable and `u_lane7`'s clock select synchronizers at -10.7 and -7.2 ps, which sign-off does not time, since the lane's constraints drop the hold check on `lane_en` and `clk_sel` in every mode (finding C-1 in `doc/design_review.rst`)) (miss; top-route-11: -16.0 ps at 37 endpoints) | make-signoff-4 (scripts/targets.sh) |
+| Flat timing, both netlists, SS and FF | 0 ps | mended RTL: met in every mode, setup +9.9 ps at SS, hold +22.3 ps at SS, +8.0 ps (hs, hr) and +7.5 ps (shift) at FF (make-signoff-12, 0d79b19). Release 1.1: setup +15.2 ps (hs, hr, SS); hold +7.4 ps in hs and hr at FF, +11.2 ps in shift at SS; hold -15.6 ps in shift at FF (25 endpoints: the worst at `apb_irq` and `apb_pready`, whose budget the flat session counts from another register than the top's constraints, as in top-route-11, which sign-off meets; and `u_lane5`'s enable and `u_lane7`'s clock select synchronizers at -10.7 and -7.2 ps, which sign-off does not time, since the lane's constraints drop the hold check on `lane_en` and `clk_sel` in every mode (finding C-1 in `doc/design_review.rst`)) (miss; top-route-11: -16.0 ps at 37 endpoints) | make-signoff-12, make-signoff-4 (scripts/targets.sh) |
 | SLVT share | at most 35% of cells | 31.3% of the signed-off lane's 20,867 cells; 18.9% of the routed top's 24,928 | lane-route-5, make-signoff-4 (scripts/targets.sh) |
 | Throughput | 512 lane cycles per line, no line dropped | 512, 0 (bench run workload) | CI bench, 99a58df |
 | FIFO read to first output word | 11 core cycles | assertion in the line controller, held in every bench run | CI bench, 99a58df |
