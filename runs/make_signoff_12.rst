@@ -5,8 +5,8 @@ Make signoff 12
 C-2 to C-5, Design review, Findings during closure), build folder empty, plain environment,
 started 02:10 UTC on 31 December. Excerpts: ``runs/excerpts/make_signoff_12.txt``.
 
-The top's flow ended at 08:32 UTC; this record was written at 09:05 UTC, while the top's scan
-shift simulation and the view check were still running.
+The top's flow ended at 08:32 UTC; this record was written at 08:58 UTC, while the top's scan
+shift simulation was still running.
 
 - Lane: flow passes (3,335 s); netlist byte for byte lane-route-7's (sha256 f9f79a4a017c18cb).
   **SIGNOFF PASS**, 29 checks: setup +29.3 ps, hold +2.0 ps, die 7,551.3 um2, record within 2%,
@@ -51,6 +51,15 @@ shift simulation and the view check were still running.
   50.93% of 8,985.1 um2 against 52.0% +/- 1.0 (miss, 0.07 points under the band; 52.5% in
   top-route-9). Lane clocks meet their skew (17.1 ps) and insertion (512.1 ps) targets; SLVT
   share 18.5%.
+
+- View check (``scripts/view_check.sh``, the lane's views against flat timing of both levels):
+  FAIL, 6 items over the 5 ps bound in hs and hr: ``scan_out[0]`` at ``u_lane5`` at FF, 5.3 ps
+  (setup) and 5.4 to 5.5 ps (hold) apart, in one lane of eight; and the hold of ``rd_weight[11]``
+  at SS, the view 5.6 ps more than flat timing at ``u_lane3`` (254.9 against 249.3 ps of slack),
+  in five lanes of eight. Every other sampled pin is within 5 ps.
+- The four-state test on both final netlists (``xprop_netlists``) passes.
+- Picture of the routed top: ``runs/pictures/lsa_route_make_signoff_12.png`` (written from this
+  run's ``final.def`` by ``flow/image.py``, layers M2 to M7).
 
 Where the route stops
 ---------------------
