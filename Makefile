@@ -42,6 +42,7 @@ ROUTE_THREADS :=
 HOLD_CELLS :=
 ROUTE_ITERATIONS :=
 DETAIL_ROUTE_ITERATIONS :=
+CLEAN_FROM :=
 
 include flow/platform.mk
 include flow/$(DESIGN).mk
@@ -87,7 +88,7 @@ run = mkdir -p $(LOG_DIR) $(REPORT_DIR) && $(1) 2>&1 | tee $(LOG_DIR)/$(2).log >
 SDC_FILES := $(wildcard $(SDC_DIR)/*.sdc $(SDC_DIR)/*.tcl)
 
 .PHONY: openroad all synth scan floorplan pdn place timing abstract congestion image check-floorplan \
-  test-check-floorplan test-place-checks clean FORCE cts repair groute route eco eco2 eco3 eco4 eco5 final gds final-image
+  test-check-floorplan test-place-checks clean FORCE cts repair groute route eco eco2 eco3 eco4 eco5 reroute final gds final-image
 all: place timing $(DELIVERABLES) image check-floorplan
 
 synth: $(BUILD_DIR)/synth.v
@@ -108,6 +109,7 @@ eco2: $(BUILD_DIR)/6_eco2.odb $(REPORT_DIR)/6_eco2_timing.txt
 eco3: $(BUILD_DIR)/6_eco3.odb $(REPORT_DIR)/6_eco3_timing.txt
 eco4: $(BUILD_DIR)/6_eco4.odb $(REPORT_DIR)/6_eco4_timing.txt
 eco5: $(BUILD_DIR)/6_eco5.odb $(REPORT_DIR)/6_eco5_timing.txt
+reroute: $(BUILD_DIR)/6_clean.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 final-image: $(REPORT_DIR)/final.png
@@ -315,8 +317,26 @@ $(REPORT_DIR)/6_eco4_timing.txt: $(BUILD_DIR)/6_eco4.odb flow/eco_report.tcl
 $(REPORT_DIR)/6_eco5_timing.txt: $(BUILD_DIR)/6_eco5.odb flow/eco_report.tcl
 	$(call eco_report,eco5)
 
+# LEFTOVER ROUTE VIOLATIONS
+# Where CLEAN_FROM names a routed database, the signal nets that its route's violations name lose
+# their wires and are routed again along their global routes, the rest kept (flow/route_clear.tcl,
+# then flow/detail_route.tcl), into 6_clean; with no violation 6_clean is a copy. The stage fails
+# if the new route leaves a violation (scripts/route_clean.sh). In run make-signoff-12 the top's
+# third, fourth and fifth ECO rounds ended their 20 passes with 2, 2 and 1 violations, signal
+# wires against the grid where the spine meets the east column; on the fifth round's database
+# this stage routed net1432 again and ended with none after five passes at 12 threads.
+$(BUILD_DIR)/6_clean.odb: $(BUILD_DIR)/$(CLEAN_FROM).odb flow/route_clear.tcl flow/detail_route.tcl \
+  $(SETTINGS)/detail_route.txt $(if $(filter 6_eco%,$(CLEAN_FROM)),| $(REPORT_DIR)/$(CLEAN_FROM)_timing.txt)
+	if grep -q '^violation type' $(REPORT_DIR)/$(CLEAN_FROM)_drc.rpt; then \
+	  $(call run,ROUTE_FROM=$(CLEAN_FROM) ROUTE_TO=6_6_clean_cleared $(OPENROAD) flow/route_clear.tcl,6_6_clean_clear) && \
+	  $(call run,ROUTE_FROM=6_6_clean_cleared ROUTE_TO=6_clean THREADS=$(ROUTE_THREADS) $(OPENROAD_ROUTE) flow/detail_route.tcl,6_6_clean_route); \
+	else \
+	  cp $< $@ && cp $(REPORT_DIR)/$(CLEAN_FROM)_drc.rpt $(REPORT_DIR)/6_clean_drc.rpt; \
+	fi
+	scripts/route_clean.sh $(REPORT_DIR)/6_clean_drc.rpt || { rm -f $@; exit 1; }
+
 # FILLERS AND OUTPUTS
-# FINISH_FROM names the routed database: the detailed route, or the last ECO on it.
+# FINISH_FROM names the routed database: the detailed route, the last ECO on it, or 6_clean.
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/$(FINISH_FROM).odb flow/finish.tcl $(if $(filter 6_eco%,$(FINISH_FROM)),| \
   $(REPORT_DIR)/$(FINISH_FROM)_timing.txt)
 	$(call run,$(OPENROAD) flow/finish.tcl,7_finish)

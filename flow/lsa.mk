@@ -112,10 +112,12 @@ ROUTE_DROP_NDR   := 1
 ROUTE_CLOCK_FIRST := 1
 ROUTE_ALLOW_CONGESTION := 1
 # The routed top is repaired by ECO in every mode, the mode that sets the clock last
-# (flow/eco.tcl), in five rounds (the Makefile), and finished from the fifth, which repairs
-# no clock net.
+# (flow/eco.tcl), in five rounds (the Makefile); the fifth repairs no clock net. The nets of any
+# violation that the fifth round's route leaves are routed again (6_clean, the Makefile), and the
+# top is finished from there.
 ECO_MODES        := hr shift hs
-FINISH_FROM      := 6_eco5
+CLEAN_FROM       := 6_eco5
+FINISH_FROM      := 6_clean
 # The first four rounds' first sessions repair the register clock pins over 54 ps at TT (60 ps is the
 # limit; the margin is for the detailed route after it), and every round's first session the long
 # wires along the channels over 200 ps at SS (limit 320 ps), with a repeater of the ECO's own

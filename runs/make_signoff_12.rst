@@ -73,3 +73,16 @@ round and ends differently; with 20 passes it ended clean in the detailed route 
 rounds, and not in the last three. Not mended in this run.
 
 So the layout of the mended RTL is not signed off at the top, and the block is not.
+
+Routing the leftover nets again
+-------------------------------
+
+After this run the flow gained a stage after the fifth ECO round (``6_clean``, ``make reroute``):
+the signal nets that the round's route leaves in violations lose their wires and are routed
+again along their global routes, the rest kept, and the stage fails unless the new route ends
+with none (``scripts/route_clean.sh``, which fails on this run's fifth-round report, listing 1
+violation, and on a missing report, and passes on an empty one). Run on a copy of this run's
+``6_eco5.odb`` and its report, with the flow's 12 threads, it removed the wires of ``net1432``
+and routed: 13 violations after the first pass, 1 after the second and third, none after the
+fifth (about 15 minutes). That database was not finished, signed off or kept; the top's
+electrical miss at FF (``net6184``) is not touched by this stage and stays open.

@@ -51,7 +51,9 @@ levels is 95.9 ps at SS and 91.8 ps at FF (met), insertion at the top's flops 60
 404.2 ps (miss), flat timing is met in every mode, and the top's utilization at the floorplan,
 50.93%, is 0.07 points under its band (miss), and the lane's views differ from flat timing by up
 to 5.6 ps at 6 of the sampled checks, over the 5 ps bound (miss). So the mended block is not
-signed off. Lane mutant 93 is out of the top's reach since the
+signed off. The flow now routes again the nets of the violations that the last ECO round's route
+leaves (`make reroute`, stage `6_clean`); on a copy of make-signoff-12's last-round database it
+ended with no violation, and that database was not signed off. Lane mutant 93 is out of the top's reach since the
 mend of C-3 and is listed as open.
 
 **Release 1.1 (commit f6d0a1b) passes sign-off at both levels from a clean checkout.
