@@ -5,8 +5,8 @@ Make signoff 12
 C-2 to C-5, Design review, Findings during closure), build folder empty, plain environment,
 started 02:10 UTC on 31 December. Excerpts: ``runs/excerpts/make_signoff_12.txt``.
 
-The top's flow ended at 08:32 UTC; this record was written at 08:58 UTC, while the top's scan
-shift simulation was still running.
+The top's flow ended at 08:32 UTC; the top's scan shift simulation passed on all
+chains of the final netlists (3,993 s).
 
 - Lane: flow passes (3,335 s); netlist byte for byte lane-route-7's (sha256 f9f79a4a017c18cb).
   **SIGNOFF PASS**, 29 checks: setup +29.3 ps, hold +2.0 ps, die 7,551.3 um2, record within 2%,
@@ -86,3 +86,5 @@ violation, and on a missing report, and passes on an empty one). Run on a copy o
 and routed: 13 violations after the first pass, 1 after the second and third, none after the
 fifth (about 15 minutes). That database was not finished, signed off or kept; the top's
 electrical miss at FF (``net6184``) is not touched by this stage and stays open.
+
+``make signoff`` ended "signoff: 13 passed, 3 failed" (top_signoff, top_targets, view_check).

@@ -114,7 +114,7 @@ records how the top came to be routed with its clock nets first.
 |---|---|---|---|
 | Lane sign-off | SIGNOFF PASS | release 1.1: SIGNOFF PASS, 29 checks, and with the release bars (`--release`); netlist byte for byte lane-route-5's (28 checks there). Mended RTL: SIGNOFF PASS, 28 checks, die 7,551.3 um2, setup +29.3 ps, hold +2.0 ps (lane-route-7); the same netlist from `make signoff`: SIGNOFF PASS, 29 checks (make-signoff-9, and make-signoff-11 and make-signoff-12 of the RTL with the mend of C-5); with the lane flow before f17d386 SIGNOFF FAIL on the die goal and slew (make-signoff-8) | make-signoff-4, f6d0a1b; lane-route-5, fe9694f; lane-route-7, f17d386 and 8e35e17; make-signoff-9, bb33adc; make-signoff-11, 0aecce3; make-signoff-12, 0d79b19 |
 | Line loss on allowed input (C-2 to C-5) | no line lost or mixed beyond the interface note's rules | a framing fault of either kind realigns at the line after the discard, a `LANE_EN` clear at 30 points over three `pclk` periods gives no damaged line, and no line reads a mixed map row in 2,000 lines around `MAP_SHIFT` writes; all three checks fail on 53232b6. A line held across a swath with no line (after a `LANE_EN` write or a framing error) or across a lane's own swath start in line-time 7 is discarded with the alignment flag instead of being summed with a later swath's line; the three cases fail on bbc584e | bench runs `framing` and `enables`, `make map-shift`, model tests; 8e35e17 and the C-5 mend |
-| `make signoff` from a clean checkout | every step passes | f6d0a1b: every step passes but `top_targets`, which fails on the listed misses below (`clk_core` skew and insertion, flat hold in shift); the top's scan shift passes on all 18 chains (`runs/make_signoff_4.rst`). Before: 47ce4b8 stopped in the top's third ECO round (`runs/make_signoff_3.rst`), a6003bf stopped on a script error (`runs/make_signoff_2.rst`), release 1.0 (140a926) top SIGNOFF OPEN (`runs/release_1_0.rst`) | make-signoff-4, f6d0a1b |
+| `make signoff` from a clean checkout | every step passes | mended RTL: "signoff: 13 passed, 3 failed", failed top_signoff, top_targets and view_check; every lane step, the top's flow, the top's scan shift and the four-state test pass (make-signoff-12, 0d79b19). f6d0a1b: every step passes but `top_targets`, which fails on the listed misses below (`clk_core` skew and insertion, flat hold in shift); the top's scan shift passes on all 18 chains (`runs/make_signoff_4.rst`). Before: 47ce4b8 stopped in the top's third ECO round (`runs/make_signoff_3.rst`), a6003bf stopped on a script error (`runs/make_signoff_2.rst`), release 1.0 (140a926) top SIGNOFF OPEN (`runs/release_1_0.rst`) | make-signoff-12, 0d79b19; make-signoff-4, f6d0a1b |
 | Top sign-off | SIGNOFF PASS | mended RTL: SIGNOFF FAIL, 27 passed, failed routing (one M3 spacing), electrical (15 pins up to 325.7 ps at FF, limit 320 ps) and record (make-signoff-12, 0d79b19). Release 1.1: SIGNOFF PASS, 30 checks; with the release bars: SIGNOFF PASS, 30 checks (top-route-11, dc8dc8a: SIGNOFF PASS, 29 checks; release 1.0: SIGNOFF OPEN) | make-signoff-12, 0d79b19; make-signoff-4, f6d0a1b |
 | Top setup and hold at sign-off, SS and FF | 0 ps | mended RTL: setup +11.3 ps, hold +7.1 ps in every mode and corner (make-signoff-12, 0d79b19). Release 1.1: setup +13.6 ps and hold +7.4 ps, met in hs, hr and shift at SS, TT and FF (top-route-11: +9.0 and +5.9 ps; release 1.0: setup -42.6 ps, hold -0.1 ps) | make-signoff-4, f6d0a1b |
 | Top DRC, LVS, routing | clean | mended RTL: DRC and LVS pass; the routes of the third, fourth and fifth ECO rounds ended their 20 passes with 2, 2 and 1 violations at one spot above lane 6, and sign-off's routing check fails on the last (make-signoff-12, 0d79b19). Release 1.1: no route violation after the detailed route and after each of five ECO rounds; routing, LVS and DRC checks pass | make-signoff-4, f6d0a1b |
