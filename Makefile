@@ -326,8 +326,11 @@ $(REPORT_DIR)/6_eco5_timing.txt: $(BUILD_DIR)/6_eco5.odb flow/eco_report.tcl
 # within SLEW_GUARD_PCT of its limit, or whose load or fanout is over its limit, are repaired,
 # one session a mode in the modes that ECO_MODES names (flow/slew_repair.tcl), with the endpoints
 # that those repairs take below zero setup or hold slack, and the nets that the repairs change
-# are routed again into 6_slew (flow/detail_route.tcl), the rest keeping their wires. Where that route stops on a pin with no access point (DRT-1231), as the top's did in run
-# slew-repair-1, every net loses its wires and is routed again, as in an ECO round. The ECO
+# are routed again into 6_slew (flow/detail_route.tcl), the rest keeping their wires. Where that
+# route stops on a pin with no access point (DRT-1231), as the top's did in run slew-repair-1, the
+# net of the pin that it names loses its wires as well and the changed nets are routed again
+# (flow/route_clear.tcl, ROUTE_CLEAR=access); where that route stops on DRT-1231 too, every net
+# loses its wires and is routed again, as in an ECO round. The ECO
 # rounds judge slew on the wires of the route before their own and on estimates of their new
 # nets; this stage reads the wires of the last round's route.
 export SLEW_GUARD_PCT SLEW_MARGIN_PCT
@@ -345,9 +348,16 @@ $(BUILD_DIR)/6_slew.odb: $(BUILD_DIR)/$(SLEW_FROM).odb flow/slew_repair.tcl flow
 	if ! ROUTE_FROM=$$from ROUTE_TO=6_slew THREADS=$(ROUTE_THREADS) $(OPENROAD_ROUTE) flow/detail_route.tcl 2>&1 \
 	  | tee $(LOG_DIR)/6_7_slew_route.log > /dev/null; then \
 	  grep -q 'ERROR DRT-1231' $(LOG_DIR)/6_7_slew_route.log || { tail -n 30 $(LOG_DIR)/6_7_slew_route.log; exit 1; }; \
-	  echo "6_slew: the route of the changed nets stopped on DRT-1231; every net is routed again"; \
-	  $(call run,ROUTE_CLEAR=all ROUTE_FROM=$$from ROUTE_TO=6_7_slew_cleared $(OPENROAD) flow/route_clear.tcl,6_7_slew_clear); \
-	  $(call run,ROUTE_FROM=6_7_slew_cleared ROUTE_TO=6_slew THREADS=$(ROUTE_THREADS) $(OPENROAD_ROUTE) flow/detail_route.tcl,6_7_slew_route_all); \
+	  echo "6_slew: the route of the changed nets stopped on DRT-1231; the named pin's net is routed with them"; \
+	  $(call run,ROUTE_CLEAR=access ROUTE_CLEAR_LOG=$(LOG_DIR)/6_7_slew_route.log ROUTE_FROM=$$from ROUTE_TO=6_7_slew_access \
+	    $(OPENROAD) flow/route_clear.tcl,6_7_slew_access); \
+	  if ! ROUTE_FROM=6_7_slew_access ROUTE_TO=6_slew THREADS=$(ROUTE_THREADS) $(OPENROAD_ROUTE) flow/detail_route.tcl 2>&1 \
+	    | tee $(LOG_DIR)/6_7_slew_route_access.log > /dev/null; then \
+	    grep -q 'ERROR DRT-1231' $(LOG_DIR)/6_7_slew_route_access.log || { tail -n 30 $(LOG_DIR)/6_7_slew_route_access.log; exit 1; }; \
+	    echo "6_slew: the second route stopped on DRT-1231 too; every net is routed again"; \
+	    $(call run,ROUTE_CLEAR=all ROUTE_FROM=$$from ROUTE_TO=6_7_slew_cleared $(OPENROAD) flow/route_clear.tcl,6_7_slew_clear); \
+	    $(call run,ROUTE_FROM=6_7_slew_cleared ROUTE_TO=6_slew THREADS=$(ROUTE_THREADS) $(OPENROAD_ROUTE) flow/detail_route.tcl,6_7_slew_route_all); \
+	  fi; \
 	fi
 # The stage's slack on its own route, extracted, beside its sessions' figures (as for an ECO round)
 $(REPORT_DIR)/6_slew_timing.txt: $(BUILD_DIR)/6_slew.odb flow/eco_report.tcl

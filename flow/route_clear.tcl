@@ -26,6 +26,57 @@ if { [env_list ROUTE_CLEAR] == "all" } {
   exit
 }
 
+# With ROUTE_CLEAR access, the nets of the pins that a stopped detailed route's log
+# (ROUTE_CLEAR_LOG) names in DRT-1231 (a pin without access point) lose their wires, for a
+# second route of the changed nets with those nets among them (the stage 6_slew, the Makefile).
+# A log without such a line, a pin not found, or a pin on no signal net is an error.
+if { [env_list ROUTE_CLEAR] == "access" } {
+  set file [open $::env(ROUTE_CLEAR_LOG)]
+  set lines [split [read $file] "\n"]
+  close $file
+  set nets [dict create]
+  set pins {}
+  foreach line $lines {
+    if { ![regexp {ERROR DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name] } {
+      continue
+    }
+    set split [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr { $split - 1 }]]
+    set term_name [string range $pin_name [expr { $split + 1 }] end]
+    set inst [$block findInst $inst_name]
+    if { $inst == "NULL" } {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if { $inst == "NULL" } {
+      error "route_clear: instance of pin $pin_name not found"
+    }
+    set iterm [$inst findITerm $term_name]
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+      error "route_clear: pin $pin_name is on no net"
+    }
+    set net [$iterm getNet]
+    if { [$net isSpecial] || [$net getSigType] ni {SIGNAL} } {
+      error "route_clear: pin $pin_name is on [$net getName], not a signal net"
+    }
+    dict set nets [$net getName] $net
+    lappend pins $pin_name
+  }
+  if { [llength $pins] == 0 } {
+    error "route_clear: no DRT-1231 line in $::env(ROUTE_CLEAR_LOG)"
+  }
+  set cleared 0
+  dict for {name net} $nets {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "route_clear: pins without access point [join $pins {, }]; wires of $cleared of their\
+    nets removed: [join [dict keys $nets] {, }]"
+  write_checkpoint $route_to
+  exit
+}
+
 set report $report_dir/${route_from}_drc.rpt
 if { ![file exists $report] } {
   error "route_clear: no violation report $report"
