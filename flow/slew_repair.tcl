@@ -55,10 +55,20 @@ close $stream
 # Once a session has repaired a net, the extraction names pins that have moved to a new net; the
 # timer warns of each (STA-1651) and leaves them out.
 suppress_message STA 1651
-read_spef $spef
+# The extraction is read into each corner by name. Read once with no corner into this session of
+# both corners, it left the fast corner's loads short of it: the 93 loads of the net that the
+# fifth ECO round's repeater wire6204 drives read at most 293.1 ps there, and 325.7 ps with the
+# extraction read into each corner, as in a session of the fast corner alone and at sign-off
+# (run make-signoff-13).
+proc read_routed {} {
+  foreach corner {ss ff} {
+    read_spef -corner $corner $::spef
+  }
+}
+read_routed
 read_mode_on_tree $mode
 # again after the mode's wire values (as in flow/eco_report.tcl)
-read_spef $spef
+read_routed
 report_scenes "$mode before"
 
 # MARKED NETS
@@ -154,7 +164,7 @@ proc session_parasitics {} {
     }
   }
   estimate_parasitics -placement
-  read_spef $::spef
+  read_routed
   foreach name [lsort -unique $names] {
     set sta_net [get_nets -quiet [string map {\\ {}} $name]]
     if { [llength $sta_net] == 1 } {
