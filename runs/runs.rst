@@ -433,6 +433,18 @@ the clocks are ideal. A dash means the stage was not reached, so the figure does
        LVS pass
      - lane SIGNOFF PASS, 29 checks; top SIGNOFF FAIL on routing, electrical (15 pins up to
        5.7 ps over the slew limit at FF) and record (``runs/make_signoff_12.rst``)
+   * - make-signoff-13
+     - 049bf9e, on a build begun empty for 6cce7fb and continued (stages up to the fifth ECO
+       round unchanged); record renewed with 5a06803's pending list
+     - both
+     - lane and top to GDS, stage ``6_slew``, sign-off of both, targets of both
+     - lane +29.3; top +13.7 (sign-off)
+     - 0
+     - lane +2.0; top +6.8 (sign-off)
+     - 0
+     - top: 1 after round 5, 0 after ``6_slew``'s route; DRC and LVS pass
+     - lane SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 29 checks, with the record renewed, no pin
+       over the slew limit (``runs/make_signoff_13.rst``)
    * - top-route-13
      - e9f967f (on make-signoff-4's build, from its third ECO round)
      - ``lsa``

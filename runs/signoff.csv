@@ -2,19 +2,19 @@ name,figure,value
 lsa,bench_cycles,24920
 lsa,bench_cycles_per_line,512
 lsa,bench_lines_dropped,0
-lsa,cell_area_um2,3638.82
-lsa,core_area_um2,71981
-lsa,die_area_um2,72918.6
-lsa,excepted_endpoints,1405
+lsa,cell_area_um2,3495.41
+lsa,core_area_um2,71920.5
+lsa,die_area_um2,72857.5
+lsa,excepted_endpoints,1597
 lsa,exceptions,18
-lsa,hold_slack_ns,0.005895
+lsa,hold_slack_ns,0.006839
 lsa,max_delays_ns,12.6
 lsa,period_ns,1
-lsa,power_mw,454.128
-lsa,setup_slack_ns,0.008989
-lsa,synth_cells,20048
-lsa,timed_endpoints,27424
-lsa,wire_length_um,296586
+lsa,power_mw,455.516
+lsa,setup_slack_ns,0.013694
+lsa,synth_cells,18470
+lsa,timed_endpoints,28107
+lsa,wire_length_um,271946
 lsa_lane,bench_cycles,24920
 lsa_lane,bench_cycles_per_line,512
 lsa_lane,bench_lines_dropped,0

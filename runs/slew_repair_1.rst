@@ -110,5 +110,15 @@ and ended with 2), route at 4 threads, stopped by the end of the session:
   database before the ECO did at ``u_column2``'s. The stage then removed every wire and began the
   route of every net, which had not ended at this record. On the top the fallback is therefore
   the likely path, and with it a route of every net after the sessions' estimates, whose hold an
-  ECO round's experience shows can move by several ps. Not yet tried: removing the wires of the
-  nets of the pin that DRT-1231 names and routing the changed nets again before the fallback.
+  ECO round's experience shows can move by several ps.
+- The route of the changed nets again, by hand on the same copy, after the wires of the one net
+  of the pin that ``DRT-1231`` had named (``_03078_``, at ``column_q[4]``'s scan input) were
+  removed as well (``flow/route_clear.tcl`` with ``ROUTE_CLEAR=access``, from the hs session's
+  database): no ``DRT-1231``; it ended its 20 passes with 2 violations (48 minutes at 4 threads),
+  the spacing and short at (298.7, 109.1) um between VSS and ``net4483`` and ``rd_data[550]`` that
+  the third round's own route had left, which stage ``6_clean`` routes again. The stage now takes
+  this step before its fallback (4805a71).
+
+Every session of this record read the extraction once into the session of both corners; the
+fast corner's figures in it are therefore short (run make-signoff-13), and the stage now reads
+the extraction into each corner by name (049bf9e).
