@@ -91,4 +91,26 @@ run's ``final.def`` by ``flow/image.py``, layers M2 to M7).
 The rest of the run
 -------------------
 
-RESULT_REST
+- Lane: flow up to date (2 s); **SIGNOFF PASS**, 29 checks, setup +29.3 ps, hold +2.0 ps, die
+  7,551.3 um2, record within 2%. Lane targets, scan shift of both chains (938 and 354 flops), the
+  four-state test and the clock-mux SDF runs pass: lane 0 with routed delays, shortest low pulse
+  477.6 ps at SS and 492.9 ps at FF, 41 of 41 lines, the bad mux caught at both corners. Each SDF
+  run reports 15 SDF errors, each a port bit's wire to one of several loads, which Icarus leaves
+  untimed (the mechanism of the six in ``runs/lane_clock_mux_sdf.rst``, on an earlier lane
+  netlist with fewer such port bits).
+- The top's scan shift simulation passes on all 18 chains of the final netlists, 14,250 scan
+  flops (4,066 s); the swapped-input check fails as it must.
+- The four-state test on both final netlists (``xprop_netlists``) passes.
+- Top targets (``scripts/targets.sh lsa``): 24 passed, 5 failed. ``clk_core`` skew across both
+  levels 96.2 ps at SS and 92.3 ps at FF (limit 100 ps, met); insertion at the top's flops 607.0 ps
+  at SS (``scan_lockup_16_31``) and 404.7 ps at FF (``scan_lockup_16_0``), limit 350 ps (miss,
+  R-1). Flat timing of both netlists is met in every mode: setup +13.5 ps at SS, hold +22.1 ps at
+  SS, +7.8 ps (hs, hr) and +7.4 ps (shift) at FF. The top's utilization at the floorplan is 50.93%
+  of 8,985.1 um2 against 52.0% +/- 1.0 (miss). Lane clocks: skew 14.2 ps at SS and 17.1 ps at FF,
+  insertion 512.1 ps at SS (limits 80 and 595 ps); SLVT share 18.5% of 23,939 cells.
+- View check (``scripts/view_check.sh``): FAIL, 6 items over the 5 ps bound in hs and hr:
+  ``scan_out[0]`` at ``u_lane5`` at FF, 5.4 ps (setup) and 5.5 ps (hold) apart, in one lane of
+  eight, and the hold of ``rd_weight[11]`` at SS, the view 5.5 ps more than flat timing at
+  ``u_lane3`` (255.2 against 249.7 ps of slack), in five lanes of eight.
+- The clock-mux test on all eight lanes as the routed lane netlist (``clock_mux_routed``) had not
+  ended at this writing.

@@ -7,155 +7,118 @@ sensor clock, and the top sums the eight weighted sectors on a 1.0 GHz core cloc
 output line every 512 lane cycles. It is built in ASAP7 as a top level (`lsa`) with eight copies
 of one hardened lane partition (`lsa_lane`), 75 SRAM macros in all.
 
-<img src="runs/pictures/lsa_route.png" width="420" alt="routed top level">
+<img src="runs/pictures/lsa_route_make_signoff_13.png" width="420" alt="routed top level">
 
-The routed top (run make-signoff-4, release 1.1): eight lanes in four columns facing the
-horizontal spine, the east column with the two map SRAMs and the output buffer, and the top's
-logic in the spine and the east column. The placed top is in `runs/pictures/lsa_place.png`, the
-routed lane in `runs/pictures/lsa_lane_route.png` (run lane-route-3).
+The routed top (run make-signoff-13): eight lanes in four columns facing the horizontal spine,
+the east column with the two map SRAMs and the output buffer, and the top's logic in the spine
+and the east column. The placed top is in `runs/pictures/lsa_place.png`, the routed lane in
+`runs/pictures/lsa_lane_route.png` (run lane-route-3).
 
-**Status: the RTL on main is newer than every layout that has passed at both levels. The last
-finished and signed-off layout is release 1.1's (commit f6d0a1b), and none of the mends below is
-in it.** Four faults of release 1.1's RTL lose, corrupt or mix lines on input that the interface
-note allows (Design review, Findings during closure, C-2 to C-5): a one-word framing fault on one
-lane split the lanes' swath parities until `rst_sensor_n`, a `LANE_EN` clear between a line's
-start and its `rd_start` sent that lane's words as zeros, `MAP_SHIFT` crossed into `clk_core` as
-five loose bits, and a line that one lane held while another lane had none was summed, with no
-flag, with the other lane's line of the same tag one or two swath starts later. Commit a3de7f1
-mends the first three (a lane also counts a first word without `sensor_sol` at a line-time
-boundary, and the line controller realigns the parities after a discard; the lane's read side
-takes `rd_enable` from the line controller; `MAP_SHIFT` is used only once its bits agree in two
-successive cycles), and the line controller now discards a line that has waited 256 `clk_core`
-cycles when another lane's line becomes available after it (C-5), which costs the first line of
-the next swath that gives lines. The bench's `framing` and `enables` runs and `make map-shift`
-fail on the RTL before each mend (53232b6; bbc584e for C-5, whose three cases are in the
-`framing` run) and pass on it. The mend of C-5 is in the top's RTL alone, so the lane of the
-mended RTL is still the one that gives SIGNOFF PASS with the lane flow of f17d386 (run
-lane-route-7, `runs/lane_route_7.rst`, 28 checks; and in `make signoff` of 0b971a1 and bb33adc,
-run make-signoff-9, 29 checks, the same netlist). Before make-signoff-12 no top on that lane had finished its flow:
-make-signoff-9's top was stopped in its ECO
-(`runs/make_signoff_9.rst`), and make-signoff-10, its ECO run again with 5eb0015, was stopped by
-the end of its session in the fourth ECO round (`runs/make_signoff_10.rst`). Run
-make-signoff-11, `make signoff` of 0aecce3 from a clean build, rebuilt the lane byte for byte to
-lane-route-7's netlist (sha256 f9f79a4a017c18cb), and the lane gave SIGNOFF PASS there with 29
-checks; it ended with its session in the top's second ECO round (`runs/make_signoff_11.rst`).
-Run make-signoff-12, `make signoff` of 0d79b19 (the same RTL) from a clean build, is
-the newest full layout of the mended RTL (`runs/make_signoff_12.rst`): the lane gave SIGNOFF PASS
-again with the same figures, and the top was built to GDS through five ECO rounds, but its
-sign-off is **SIGNOFF FAIL** (27 passed) on three checks: routing (one spacing on M3 that the last
-round's route left, at the east end of the spine above lane 6), electrical (15 loads of one
-repeater's net up to 5.7 ps over the 320 ps slew limit at FF) and record (the figures moved
-beyond 2% of release 1.1's record, not renewed since the run does not sign off). Its setup
-(+11.3 ps), hold (+7.1 ps), DRC, LVS and the rest pass. On that layout `clk_core` skew across both
-levels is 95.9 ps at SS and 91.8 ps at FF (met), insertion at the top's flops 606.8 ps and
-404.2 ps (miss), flat timing is met in every mode, and the top's utilization at the floorplan,
-50.93%, is 0.07 points under its band (miss), and the lane's views differ from flat timing by up
-to 5.6 ps at 6 of the sampled checks, over the 5 ps bound (miss). So the mended block is not
-signed off. The electrical and record items stand in `signoff/pending` with these figures; the
-record's figures are accounted for in `runs/synth_compare_1.rst` and are renewed from the first
-layout of the mended RTL that passes every other check. The top's flow now has two stages after
-its fifth ECO round: `6_slew` (`make slew`, `flow/slew_repair.tcl`) extracts that round's routed
-wires, repairs one session a mode every net with a pin over 304 ps of slew at SS or FF (95% of
-the 320 ps limit) and routes again only the nets that the repair changes; `6_clean`
-(`make reroute`) then routes again the nets of any violation left. `6_slew` has been tried only
-on copies of databases from before the fifth ECO round (`runs/slew_repair_1.rst`): on the first
-round's it took the pins over 304 ps from 50 to 8 with setup and hold met, and left 6 over the
-320 ps limit, single-load nets whose routes go round the lanes and two nets that came over during
-the stage (listed weaknesses); on the third round's, its route of the changed nets stopped on
-DRT-1231 and it fell back to routing every net, which had not ended when recorded. `make signoff`
-with both stages has not run. Lane mutant 93 is out of the top's reach since the
-mend of C-3 and is listed as open.
+**Status: the block of the mended RTL passes sign-off at both levels on one layout, run
+make-signoff-13 (`runs/make_signoff_13.rst`).** `make signoff` of 049bf9e built it, and
+`signoff` gave SIGNOFF PASS for `lsa_lane` (29 checks: setup +29.3 ps, hold +2.0 ps, die
+7,551.3 um2) and, with the top's record renewed from that layout (5925866), SIGNOFF PASS for
+`lsa` (30 checks: setup +13.7 ps and hold +6.8 ps in hs, hr and shift at SS, TT and FF, no pin
+over the 320 ps slew limit, the worst 303.8 ps at SS and 289.8 ps at FF, routing, DRC, LVS,
+equivalence, bench, gate simulation, mutants, power 455.5 mW, IR drop 1.36% and 1.50%, die
+72,857.5 um2). The RTL is 0aecce3's, with the mends of the four faults of release 1.1's RTL that
+lose, corrupt or mix lines on input that the interface note allows (Design review, Findings
+during closure, C-2 to C-5); the bench's `framing` and `enables` runs, `make map-shift` and the
+model's tests fail on the RTL before each mend (53232b6; bbc584e for C-5) and pass on it.
 
-**Release 1.1 (commit f6d0a1b) passes sign-off at both levels from a clean checkout.
-`make signoff` rebuilt the lane and the top from their sources to GDS, and `signoff` gave
-SIGNOFF PASS for `lsa_lane` (29 checks) and for `lsa` (30 checks), with the release bars too
-(run make-signoff-4, `runs/make_signoff_4.rst`). The block is not signed off against all of the
-requirements' targets: the project's own target script fails on three listed misses, `clk_core`
-skew across both levels and insertion at the top's flops (R-1), and flat hold in shift at the
-fast corner (`signoff/pending`). The skew is met on a continued build with the flow of a661ab4
-(run top-route-16); from a clean checkout of 74a560d it read 100.5 ps at SS, 0.5 ps over, and that run's top failed sign-off on one slew pin (run make-signoff-6). The lane's fix for finding C-1 (8d9db2e, run lane-route-6) has not yet been built into a top.**
+What that layout is not: the product of one `make signoff` from an empty build folder. The
+run's clone was a clean checkout, but its build was begun for 6cce7fb and continued by `make
+signoff` of 4805a71 and then of 049bf9e, which changed only the stages after the top's fifth ECO
+round; every stage before that kept its output, since its settings and inputs were the same. A
+`make signoff` of one commit from an empty build folder takes about 7 hours here and has not been
+run. In the run itself `top_signoff` failed only on two pending rows (the slew row, under which
+nothing failed, and the record's rows, which covered the moved figures); those rows came off
+(5a06803), and the record was renewed with `signoff run signoff/lsa.toml --record` on the same
+layout before the sign-off above.
 
-In make-signoff-4 the lane was rebuilt byte for byte to run lane-route-5's netlist. The top came
-through five ECO rounds on its routed database, the first four of which repair the register
-clock pins over 54 ps at TT and the long wires along the channels, the fifth setup and hold
-alone. Its sign-off: setup +13.6 ps and hold +7.4 ps in every mode and corner, clock-pin slew
-52.6 ps at TT (limit 60 ps), `clk_core` port skew 46.7 ps (limit 50 ps), no pin over the slew
-limit (worst 317.7 ps, limit 320 ps), routing, DRC, LVS, equivalence, power (454.2 mW) and IR
-drop (1.36% and 1.50%, limit 2%), and the die goal (72,919 um2). The lane's views agree with
-flat timing within 5 ps at every sampled pin of every lane; the clock-mux exit test, the
-four-state test and the scan shift simulation pass on the rebuilt netlists.
+The top's last repair reads the finished wires: stage `6_slew` (`make slew`,
+`flow/slew_repair.tcl`) extracts the fifth ECO round's routed wires, reads them into each corner,
+marks every net with a pin over 304 ps of slew at SS or FF (95% of the limit) or over a
+capacitance or fanout limit, rebuffers it one session a mode, repairs only the endpoints that this
+takes below zero slack, and routes again only the nets that it changed; `6_clean` (`make
+reroute`) then routes again the nets of any violation left. On make-signoff-13 the stage marked 26
+nets in hr (among them the 93-load net of the repeater `wire6204`, 325.7 ps at FF before) and
+its route ended clean in six passes; `6_clean` found nothing to do. Where the stage's route stops
+on DRT-1231 (a pin without access point), the named pin's net is routed with the changed nets,
+and where that stops too, every net is routed again; neither was taken in make-signoff-13 (the
+first was tried on a copy of a third ECO round's database, `runs/slew_repair_1.rst`).
 
-The first layout to pass at both levels was run top-route-11's (commit dc8dc8a), built on
-older flow texts. Three clean rebuilds before make-signoff-4 did not reach sign-off at the top:
-release 1.0 (140a926, `runs/release_1_0.rst`), make-signoff-2 (a6003bf, a script error) and
-make-signoff-3 (47ce4b8, stopped when its clock-pin repair could not converge). Run top-route-12
-(`runs/top_route_12.rst`) continued make-signoff-2's build and found, one sign-off at a time,
-the clock-pin repair that copies a driver at its far loads' centre, the fifth ECO round, the
-long wire along a lane's edge, and the split of a clock gate at its largest size (f6d0a1b),
-after which that build passed too.
+Listed misses on make-signoff-13's layout (the project's own checks, which `signoff` does not
+make; `signoff/pending` and the table below):
 
-Commit a661ab4 balances the `clk_core` skew over both levels on the routed wires: each ECO
-round's first session delays the early groups of the tree until the late arrivals over the flops
-of both levels spread by at most 90 ps at SS and FF, and a long wire's repeater now stands at
-the run's end nearer its driver. Repeating make-signoff-4's fifth ECO round on a copy of its
-build with it (run top-route-16, `runs/top_route_14.rst`), sign-off passed with 30 checks (setup
-+9.4 ps, hold +2.7 ps, port skew 35.8 ps) and the skew across both levels came to 99.4 ps at SS
-and 98.0 ps at FF, under 100 ps for the first time on a routed top; the insertion at the top's
-flops stays at 567.9 ps. `make signoff` of a661ab4 has not been run from a clean checkout; that of de41153 (run make-signoff-5, `runs/make_signoff_5.rst`) failed the top's sign-off on the long-wire repeater that a661ab4 moves.
+- `clk_core` insertion at the top's flops, 607.0 ps at SS and 404.7 ps at FF against 350 ps
+  (R-1), with the skew across both levels met (96.2 ps at SS, 92.3 ps at FF, limit 100 ps).
+- The top's utilization at the floorplan, 50.93% against 52.0% +/- 1.0.
+- The lane's views against flat timing of both levels (`make view-check`): 6 items over the 5 ps
+  bound, up to 5.5 ps (`scan_out[0]` at `u_lane5` at FF, and the hold of `rd_weight[11]` at SS in
+  five lanes).
+- Lane mutants 93 and 109 survive and are visible only at the lane's ports (93 is out of the top's
+  reach since the mend of C-3) (`doc/verification.rst`).
 
-After release 1.1, commit e9f967f gives each group of a clock driver's far loads a copy of its
-own: in make-signoff-4 one copy sat between two groups of registers 106 um apart and was left
-at 60.1 ps at TT in the fourth round (52.6 ps at sign-off). It was measured on a copy of that
-build from its third ECO round (run top-route-13, `runs/top_route_13.rst`): that net was off the
-list after the fourth round, and sign-off passed with 30 checks (setup +21.0 ps, hold +1.9 ps,
-clock-pin slew 54.6 ps). It has not been run from a clean checkout.
+Weaknesses found and listed, not mended:
 
-The lane's views agree with flat timing of both levels within 5 ps at every sampled pin of every
-lane (`make view-check`). Release 1.1's hand-off views, written by `make handoff` from
-make-signoff-4's layouts, agree with flat timing within 3.6 ps at every one of 392 sampled port
-checks of the top (`make top-view-check`, `runs/make_signoff_4.rst`). Open are the project's own
-targets that `signoff` does not judge: `clk_core` skew across both levels and insertion at the
-top's flops (R-1), and flat hold in shift at FF (`signoff/pending`). `runs/top_route_10.rst`
-records how the top came to be routed with its clock nets first.
+- The ECO rounds (`flow/eco.tcl`) and their reports (`flow/eco_report.tcl`, the reports of
+  `6_slew` too) read the extraction once into their sessions of both corners, which leaves the
+  fast corner's loads short: on the fifth round's database hold at FF read +8.5 ps there and
+  +7.1 ps with the extraction read into each corner (sign-off: +7.1 ps in make-signoff-12), and
+  that net's slew at FF 293.1 against 325.7 ps. Mending `flow/eco.tcl` reruns all five ECO rounds
+  of the top.
+- `6_slew` does not mend a single-load net whose route goes round a lane (the net repair's
+  estimate runs straight), and nets that it does not change can come over the limit during its
+  route (both seen in trials on earlier rounds' databases, `runs/slew_repair_1.rst`); neither
+  happened in make-signoff-13.
+- The ECO's skew balance counts the SRAMs' clock pins in its latest arrival (`runs/make_signoff_9.rst`).
+
+Release 1.1 (f6d0a1b), whose RTL has none of the mends, passed sign-off at both levels from a
+clean checkout in run make-signoff-4 (`runs/make_signoff_4.rst`: `lsa_lane` 29 checks, `lsa` 30
+checks, with the release bars too). Its release views, written by `make handoff` from
+make-signoff-4's layouts, agree with flat timing within 3.6 ps at 392 sampled port checks of the
+top (`make top-view-check`); `make handoff` has not been run on make-signoff-13's layouts. The
+earlier runs and how the flow came to its stages are in `runs/runs.rst` and the run records.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | release 1.1: SIGNOFF PASS, 29 checks, and with the release bars (`--release`); netlist byte for byte lane-route-5's (28 checks there). Mended RTL: SIGNOFF PASS, 28 checks, die 7,551.3 um2, setup +29.3 ps, hold +2.0 ps (lane-route-7); the same netlist from `make signoff`: SIGNOFF PASS, 29 checks (make-signoff-9, and make-signoff-11 and make-signoff-12 of the RTL with the mend of C-5); with the lane flow before f17d386 SIGNOFF FAIL on the die goal and slew (make-signoff-8) | make-signoff-4, f6d0a1b; lane-route-5, fe9694f; lane-route-7, f17d386 and 8e35e17; make-signoff-9, bb33adc; make-signoff-11, 0aecce3; make-signoff-12, 0d79b19 |
+| Lane sign-off | SIGNOFF PASS | mended RTL: SIGNOFF PASS, 29 checks, die 7,551.3 um2, setup +29.3 ps, hold +2.0 ps, netlist byte for byte lane-route-7's (sha256 f9f79a4a017c18cb). Release 1.1: SIGNOFF PASS, 29 checks, and with the release bars (`--release`) | make-signoff-13, 049bf9e; make-signoff-4, f6d0a1b |
 | Line loss on allowed input (C-2 to C-5) | no line lost or mixed beyond the interface note's rules | a framing fault of either kind realigns at the line after the discard, a `LANE_EN` clear at 30 points over three `pclk` periods gives no damaged line, and no line reads a mixed map row in 2,000 lines around `MAP_SHIFT` writes; all three checks fail on 53232b6. A line held across a swath with no line (after a `LANE_EN` write or a framing error) or across a lane's own swath start in line-time 7 is discarded with the alignment flag instead of being summed with a later swath's line; the three cases fail on bbc584e | bench runs `framing` and `enables`, `make map-shift`, model tests; 8e35e17 and the C-5 mend |
-| `make signoff` from a clean checkout | every step passes | mended RTL: "signoff: 13 passed, 3 failed", failed top_signoff, top_targets and view_check; every lane step, the top's flow, the top's scan shift and the four-state test pass (make-signoff-12, 0d79b19). f6d0a1b: every step passes but `top_targets`, which fails on the listed misses below (`clk_core` skew and insertion, flat hold in shift); the top's scan shift passes on all 18 chains (`runs/make_signoff_4.rst`). Before: 47ce4b8 stopped in the top's third ECO round (`runs/make_signoff_3.rst`), a6003bf stopped on a script error (`runs/make_signoff_2.rst`), release 1.0 (140a926) top SIGNOFF OPEN (`runs/release_1_0.rst`) | make-signoff-12, 0d79b19; make-signoff-4, f6d0a1b |
-| Top sign-off | SIGNOFF PASS | mended RTL: SIGNOFF FAIL, 27 passed, failed routing (one M3 spacing), electrical (15 pins up to 325.7 ps at FF, limit 320 ps) and record (make-signoff-12, 0d79b19). Release 1.1: SIGNOFF PASS, 30 checks; with the release bars: SIGNOFF PASS, 30 checks (top-route-11, dc8dc8a: SIGNOFF PASS, 29 checks; release 1.0: SIGNOFF OPEN) | make-signoff-12, 0d79b19; make-signoff-4, f6d0a1b |
-| Top setup and hold at sign-off, SS and FF | 0 ps | mended RTL: setup +11.3 ps, hold +7.1 ps in every mode and corner (make-signoff-12, 0d79b19). Release 1.1: setup +13.6 ps and hold +7.4 ps, met in hs, hr and shift at SS, TT and FF (top-route-11: +9.0 and +5.9 ps; release 1.0: setup -42.6 ps, hold -0.1 ps) | make-signoff-4, f6d0a1b |
-| Top DRC, LVS, routing | clean | mended RTL: DRC and LVS pass; the routes of the third, fourth and fifth ECO rounds ended their 20 passes with 2, 2 and 1 violations at one spot above lane 6, and sign-off's routing check fails on the last (make-signoff-12, 0d79b19). Release 1.1: no route violation after the detailed route and after each of five ECO rounds; routing, LVS and DRC checks pass | make-signoff-4, f6d0a1b |
-| Top clock-pin slew (typical) and slew | 60 ps; 320 ps | mended RTL: 15 pins over the slew limit at FF in every mode, the worst 325.7 ps (293.1 ps at SS), all loads of one net (miss; make-signoff-12, 0d79b19). Release 1.1: 52.6 ps, no pin over; worst slew 317.7 ps at SS (top-route-11: 56.8 and 313.4 ps; top-route-10: 90.7 ps at 16 pins, 11 pins up to 429.1 ps) | make-signoff-12, 0d79b19; make-signoff-4, f6d0a1b |
-| Lane views against flat timing | within a few ps | mended RTL: 6 items over 5 ps, `scan_out[0]` at `u_lane5` at FF 5.3 to 5.5 ps and the hold of `rd_weight[11]` at SS 5.6 ps optimistic in five lanes (miss; make-signoff-12, 0d79b19). Release 1.1: every sampled pin of every lane within 5 ps in hs, hr and shift at SS and FF, 296 pin checks (`make view-check`; top-route-10's views: outputs' hold 7.2 to 23.7 ps optimistic) | make-signoff-12, 0d79b19; make-signoff-4, f6d0a1b |
-| Top views against flat timing | within a few ps | release 1.1's views (`make handoff` on make-signoff-4's layouts): 392 port checks in hs, hr and shift at SS and FF, all within 3.6 ps, `scan_out[0]` within 2.6 ps (`make top-view-check`, `runs/make_signoff_4.rst`; top-route-11's views: `scan_out[0]` 6.5 ps off) | make-signoff-4, f6d0a1b |
+| `make signoff` from a clean checkout | every step passes | mended RTL: every lane step, the top's flow, the top's scan shift and the four-state test pass; `top_signoff` (before the record's renewal, on the pending rows), `top_targets` and `view_check` fail on the listed misses; the step `clock_mux_routed` had not ended at this writing. Release 1.1: every step passes but `top_targets`, which failed on its listed misses then (`runs/make_signoff_4.rst`) | make-signoff-13, 049bf9e; make-signoff-4, f6d0a1b |
+| Top sign-off | SIGNOFF PASS | mended RTL: SIGNOFF PASS, 30 checks, with the record renewed from the same layout (5925866); in the run, before the renewal, SIGNOFF FAIL on the pending rows alone. Release 1.1: SIGNOFF PASS, 30 checks, and with the release bars | make-signoff-13, 049bf9e and 5925866; make-signoff-4, f6d0a1b |
+| Top setup and hold at sign-off, SS and FF | 0 ps | mended RTL: setup +13.7 ps, hold +6.8 ps, met in hs, hr and shift at SS, TT and FF. Release 1.1: setup +13.6 ps, hold +7.4 ps | make-signoff-13, 049bf9e; make-signoff-4, f6d0a1b |
+| Top DRC, LVS, routing | clean | mended RTL: no route violation after stage `6_slew` (the fifth ECO round had left 1, which that stage's route took away); routing, DRC and LVS checks pass | make-signoff-13, 049bf9e |
+| Top clock-pin slew (typical) and slew | 60 ps; 320 ps | mended RTL: 46.2 ps; no pin over the slew limit in any mode or corner, worst 303.8 ps at SS and 289.8 ps at FF (make-signoff-12, without stage `6_slew`: 15 pins up to 325.7 ps at FF) | make-signoff-13, 049bf9e |
+| Lane views against flat timing | within a few ps | mended RTL: 6 items over the check's 5 ps bound, `scan_out[0]` at `u_lane5` at FF 5.4 to 5.5 ps and the hold of `rd_weight[11]` at SS 5.5 ps optimistic in five lanes (miss; `make view-check`). Release 1.1: every sampled pin of every lane within 5 ps in hs, hr and shift at SS and FF | make-signoff-13, 049bf9e; make-signoff-4, f6d0a1b |
+| Top views against flat timing | within a few ps | release 1.1's views (`make handoff` on make-signoff-4's layouts): 392 port checks in hs, hr and shift at SS and FF, all within 3.6 ps (`make top-view-check`); not run on make-signoff-13's layouts | make-signoff-4, f6d0a1b |
 | Lane cells | about 20,000 (ceiling 40,000) | 18,025 synthesized, 20,884 placed after the tree and repairs | lane-route-4, 1913408 |
-| Top cells, lanes aside | about 17,000 (ceiling 34,000) | 20,048 synthesized with the bank chain, 24,928 standard cells in the routed top without taps, fillers and decaps | make-signoff-4, f6d0a1b |
+| Top cells, lanes aside | about 17,000 (ceiling 34,000) | mended RTL: 18,470 synthesized, 23,939 standard cells in the routed top without taps, fillers and decaps | make-signoff-13, 049bf9e |
 | Lane setup WNS at placement, SS | within 50 ps of 0 (80 ps for `clk_hr`) | +68.1 ps hs and hr, +5,518 ps shift | lane-place-1, 1ad0d6a |
 | Top setup WNS at placement, SS | within 50 ps of 0 | +11.2 ps hs and hr, +5,046 ps shift | top-place-2, 4dff7bd |
 | Lane setup and hold at sign-off, every mode, SS and FF | 0 ps | setup +22.5 ps, hold +2.5 ps | lane-route-5, fe9694f |
 | Lane static IR drop | 1.0% | 0.62% (4.27% with the first grid) | lane-route-4, 1913408 |
-| Top power and static IR drop (`signoff` power and ir) | 2.0% per rail | 454.2 mW at SS on the workload run; VDD 1.36%, VSS 1.50% | make-signoff-4, f6d0a1b |
+| Top power and static IR drop (`signoff` power and ir) | 2.0% per rail | 455.5 mW at SS on the workload run; VDD 1.36%, VSS 1.50% | make-signoff-13, 049bf9e |
 | Lane DRC, LVS, routing, equivalence, gate simulation | clean | clean | lane-route-5, fe9694f |
 | Lane clock-pin slew (typical) | 60 ps | 34.2 ps | lane-route-4, 1913408 |
 | Lane power on the workload run | none set | 53.9 mW, an estimate, since the SRAMs' power comes from their views and the stated macro power | lane-route-4, 1913408 |
-| Utilization at floorplan | 54% lanes, 52% top | 54.0% lane; top 52.5% over its regions (top-route-9); mended RTL: lane 54.5%, top 50.93% of 8,985.1 um2, 0.07 points under the band of 1 point (miss) | lane-route-5, top-route-9, make-signoff-12 |
-| Die area | at most 7,560 um2 lane, 73,000 um2 top (goals) | lane 7,551.3 um2; top 72,918.6 um2 (321.894 x 226.530 um), routed to GDS | lane-route-5, top-route-9 |
+| Utilization at floorplan | 54% lanes, 52% top | lane 54.5%; top 50.93% of 8,985.1 um2, 0.07 points under the band of 1 point (miss; 52.5% in top-route-9 on the RTL before the mends) | make-signoff-13 (scripts/targets.sh) |
+| Die area | at most 7,560 um2 lane, 73,000 um2 top (goals) | lane 7,551.3 um2; top 72,857.5 um2 (321.624 x 226.530 um), routed to GDS | make-signoff-13, 049bf9e |
 | Spine and channels between lanes | at most 12 um | 11.88 um spine, 3.98 um channels | top-route-9 |
 | Global route overflow, top | none | 0, clock nets routed first (0 after 34 rounds in top-route-9; 159 and 58 in probes with 15 rounds, runs top-route-6 and 7) | top-route-10, 045288f |
-| `clk_core` skew across both levels, insertion at top flops | 100 ps, 350 ps | mended RTL (make-signoff-12, 0d79b19): skew 95.9 ps at SS and 91.8 ps at FF (met), insertion 606.8 ps at SS at `scan_lockup_16_31` and 404.2 ps at FF (miss). Release 1.1: 118.2 ps and 567.3 ps at SS, 116.0 ps and 385.0 ps at FF, flat on the routed top (miss). With the ECO's skew balance of a661ab4, on a copy of that build from its fourth ECO round: skew 99.4 ps at SS and 98.0 ps at FF (met in that continued build; from a clean checkout of 74a560d, run make-signoff-6: 100.5 ps at SS, 0.5 ps over, and 93.5 ps at FF, with the top at SIGNOFF FAIL on one slew pin), insertion 567.9 and 385.8 ps (miss) (top-route-11: 165.9 and 611.3 ps at SS; top-route-3: 111.7 and 552.9 ps). make-signoff-7 (175c0c5): 110.0 ps at SS and 105.5 ps at FF (miss); on its layout the top's own registers span 63.2 ps at SS, and the earliest late arrival lies in a lane, which the ECO's balance does not delay (`runs/make_signoff_9.rst`) | make-signoff-12, make-signoff-4, top-route-16, make-signoff-7 (scripts/targets.sh) |
-| Lane clock skew in each lane, insertion into lanes | 80 ps, 595 ps | 21.6 ps, 507.2 ps at SS, flat on the routed top | make-signoff-4 (scripts/targets.sh) |
-| Flat timing, both netlists, SS and FF | 0 ps | mended RTL: met in every mode, setup +9.9 ps at SS, hold +22.3 ps at SS, +8.0 ps (hs, hr) and +7.5 ps (shift) at FF (make-signoff-12, 0d79b19). Release 1.1: setup +15.2 ps (hs, hr, SS); hold +7.4 ps in hs and hr at FF, +11.2 ps in shift at SS; hold -15.6 ps in shift at FF (25 endpoints: the worst at `apb_irq` and `apb_pready`, whose budget the flat session counts from another register than the top's constraints, as in top-route-11, which sign-off meets; and `u_lane5`'s enable and `u_lane7`'s clock select synchronizers at -10.7 and -7.2 ps, which sign-off does not time, since the lane's constraints drop the hold check on `lane_en` and `clk_sel` in every mode (finding C-1 in `doc/design_review.rst`)) (miss; top-route-11: -16.0 ps at 37 endpoints) | make-signoff-12, make-signoff-4 (scripts/targets.sh) |
-| SLVT share | at most 35% of cells | 31.3% of the signed-off lane's 20,867 cells; 18.9% of the routed top's 24,928 | lane-route-5, make-signoff-4 (scripts/targets.sh) |
+| `clk_core` skew across both levels, insertion at top flops | 100 ps, 350 ps | skew 96.2 ps at SS and 92.3 ps at FF (met); insertion 607.0 ps at SS at `scan_lockup_16_31` and 404.7 ps at FF at `scan_lockup_16_0` (miss, R-1). Release 1.1: 118.2 ps and 567.3 ps at SS (both missed) | make-signoff-13, make-signoff-4 (scripts/targets.sh) |
+| Lane clock skew in each lane, insertion into lanes | 80 ps, 595 ps | 14.2 ps at SS and 17.1 ps at FF; 512.1 ps at SS, flat on the routed top | make-signoff-13 (scripts/targets.sh) |
+| Flat timing, both netlists, SS and FF | 0 ps | met in every mode: setup +13.5 ps at SS, hold +22.1 ps at SS, +7.8 ps (hs, hr) and +7.4 ps (shift) at FF. Release 1.1: hold -15.6 ps in shift at FF (miss then) | make-signoff-13, make-signoff-4 (scripts/targets.sh) |
+| SLVT share | at most 35% of cells | 31.3% of the signed-off lane's 20,867 cells; 18.5% of the routed top's 23,939 | lane-route-5; make-signoff-13 (scripts/targets.sh) |
 | Throughput | 512 lane cycles per line, no line dropped | 512, 0 (bench run workload) | CI bench, 99a58df |
 | FIFO read to first output word | 11 core cycles | assertion in the line controller, held in every bench run | CI bench, 99a58df |
 | Coverage | 90% lines and branches | top 99.0% lines, 99.3% branches; lane 100% and 100% | signoff coverage of each level, 5f00a3b |
-| Mutants | 26 of 30, 14 of 20 | top 28 of 30, 19 of 20; lane 28 of 30, 18 of 20; every survivor has a check or a written argument (`doc/verification.rst`), lane survivors 93 and 109 are visible only at the lane's ports and stay open | signoff mutants of each level, 5f00a3b |
-| Lane clock pulses over 40 switches | none under 450 ps | shortest 500 ps, 41 of 41 lines intact (RTL); all eight lanes as the rebuilt lane's netlist (zero-delay cells): every lane at least 500.0 ps, bad mux caught; lane 0 as that netlist with routed delays: 475.4 ps at SS, 492.9 ps at FF, no short pulse, bad mux caught | clock-mux test, 81e8388; make-signoff-4, f6d0a1b |
-| Four-state outputs after reset | no control output unknown | RTL and the final netlists of both levels: pass, and the run without `rst_core_n` fails as it must (`runs/four_state_netlists.rst` for the scan outputs before their gates) | four-state test, make-signoff-4 |
-| Scan chains flushed | every chain | lane's final netlist: 937 and 356 flops (make-signoff-4); routed top's final netlist with the lanes': all 18 chains, 14,151 scan flops, and the swapped-input negative check fails as it must (make-signoff-4; the same in top-route-11, 10 and 9) | scan shift test, make-signoff-4 |
+| Mutants | 26 of 30, 14 of 20 | top 28 of 30, 19 of 20; lane 28 of 30, 18 of 20; every survivor has a check or a written argument (`doc/verification.rst`), lane survivors 93 and 109 are visible only at the lane's ports and stay open | make-signoff-13, 049bf9e |
+| Lane clock pulses over 40 switches | none under 450 ps | shortest 500 ps, 41 of 41 lines intact (RTL); all eight lanes as the routed lane's netlist (zero-delay cells): not ended in make-signoff-13 at this writing (every lane at least 500.0 ps, bad mux caught, on the same netlist in make-signoff-12); lane 0 as that netlist with routed delays: 477.6 ps at SS, 492.9 ps at FF, 41 of 41 lines, no short pulse, bad mux caught at both corners (15 SDF errors a run, each a port bit's wire to one of several loads, which Icarus leaves untimed, `runs/lane_clock_mux_sdf.rst`) | clock-mux test, 81e8388; make-signoff-13, 049bf9e |
+| Four-state outputs after reset | no control output unknown | RTL and the final netlists of both levels: pass, and the run without `rst_core_n` fails as it must (`runs/four_state_netlists.rst` for the scan outputs before their gates) | four-state test, make-signoff-13 |
+| Scan chains flushed | every chain | lane's final netlist: 938 and 354 flops; routed top's final netlist with the lanes': all 18 chains, 14,250 scan flops; the swapped-input negative check fails as it must at both levels | make-signoff-13, 049bf9e |
 
 ## Layout of the repository
 
