@@ -112,5 +112,9 @@ The rest of the run
   ``scan_out[0]`` at ``u_lane5`` at FF, 5.4 ps (setup) and 5.5 ps (hold) apart, in one lane of
   eight, and the hold of ``rd_weight[11]`` at SS, the view 5.5 ps more than flat timing at
   ``u_lane3`` (255.2 against 249.7 ps of slack), in five lanes of eight.
-- The clock-mux test on all eight lanes as the routed lane netlist (``clock_mux_routed``) had not
-  ended at this writing.
+- The clock-mux test on all eight lanes as the routed lane netlist (``clock_mux_routed``, 14,030
+  s): every lane's clock at least 500.0 ps high and low over 40 rate changes, 41 of 41 lines, the
+  bad mux caught.
+
+``make signoff`` ended "signoff: 13 passed, 3 failed" (top_signoff before the record's renewal,
+top_targets and view_check), at 12:53 UTC.

@@ -87,7 +87,7 @@ earlier runs and how the flow came to its stages are in `runs/runs.rst` and the 
 |---|---|---|---|
 | Lane sign-off | SIGNOFF PASS | mended RTL: SIGNOFF PASS, 29 checks, die 7,551.3 um2, setup +29.3 ps, hold +2.0 ps, netlist byte for byte lane-route-7's (sha256 f9f79a4a017c18cb). Release 1.1: SIGNOFF PASS, 29 checks, and with the release bars (`--release`) | make-signoff-13, 049bf9e; make-signoff-4, f6d0a1b |
 | Line loss on allowed input (C-2 to C-5) | no line lost or mixed beyond the interface note's rules | a framing fault of either kind realigns at the line after the discard, a `LANE_EN` clear at 30 points over three `pclk` periods gives no damaged line, and no line reads a mixed map row in 2,000 lines around `MAP_SHIFT` writes; all three checks fail on 53232b6. A line held across a swath with no line (after a `LANE_EN` write or a framing error) or across a lane's own swath start in line-time 7 is discarded with the alignment flag instead of being summed with a later swath's line; the three cases fail on bbc584e | bench runs `framing` and `enables`, `make map-shift`, model tests; 8e35e17 and the C-5 mend |
-| `make signoff` from a clean checkout | every step passes | mended RTL: every lane step, the top's flow, the top's scan shift and the four-state test pass; `top_signoff` (before the record's renewal, on the pending rows), `top_targets` and `view_check` fail on the listed misses; the step `clock_mux_routed` had not ended at this writing. Release 1.1: every step passes but `top_targets`, which failed on its listed misses then (`runs/make_signoff_4.rst`) | make-signoff-13, 049bf9e; make-signoff-4, f6d0a1b |
+| `make signoff` from a clean checkout | every step passes | mended RTL: "signoff: 13 passed, 3 failed"; every lane step, the top's flow, the top's scan shift, the four-state test and the clock-mux tests pass; `top_signoff` failed before the record's renewal, on the pending rows alone, and `top_targets` and `view_check` fail on the listed misses Release 1.1: every step passes but `top_targets`, which failed on its listed misses then (`runs/make_signoff_4.rst`) | make-signoff-13, 049bf9e; make-signoff-4, f6d0a1b |
 | Top sign-off | SIGNOFF PASS | mended RTL: SIGNOFF PASS, 30 checks, with the record renewed from the same layout (5925866); in the run, before the renewal, SIGNOFF FAIL on the pending rows alone. Release 1.1: SIGNOFF PASS, 30 checks, and with the release bars | make-signoff-13, 049bf9e and 5925866; make-signoff-4, f6d0a1b |
 | Top setup and hold at sign-off, SS and FF | 0 ps | mended RTL: setup +13.7 ps, hold +6.8 ps, met in hs, hr and shift at SS, TT and FF. Release 1.1: setup +13.6 ps, hold +7.4 ps | make-signoff-13, 049bf9e; make-signoff-4, f6d0a1b |
 | Top DRC, LVS, routing | clean | mended RTL: no route violation after stage `6_slew` (the fifth ECO round had left 1, which that stage's route took away); routing, DRC and LVS checks pass | make-signoff-13, 049bf9e |
@@ -116,7 +116,7 @@ earlier runs and how the flow came to its stages are in `runs/runs.rst` and the 
 | FIFO read to first output word | 11 core cycles | assertion in the line controller, held in every bench run | CI bench, 99a58df |
 | Coverage | 90% lines and branches | top 99.0% lines, 99.3% branches; lane 100% and 100% | signoff coverage of each level, 5f00a3b |
 | Mutants | 26 of 30, 14 of 20 | top 28 of 30, 19 of 20; lane 28 of 30, 18 of 20; every survivor has a check or a written argument (`doc/verification.rst`), lane survivors 93 and 109 are visible only at the lane's ports and stay open | make-signoff-13, 049bf9e |
-| Lane clock pulses over 40 switches | none under 450 ps | shortest 500 ps, 41 of 41 lines intact (RTL); all eight lanes as the routed lane's netlist (zero-delay cells): not ended in make-signoff-13 at this writing (every lane at least 500.0 ps, bad mux caught, on the same netlist in make-signoff-12); lane 0 as that netlist with routed delays: 477.6 ps at SS, 492.9 ps at FF, 41 of 41 lines, no short pulse, bad mux caught at both corners (15 SDF errors a run, each a port bit's wire to one of several loads, which Icarus leaves untimed, `runs/lane_clock_mux_sdf.rst`) | clock-mux test, 81e8388; make-signoff-13, 049bf9e |
+| Lane clock pulses over 40 switches | none under 450 ps | shortest 500 ps, 41 of 41 lines intact (RTL); all eight lanes as the routed lane's netlist (zero-delay cells): every lane at least 500.0 ps high and low, 41 of 41 lines, bad mux caught; lane 0 as that netlist with routed delays: 477.6 ps at SS, 492.9 ps at FF, 41 of 41 lines, no short pulse, bad mux caught at both corners (15 SDF errors a run, each a port bit's wire to one of several loads, which Icarus leaves untimed, `runs/lane_clock_mux_sdf.rst`) | clock-mux test, 81e8388; make-signoff-13, 049bf9e |
 | Four-state outputs after reset | no control output unknown | RTL and the final netlists of both levels: pass, and the run without `rst_core_n` fails as it must (`runs/four_state_netlists.rst` for the scan outputs before their gates) | four-state test, make-signoff-13 |
 | Scan chains flushed | every chain | lane's final netlist: 938 and 354 flops; routed top's final netlist with the lanes': all 18 chains, 14,250 scan flops; the swapped-input negative check fails as it must at both levels | make-signoff-13, 049bf9e |
 
