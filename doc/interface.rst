@@ -580,7 +580,9 @@ static inputs, they are timed on ``clk_core``, so the spine sees only ``clk_core
 Cycle numbers of the read count from 0, the cycle in which ``rd_start`` is high. ``rd_avail``
 falls in cycle 1 and stays low until another line is committed. A ``rd_start`` while ``rd_avail``
 is low reads nothing, and ``rd_valid`` stays low. The line is released to the write side after
-its last word has been read. A lane whose FIFO is reset during a read stops delivering words.
+its last word has been read. A ``rd_start`` while ``rd_avail`` is high reads the line whole, also in the
+first cycle of a low ``rd_enable``. Without one, a low ``rd_enable`` releases the waiting line, and
+``rd_avail`` falls in the next cycle. A lane whose FIFO is reset during a read stops delivering words.
 
 A cfg transfer lasts at least six ``clk_core`` cycles plus four lane cycles, since it crosses into
 the lane clock and back.

@@ -9,8 +9,18 @@ against the calibration and recipe that the bench wrote, and ``STATUS``, ``LANE_
 each but ``framing``, which also runs the held-line phases, with about 910 us of simulated time in
 all.
 
-The lane has no bench of its own. The lane's sign-off runs the same bench with the lane under
-test in place of ``lsa_lane``, so the lane is judged only through the top's ports.
+The lane's sign-off runs the same bench with the lane under test in place of ``lsa_lane``, and
+a bench of the lane alone, ``lsa_lane_tb`` (``tb/lane/``), beside it for coverage and mutants.
+That bench writes the calibration, drives the sensor group on ``clk_hs`` or ``clk_hr`` and reads
+each line at the lane's ports, where the top masks ``rd_data`` with ``rd_valid`` and sends
+``rd_start`` only to lanes whose ``rd_enable`` is high. In every ``clk_core`` cycle after reset
+``rd_data`` must be zero while ``rd_valid`` is low. A read must drop ``rd_avail`` in cycle 1 and
+deliver word k's four products, from the weight of cycle k+2, in cycle k+4. Its four runs are
+``read`` (two HS swaths, reads after random gaps, refused calibration access while the lane
+runs), ``rate`` (the same on ``clk_hr``), ``release`` (a waiting line released while
+``rd_enable`` is low, with and without a ``rd_start``, and a ``rd_start`` in the cycle in which
+``rd_enable`` falls, which reads the line whole) and ``flags`` (overflow and framing flags and
+their clear). Together they take about 20 us of simulated time.
 
 Realignment and lane enable
 ---------------------------
@@ -63,7 +73,7 @@ lane level in all eight copies of the lane.
 
 Each survivor of the earlier runs now has a directed check in the bench, or an argument below
 that no test at the top's ports can see it. Two of them, lanes 93 and 109, are visible only at
-the lane's own ports and stay open.
+the lane's own ports, where the lane's bench catches them.
 
 .. list-table::
    :header-rows: 1
@@ -94,7 +104,7 @@ the lane's own ports and stay open.
    * - lane 93
      - ``u_read.discard``, ``!accept`` held at 1
      - a ``rd_start`` in a cycle with ``rd_enable`` low both reads the line and releases it
-     - open, see (g)
+     - lane bench run ``release``, see (g)
    * - lane 97
      - ``u_pipeline.commit[5]`` without reset
      - a commit on its way to the write pointer survives a FIFO reset and shows a line after it
@@ -102,7 +112,7 @@ the lane's own ports and stay open.
    * - lane 109
      - ``u_read.pipeline_enable``, ``rd_valid`` inverted
      - ``rd_data`` keeps the last product for one cycle after a read
-     - not visible at the top's ports, see (c)
+     - lane bench run ``read``, see (c)
    * - top 16
      - ``u_lane5.u_config_core.cfg_rdata``, reset term held inactive
      - ``cfg_rdata`` shows the answer for one cycle when ``rst_core_n`` meets a capture
@@ -153,6 +163,9 @@ The draw follows the RTL text, so the mend of C-5 in the line controller drew th
 anew: on 0aecce3 the bench catches 27 of 30 and 19 of 20, and the survivors are 10, 16, 18 and
 96 (16 and 18 the same mutants as before, 96 the same kind as 95). One mutant of the draw sits in
 the new wait counts (93, caught by run ``enables``).
+
+With the lane's bench the lane's check catches 28 of 30 and 20 of 20, and its survivors are 0
+and 6, both equivalent ((a), (b)); the main bench alone catches 18 of 20 in control logic.
 
 The checks added about 7 us of simulated time to the twelve runs (644 us before, 651 us after).
 
@@ -208,14 +221,9 @@ while idle, a class that the check can set aside, but it did not set this one as
 (c) Lane 109. With ``rd_valid`` inverted in the clock enable of the product registers, the
 enable is low in the cycle after a read's last product. ``rd_data`` then keeps word 63's
 product for one cycle while ``rd_valid`` is low, where the interface note (Lane partition ports)
-asks for zero. The mutant is live at the lane's ports, but each column of the top masks a lane's
-``rd_data`` with its ``rd_valid`` before the sum, so no test at the top's ports can see it. The
-bench does not look inside ``dut``. Catching this mutant needs a bench of the lane alone in the
-lane's sign-off configuration, or an assertion on the lane's ports in the RTL. A probe with a
-check on the eight lanes' ``rd_data`` and ``rd_valid`` in the top's bench caught it (the lane's
-mutant check then left survivors 0 and 6 alone), but sign-off's design check fails a bench that
-reaches inside the design (``bench/inside``, 16 places), so the check is not in the bench. This
-survivor is open.
+asks for zero. Each column of the top masks a lane's ``rd_data`` with its ``rd_valid`` before the
+sum, so no test at the top's ports can see it. The lane's bench checks ``rd_data`` in every
+cycle and gives word 63 a weight of at least 2048, so that its product is not zero.
 
 (d) Top 16. ``cfg_rdata`` of lane 5 differs only when ``rst_core_n`` is asserted in the cycle of
 a capture. The answer data then stays on ``cfg_rdata`` for one cycle without ``cfg_ack``, and
@@ -244,8 +252,9 @@ differs. The check can set aside reads that no output uses, but it did not set t
 (g) Lane 93. The mutant acts only when ``rd_start`` comes while ``rd_enable`` is low. The line
 controller holds a lane's ``rd_enable`` high from the start of every line that includes the lane
 until the line has ended, and it sends ``rd_start`` only to those lanes, so the two never meet at
-the top. The run ``enables`` caught it while the lane synchronized ``LANE_EN`` itself. Catching
-it now needs a bench of the lane alone, as for (c). This survivor is open.
+the top. In the lane's bench a ``rd_start`` in the cycle in which ``rd_enable`` falls must read
+the line whole and release it once, after its last word. The mutant releases it at the start,
+and the ``release`` run fails when the lane then offers a line again.
 
 (h) Top 10. ``scaled > 4095`` is true exactly when a bit of ``scaled`` above bit 11 is set, so
 bit 0 takes no part in it: with bit 0 inverted the compare gives the same result for every

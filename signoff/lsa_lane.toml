@@ -6,6 +6,14 @@ synth = "build/lsa_lane/synth.v"
 odb = "build/lsa_lane/final.odb"
 gds = "build/lsa_lane/final.gds"
 
+# BENCHES
+
+# The top masks rd_data with rd_valid and never sends rd_start with rd_enable low, so these runs drive the lane alone.
+[[extra_bench]]
+top = "lsa_lane_tb"
+files = ["tb/lsa_tb_pkg.sv", "tb/lane/lsa_lane_tb.sv"]
+plusargs = ["+test=read +seed=3", "+test=rate +seed=4", "+test=release +seed=5", "+test=flags +seed=6"]
+
 # MODES
 
 [[mode]]
