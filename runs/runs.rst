@@ -590,3 +590,5 @@ Records
   the same lane views, for the figures of the top's record that the mends move.
 - ``slew_repair_1.rst``: the electrical repair on routed wires (stage ``6_slew``) tried on copies
   of the lane's and the top's databases from a clean build of 6cce7fb.
+- ``lane_bench_1.rst``: the lane's mutant check with the lane's own bench, which catches the
+  former survivors 93 and 109.

@@ -57,8 +57,6 @@ make; `signoff/pending` and the table below):
 - The lane's views against flat timing of both levels (`make view-check`): 6 items over the 5 ps
   bound, up to 5.5 ps (`scan_out[0]` at `u_lane5` at FF, and the hold of `rd_weight[11]` at SS in
   five lanes).
-- Lane mutants 93 and 109 survive and are visible only at the lane's ports (93 is out of the top's
-  reach since the mend of C-3) (`doc/verification.rst`).
 
 Weaknesses found and listed, not mended:
 
@@ -115,7 +113,7 @@ earlier runs and how the flow came to its stages are in `runs/runs.rst` and the 
 | Throughput | 512 lane cycles per line, no line dropped | 512, 0 (bench run workload) | CI bench, 99a58df |
 | FIFO read to first output word | 11 core cycles | assertion in the line controller, held in every bench run | CI bench, 99a58df |
 | Coverage | 90% lines and branches | top 99.0% lines, 99.3% branches; lane 100% and 100% | signoff coverage of each level, 5f00a3b |
-| Mutants | 26 of 30, 14 of 20 | top 28 of 30, 19 of 20; lane 28 of 30, 18 of 20; every survivor has a check or a written argument (`doc/verification.rst`), lane survivors 93 and 109 are visible only at the lane's ports and stay open | make-signoff-13, 049bf9e |
+| Mutants | 26 of 30, 14 of 20 | top 28 of 30, 19 of 20; lane 28 of 30 and 20 of 20 with the lane's own bench beside the top's (18 of 20 with the top's bench alone, which is what a release counts); every survivor has a check or a written argument (`doc/verification.rst`) | make-signoff-13, 049bf9e; lane-bench-1, 63a1b5f (`runs/lane_bench_1.rst`) |
 | Lane clock pulses over 40 switches | none under 450 ps | shortest 500 ps, 41 of 41 lines intact (RTL); all eight lanes as the routed lane's netlist (zero-delay cells): every lane at least 500.0 ps high and low, 41 of 41 lines, bad mux caught; lane 0 as that netlist with routed delays: 477.6 ps at SS, 492.9 ps at FF, 41 of 41 lines, no short pulse, bad mux caught at both corners (15 SDF errors a run, each a port bit's wire to one of several loads, which Icarus leaves untimed, `runs/lane_clock_mux_sdf.rst`) | clock-mux test, 81e8388; make-signoff-13, 049bf9e |
 | Four-state outputs after reset | no control output unknown | RTL and the final netlists of both levels: pass, and the run without `rst_core_n` fails as it must (`runs/four_state_netlists.rst` for the scan outputs before their gates) | four-state test, make-signoff-13 |
 | Scan chains flushed | every chain | lane's final netlist: 938 and 354 flops; routed top's final netlist with the lanes': all 18 chains, 14,250 scan flops; the swapped-input negative check fails as it must at both levels | make-signoff-13, 049bf9e |
@@ -127,7 +125,7 @@ earlier runs and how the flow came to its stages are in `runs/runs.rst` and the 
 | `doc/` | specification, interface (ports, registers, resets), design review table, verification (the bench and its mutants) |
 | `rtl/` | SystemVerilog: `common/` wrappers, `lane/` the lane partition, `top/` the top |
 | `model/` | bit-exact Python reference model and its tests |
-| `tb/` | self-checking top-level bench (twelve runs) and behavioural SRAM models |
+| `tb/` | self-checking top-level bench (twelve runs), the lane's own bench (`lane/`, four runs) and behavioural SRAM models |
 | `tests/` | vectors from the model, the clock-mux test, the four-state test, the scan shift test, the `MAP_SHIFT` crossing test, cell models for Icarus |
 | `constraints/` | SDC per level and mode (hs, hr, shift) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and settings per level |
