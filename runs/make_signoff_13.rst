@@ -118,3 +118,22 @@ The rest of the run
 
 ``make signoff`` ended "signoff: 13 passed, 3 failed" (top_signoff before the record's renewal,
 top_targets and view_check), at 12:53 UTC.
+
+After the run: hand-off views
+-----------------------------
+
+``make handoff`` and ``make top-view-check`` ran on copies of this run's final layouts, sign-off
+netlists and sign-off parasitics, in a clone of a74fc26 (the same flow and constraints), on 1
+January, on four threads beside other runs (``runs/excerpts/make_signoff_13_handoff.txt``).
+
+- ``make handoff`` wrote both levels' GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF and
+  the three mode SDCs, and each SDC read back with the same slack: the lane +29.1 ps setup and
+  +12.0 ps hold in ``hs`` and ``hr``, +20.1 ps hold in ``shift``; the top +10.6 and +6.8 ps,
+  +8.3 ps hold in ``shift``. The netlists are the run's (lane sha256 f9f79a4a017c18cb, top
+  4604d94b34b27a9c).
+- The top view check fails: 388 of 392 sampled port checks lie within 5 ps of flat timing of
+  both levels, and four scan outputs in ``shift`` do not. ``scan_out[0]`` (lane 0's first chain)
+  reads 8.5 ps (setup at FF), 6.4 ps (setup at SS) and 6.1 ps (hold at FF) less slack in the view
+  than flat, and ``scan_out[7]`` 5.6 ps (setup at FF). The view is the pessimistic side in each,
+  with 495 ps of slack or more. The lane's own view check misses at ``scan_out[0]`` as well
+  (above). Not traced further.

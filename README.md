@@ -57,6 +57,8 @@ make; `signoff/pending` and the table below):
 - The lane's views against flat timing of both levels (`make view-check`): 6 items over the 5 ps
   bound, up to 5.5 ps (`scan_out[0]` at `u_lane5` at FF, and the hold of `rd_weight[11]` at SS in
   five lanes).
+- The top's hand-off views against flat timing (`make top-view-check`): 4 of 392 port checks over
+  the 5 ps bound, up to 8.5 ps (`scan_out[0]` and `scan_out[7]` in shift, the view pessimistic).
 
 Weaknesses found and listed, not mended:
 
@@ -76,7 +78,9 @@ Release 1.1 (f6d0a1b), whose RTL has none of the mends, passed sign-off at both 
 clean checkout in run make-signoff-4 (`runs/make_signoff_4.rst`: `lsa_lane` 29 checks, `lsa` 30
 checks, with the release bars too). Its release views, written by `make handoff` from
 make-signoff-4's layouts, agree with flat timing within 3.6 ps at 392 sampled port checks of the
-top (`make top-view-check`); `make handoff` has not been run on make-signoff-13's layouts. The
+top (`make top-view-check`). On make-signoff-13's layouts `make handoff` writes every view, and
+388 of 392 port checks agree within 5 ps; four scan outputs in shift read 5.6 to 8.5 ps less
+slack in the view (`runs/make_signoff_13.rst`). The
 earlier runs and how the flow came to its stages are in `runs/runs.rst` and the run records.
 
 ## Targets and results
@@ -91,7 +95,7 @@ earlier runs and how the flow came to its stages are in `runs/runs.rst` and the 
 | Top DRC, LVS, routing | clean | mended RTL: no route violation after stage `6_slew` (the fifth ECO round had left 1, which that stage's route took away); routing, DRC and LVS checks pass | make-signoff-13, 049bf9e |
 | Top clock-pin slew (typical) and slew | 60 ps; 320 ps | mended RTL: 46.2 ps; no pin over the slew limit in any mode or corner, worst 303.8 ps at SS and 289.8 ps at FF (make-signoff-12, without stage `6_slew`: 15 pins up to 325.7 ps at FF) | make-signoff-13, 049bf9e |
 | Lane views against flat timing | within a few ps | mended RTL: 6 items over the check's 5 ps bound, `scan_out[0]` at `u_lane5` at FF 5.4 to 5.5 ps and the hold of `rd_weight[11]` at SS 5.5 ps optimistic in five lanes (miss; `make view-check`). Release 1.1: every sampled pin of every lane within 5 ps in hs, hr and shift at SS and FF | make-signoff-13, 049bf9e; make-signoff-4, f6d0a1b |
-| Top views against flat timing | within a few ps | release 1.1's views (`make handoff` on make-signoff-4's layouts): 392 port checks in hs, hr and shift at SS and FF, all within 3.6 ps (`make top-view-check`); not run on make-signoff-13's layouts | make-signoff-4, f6d0a1b |
+| Top views against flat timing | within a few ps | mended RTL (`make handoff` on make-signoff-13's layouts): 388 of 392 port checks in hs, hr and shift at SS and FF within 5 ps; `scan_out[0]` and `scan_out[7]` in shift 5.6 to 8.5 ps apart, the view the pessimistic side (miss; `make top-view-check`). Release 1.1: all 392 within 3.6 ps | make-signoff-13 with a74fc26's flow; make-signoff-4, f6d0a1b |
 | Lane cells | about 20,000 (ceiling 40,000) | 18,025 synthesized, 20,884 placed after the tree and repairs | lane-route-4, 1913408 |
 | Top cells, lanes aside | about 17,000 (ceiling 34,000) | mended RTL: 18,470 synthesized, 23,939 standard cells in the routed top without taps, fillers and decaps | make-signoff-13, 049bf9e |
 | Lane setup WNS at placement, SS | within 50 ps of 0 (80 ps for `clk_hr`) | +68.1 ps hs and hr, +5,518 ps shift | lane-place-1, 1ad0d6a |
