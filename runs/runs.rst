@@ -445,6 +445,18 @@ the clocks are ideal. A dash means the stage was not reached, so the figure does
      - top: 1 after round 5, 0 after ``6_slew``'s route; DRC and LVS pass
      - lane SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 29 checks, with the record renewed, no pin
        over the slew limit (``runs/make_signoff_13.rst``)
+   * - make-signoff-14
+     - a74fc26, clean clone, empty build folder
+     - both
+     - lane and top to GDS, stage ``6_slew``, sign-off of both, targets of both
+     - lane +29.6; top +20.8 (sign-off)
+     - 0
+     - lane +1.9; top +10.3 (sign-off)
+     - 0
+     - top: 0 after the detailed route, every ECO round and ``6_slew``'s route (which stopped
+       once on DRT-1231 and routed the named pin's net as well); DRC and LVS pass
+     - lane SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks, in the run itself
+       (``runs/make_signoff_14.rst``)
    * - top-route-13
      - e9f967f (on make-signoff-4's build, from its third ECO round)
      - ``lsa``

@@ -7,58 +7,55 @@ sensor clock, and the top sums the eight weighted sectors on a 1.0 GHz core cloc
 output line every 512 lane cycles. It is built in ASAP7 as a top level (`lsa`) with eight copies
 of one hardened lane partition (`lsa_lane`), 75 SRAM macros in all.
 
-<img src="runs/pictures/lsa_route_make_signoff_13.png" width="420" alt="routed top level">
+<img src="runs/pictures/lsa_route_make_signoff_14.png" width="420" alt="routed top level">
 
-The routed top (run make-signoff-13): eight lanes in four columns facing the horizontal spine,
+The routed top (run make-signoff-14): eight lanes in four columns facing the horizontal spine,
 the east column with the two map SRAMs and the output buffer, and the top's logic in the spine
 and the east column. The placed top is in `runs/pictures/lsa_place.png`, the routed lane in
 `runs/pictures/lsa_lane_route.png` (run lane-route-3).
 
-**Status: the block of the mended RTL passes sign-off at both levels on one layout, run
-make-signoff-13 (`runs/make_signoff_13.rst`).** `make signoff` of 049bf9e built it, and
-`signoff` gave SIGNOFF PASS for `lsa_lane` (29 checks: setup +29.3 ps, hold +2.0 ps, die
-7,551.3 um2) and, with the top's record renewed from that layout (5925866), SIGNOFF PASS for
-`lsa` (30 checks: setup +13.7 ps and hold +6.8 ps in hs, hr and shift at SS, TT and FF, no pin
-over the 320 ps slew limit, the worst 303.8 ps at SS and 289.8 ps at FF, routing, DRC, LVS,
-equivalence, bench, gate simulation, mutants, power 455.5 mW, IR drop 1.36% and 1.50%, die
-72,857.5 um2). The RTL is 0aecce3's, with the mends of the four faults of release 1.1's RTL that
-lose, corrupt or mix lines on input that the interface note allows (Design review, Findings
-during closure, C-2 to C-5); the bench's `framing` and `enables` runs, `make map-shift` and the
-model's tests fail on the RTL before each mend (53232b6; bbc584e for C-5) and pass on it.
-
-What that layout is not: the product of one `make signoff` from an empty build folder. The
-run's clone was a clean checkout, but its build was begun for 6cce7fb and continued by `make
-signoff` of 4805a71 and then of 049bf9e, which changed only the stages after the top's fifth ECO
-round; every stage before that kept its output, since its settings and inputs were the same. A
-`make signoff` of one commit from an empty build folder takes about 7 hours here and has not been
-run. In the run itself `top_signoff` failed only on two pending rows (the slew row, under which
-nothing failed, and the record's rows, which covered the moved figures); those rows came off
-(5a06803), and the record was renewed with `signoff run signoff/lsa.toml --record` on the same
-layout before the sign-off above.
+**Status: the block of the mended RTL passes sign-off at both levels on one layout built by one
+`make signoff` of a74fc26 from a clean checkout and an empty build folder, run make-signoff-14
+(`runs/make_signoff_14.rst`).** `signoff` gave SIGNOFF PASS for `lsa_lane` (29 checks: setup
++29.6 ps, hold +1.9 ps, die 7,551.3 um2) and for `lsa` (30 checks: setup +20.8 ps and hold
++10.3 ps in hs, hr and shift at SS, TT and FF, no pin over the 320 ps slew limit, the worst
+272.5 ps at SS and 278.6 ps at FF, routing, DRC, LVS, equivalence, bench, gate simulation,
+mutants, power 455.4 mW, IR drop 1.36% and 1.50%, die 72,857 um2, record 18 of 18 within 2%).
+The RTL is 0aecce3's, with the mends of the four faults of release 1.1's RTL that lose, corrupt
+or mix lines on input that the interface note allows (Design review, Findings during closure,
+C-2 to C-5); the bench's `framing` and `enables` runs, `make map-shift` and the model's tests
+fail on the RTL before each mend (53232b6; bbc584e for C-5) and pass on it. Every other step of
+the run passed or failed only on the listed misses below, except the top's scan shift
+simulation, which had not ended when this status was written (`runs/make_signoff_14.rst`).
 
 The top's last repair reads the finished wires: stage `6_slew` (`make slew`,
 `flow/slew_repair.tcl`) extracts the fifth ECO round's routed wires, reads them into each corner,
 marks every net with a pin over 304 ps of slew at SS or FF (95% of the limit) or over a
 capacitance or fanout limit, rebuffers it one session a mode, repairs only the endpoints that this
 takes below zero slack, and routes again only the nets that it changed; `6_clean` (`make
-reroute`) then routes again the nets of any violation left. On make-signoff-13 the stage marked 26
-nets in hr (among them the 93-load net of the repeater `wire6204`, 325.7 ps at FF before) and
-its route ended clean in six passes; `6_clean` found nothing to do. Where the stage's route stops
-on DRT-1231 (a pin without access point), the named pin's net is routed with the changed nets,
-and where that stops too, every net is routed again; neither was taken in make-signoff-13 (the
-first was tried on a copy of a third ECO round's database, `runs/slew_repair_1.rst`).
+reroute`) then routes again the nets of any violation left. Where the stage's route stops on
+DRT-1231 (a pin without access point), the named pin's net is routed with the changed nets, and
+where that stops too, every net is routed again. On make-signoff-14 the stage marked 28 nets in
+hr, its route stopped on DRT-1231 at a scan-enable pin of an unchanged net, and the route with
+that net ended clean in six passes; `6_clean` found nothing to do.
 
-Listed misses on make-signoff-13's layout (the project's own checks, which `signoff` does not
+The lane's flow does not repeat byte for byte: make-signoff-11 to 13 gave lane-route-7's netlist,
+and make-signoff-14 another one (same cell counts, the tree stage's hold buffers in another order
+and place), which also signs off.
+
+Listed misses on make-signoff-14's layout (the project's own checks, which `signoff` does not
 make; `signoff/pending` and the table below):
 
-- `clk_core` insertion at the top's flops, 607.0 ps at SS and 404.7 ps at FF against 350 ps
-  (R-1), with the skew across both levels met (96.2 ps at SS, 92.3 ps at FF, limit 100 ps).
+- `clk_core` insertion at the top's flops, 594.6 ps at SS and 404.0 ps at FF against 350 ps
+  (R-1).
+- `clk_core` skew across both levels, 101.1 ps at FF against 100 ps (95.4 ps at SS, met).
 - The top's utilization at the floorplan, 50.93% against 52.0% +/- 1.0.
-- The lane's views against flat timing of both levels (`make view-check`): 6 items over the 5 ps
-  bound, up to 5.5 ps (`scan_out[0]` at `u_lane5` at FF, and the hold of `rd_weight[11]` at SS in
+- The lane's views against flat timing of both levels (`make view-check`): 9 items over the 5 ps
+  bound, up to 6.4 ps (`scan_out[0]` at `u_lane5`, and the hold of `rd_weight[11]` at SS in
   five lanes).
-- The top's hand-off views against flat timing (`make top-view-check`): 4 of 392 port checks over
-  the 5 ps bound, up to 8.5 ps (`scan_out[0]` and `scan_out[7]` in shift, the view pessimistic).
+- The top's hand-off views against flat timing (`make top-view-check`, on make-signoff-13's
+  layouts; not run on make-signoff-14's): 4 of 392 port checks over the 5 ps bound, up to 8.5 ps
+  (`scan_out[0]` and `scan_out[7]` in shift, the view pessimistic).
 
 Weaknesses found and listed, not mended:
 
@@ -71,7 +68,7 @@ Weaknesses found and listed, not mended:
 - `6_slew` does not mend a single-load net whose route goes round a lane (the net repair's
   estimate runs straight), and nets that it does not change can come over the limit during its
   route (both seen in trials on earlier rounds' databases, `runs/slew_repair_1.rst`); neither
-  happened in make-signoff-13.
+  happened in make-signoff-13 or 14.
 - The ECO's skew balance counts the SRAMs' clock pins in its latest arrival (`runs/make_signoff_9.rst`).
 
 Release 1.1 (f6d0a1b), whose RTL has none of the mends, passed sign-off at both levels from a
@@ -87,40 +84,40 @@ earlier runs and how the flow came to its stages are in `runs/runs.rst` and the 
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | mended RTL: SIGNOFF PASS, 29 checks, die 7,551.3 um2, setup +29.3 ps, hold +2.0 ps, netlist byte for byte lane-route-7's (sha256 f9f79a4a017c18cb). Release 1.1: SIGNOFF PASS, 29 checks, and with the release bars (`--release`) | make-signoff-13, 049bf9e; make-signoff-4, f6d0a1b |
+| Lane sign-off | SIGNOFF PASS | mended RTL: SIGNOFF PASS, 29 checks, die 7,551.3 um2, setup +29.6 ps, hold +1.9 ps; netlist sha256 a66539269b734905 (make-signoff-11 to 13 gave lane-route-7's, f9f79a4a017c18cb, which signed off with setup +29.3 ps and hold +2.0 ps). Release 1.1: SIGNOFF PASS, 29 checks, and with the release bars (`--release`) | make-signoff-14, a74fc26; make-signoff-4, f6d0a1b |
 | Line loss on allowed input (C-2 to C-5) | no line lost or mixed beyond the interface note's rules | a framing fault of either kind realigns at the line after the discard, a `LANE_EN` clear at 30 points over three `pclk` periods gives no damaged line, and no line reads a mixed map row in 2,000 lines around `MAP_SHIFT` writes; all three checks fail on 53232b6. A line held across a swath with no line (after a `LANE_EN` write or a framing error) or across a lane's own swath start in line-time 7 is discarded with the alignment flag instead of being summed with a later swath's line; the three cases fail on bbc584e | bench runs `framing` and `enables`, `make map-shift`, model tests; 8e35e17 and the C-5 mend |
-| `make signoff` from a clean checkout | every step passes | mended RTL: "signoff: 13 passed, 3 failed"; every lane step, the top's flow, the top's scan shift, the four-state test and the clock-mux tests pass; `top_signoff` failed before the record's renewal, on the pending rows alone, and `top_targets` and `view_check` fail on the listed misses Release 1.1: every step passes but `top_targets`, which failed on its listed misses then (`runs/make_signoff_4.rst`) | make-signoff-13, 049bf9e; make-signoff-4, f6d0a1b |
-| Top sign-off | SIGNOFF PASS | mended RTL: SIGNOFF PASS, 30 checks, with the record renewed from the same layout (5925866); in the run, before the renewal, SIGNOFF FAIL on the pending rows alone. Release 1.1: SIGNOFF PASS, 30 checks, and with the release bars | make-signoff-13, 049bf9e and 5925866; make-signoff-4, f6d0a1b |
-| Top setup and hold at sign-off, SS and FF | 0 ps | mended RTL: setup +13.7 ps, hold +6.8 ps, met in hs, hr and shift at SS, TT and FF. Release 1.1: setup +13.6 ps, hold +7.4 ps | make-signoff-13, 049bf9e; make-signoff-4, f6d0a1b |
-| Top DRC, LVS, routing | clean | mended RTL: no route violation after stage `6_slew` (the fifth ECO round had left 1, which that stage's route took away); routing, DRC and LVS checks pass | make-signoff-13, 049bf9e |
-| Top clock-pin slew (typical) and slew | 60 ps; 320 ps | mended RTL: 46.2 ps; no pin over the slew limit in any mode or corner, worst 303.8 ps at SS and 289.8 ps at FF (make-signoff-12, without stage `6_slew`: 15 pins up to 325.7 ps at FF) | make-signoff-13, 049bf9e |
-| Lane views against flat timing | within a few ps | mended RTL: 6 items over the check's 5 ps bound, `scan_out[0]` at `u_lane5` at FF 5.4 to 5.5 ps and the hold of `rd_weight[11]` at SS 5.5 ps optimistic in five lanes (miss; `make view-check`). Release 1.1: every sampled pin of every lane within 5 ps in hs, hr and shift at SS and FF | make-signoff-13, 049bf9e; make-signoff-4, f6d0a1b |
+| `make signoff` from a clean checkout | every step passes | mended RTL, one run from an empty build folder: every lane step, the top's flow, `top_signoff`, the four-state test on both netlists and the clock-mux tests pass; `top_targets` and `view_check` fail on the listed misses; the top's scan shift simulation had not ended when this table was written. Release 1.1: every step passes but `top_targets`, which failed on its listed misses then (`runs/make_signoff_4.rst`) | make-signoff-14, a74fc26; make-signoff-4, f6d0a1b |
+| Top sign-off | SIGNOFF PASS | mended RTL: SIGNOFF PASS, 30 checks, in the run itself, record 18 of 18 within 2% of the record renewed from make-signoff-13 (5925866). Release 1.1: SIGNOFF PASS, 30 checks, and with the release bars | make-signoff-14, a74fc26; make-signoff-4, f6d0a1b |
+| Top setup and hold at sign-off, SS and FF | 0 ps | mended RTL: setup +20.8 ps, hold +10.3 ps, met in hs, hr and shift at SS, TT and FF. Release 1.1: setup +13.6 ps, hold +7.4 ps | make-signoff-14, a74fc26; make-signoff-4, f6d0a1b |
+| Top DRC, LVS, routing | clean | mended RTL: the detailed route, every ECO round's route and stage `6_slew`'s route ended with no violation; routing, DRC and LVS checks pass | make-signoff-14, a74fc26 |
+| Top clock-pin slew (typical) and slew | 60 ps; 320 ps | mended RTL: 53.6 ps; no pin over the slew limit in any mode or corner, worst 272.5 ps at SS and 278.6 ps at FF (make-signoff-12, without stage `6_slew`: 15 pins up to 325.7 ps at FF) | make-signoff-14, a74fc26 |
+| Lane views against flat timing | within a few ps | mended RTL: 9 items over the check's 5 ps bound, `scan_out[0]` at `u_lane5` 5.4 to 6.4 ps apart in hs, hr and shift, and the hold of `rd_weight[11]` at SS 5.6 ps optimistic in five lanes (miss; `make view-check`). Release 1.1: every sampled pin of every lane within 5 ps in hs, hr and shift at SS and FF | make-signoff-14, a74fc26; make-signoff-4, f6d0a1b |
 | Top views against flat timing | within a few ps | mended RTL (`make handoff` on make-signoff-13's layouts): 388 of 392 port checks in hs, hr and shift at SS and FF within 5 ps; `scan_out[0]` and `scan_out[7]` in shift 5.6 to 8.5 ps apart, the view the pessimistic side (miss; `make top-view-check`). Release 1.1: all 392 within 3.6 ps | make-signoff-13 with a74fc26's flow; make-signoff-4, f6d0a1b |
 | Lane cells | about 20,000 (ceiling 40,000) | 18,025 synthesized, 20,884 placed after the tree and repairs | lane-route-4, 1913408 |
-| Top cells, lanes aside | about 17,000 (ceiling 34,000) | mended RTL: 18,470 synthesized, 23,939 standard cells in the routed top without taps, fillers and decaps | make-signoff-13, 049bf9e |
+| Top cells, lanes aside | about 17,000 (ceiling 34,000) | mended RTL: 18,470 synthesized, 23,770 standard cells in the routed top without taps, fillers and decaps | make-signoff-14, a74fc26 |
 | Lane setup WNS at placement, SS | within 50 ps of 0 (80 ps for `clk_hr`) | +68.1 ps hs and hr, +5,518 ps shift | lane-place-1, 1ad0d6a |
 | Top setup WNS at placement, SS | within 50 ps of 0 | +11.2 ps hs and hr, +5,046 ps shift | top-place-2, 4dff7bd |
 | Lane setup and hold at sign-off, every mode, SS and FF | 0 ps | setup +22.5 ps, hold +2.5 ps | lane-route-5, fe9694f |
 | Lane static IR drop | 1.0% | 0.62% (4.27% with the first grid) | lane-route-4, 1913408 |
-| Top power and static IR drop (`signoff` power and ir) | 2.0% per rail | 455.5 mW at SS on the workload run; VDD 1.36%, VSS 1.50% | make-signoff-13, 049bf9e |
+| Top power and static IR drop (`signoff` power and ir) | 2.0% per rail | 455.4 mW at SS on the workload run; VDD 1.36%, VSS 1.50% | make-signoff-14, a74fc26 |
 | Lane DRC, LVS, routing, equivalence, gate simulation | clean | clean | lane-route-5, fe9694f |
 | Lane clock-pin slew (typical) | 60 ps | 34.2 ps | lane-route-4, 1913408 |
 | Lane power on the workload run | none set | 53.9 mW, an estimate, since the SRAMs' power comes from their views and the stated macro power | lane-route-4, 1913408 |
-| Utilization at floorplan | 54% lanes, 52% top | lane 54.5%; top 50.93% of 8,985.1 um2, 0.07 points under the band of 1 point (miss; 52.5% in top-route-9 on the RTL before the mends) | make-signoff-13 (scripts/targets.sh) |
-| Die area | at most 7,560 um2 lane, 73,000 um2 top (goals) | lane 7,551.3 um2; top 72,857.5 um2 (321.624 x 226.530 um), routed to GDS | make-signoff-13, 049bf9e |
+| Utilization at floorplan | 54% lanes, 52% top | lane 54.53%; top 50.93% of 8,985.1 um2, 0.07 points under the band of 1 point (miss; 52.5% in top-route-9 on the RTL before the mends) | make-signoff-14 (scripts/targets.sh) |
+| Die area | at most 7,560 um2 lane, 73,000 um2 top (goals) | lane 7,551.3 um2; top 72,857.5 um2 (321.624 x 226.530 um), routed to GDS | make-signoff-14, a74fc26 |
 | Spine and channels between lanes | at most 12 um | 11.88 um spine, 3.98 um channels | top-route-9 |
 | Global route overflow, top | none | 0, clock nets routed first (0 after 34 rounds in top-route-9; 159 and 58 in probes with 15 rounds, runs top-route-6 and 7) | top-route-10, 045288f |
-| `clk_core` skew across both levels, insertion at top flops | 100 ps, 350 ps | skew 96.2 ps at SS and 92.3 ps at FF (met); insertion 607.0 ps at SS at `scan_lockup_16_31` and 404.7 ps at FF at `scan_lockup_16_0` (miss, R-1). Release 1.1: 118.2 ps and 567.3 ps at SS (both missed) | make-signoff-13, make-signoff-4 (scripts/targets.sh) |
-| Lane clock skew in each lane, insertion into lanes | 80 ps, 595 ps | 14.2 ps at SS and 17.1 ps at FF; 512.1 ps at SS, flat on the routed top | make-signoff-13 (scripts/targets.sh) |
-| Flat timing, both netlists, SS and FF | 0 ps | met in every mode: setup +13.5 ps at SS, hold +22.1 ps at SS, +7.8 ps (hs, hr) and +7.4 ps (shift) at FF. Release 1.1: hold -15.6 ps in shift at FF (miss then) | make-signoff-13, make-signoff-4 (scripts/targets.sh) |
-| SLVT share | at most 35% of cells | 31.3% of the signed-off lane's 20,867 cells; 18.5% of the routed top's 23,939 | lane-route-5; make-signoff-13 (scripts/targets.sh) |
+| `clk_core` skew across both levels, insertion at top flops | 100 ps, 350 ps | skew 95.4 ps at SS (met) and 101.1 ps at FF (miss); insertion 594.6 ps at SS and 404.0 ps at FF at `scan_lockup_16_0` (miss, R-1). make-signoff-13: skew 96.2 and 92.3 ps. Release 1.1: 118.2 ps and 567.3 ps at SS (both missed) | make-signoff-14, make-signoff-13, make-signoff-4 (scripts/targets.sh) |
+| Lane clock skew in each lane, insertion into lanes | 80 ps, 595 ps | 14.3 ps at SS and 17.0 ps at FF; 506.8 ps at SS, flat on the routed top | make-signoff-14 (scripts/targets.sh) |
+| Flat timing, both netlists, SS and FF | 0 ps | met in every mode: setup +20.8 ps at SS, hold +26.1 ps at SS and +10.3 ps at FF. Release 1.1: hold -15.6 ps in shift at FF (miss then) | make-signoff-14, make-signoff-4 (scripts/targets.sh) |
+| SLVT share | at most 35% of cells | 31.30% of the signed-off lane's 21,074 cells; 18.93% of the routed top's 23,770 | make-signoff-14 (scripts/targets.sh) |
 | Throughput | 512 lane cycles per line, no line dropped | 512, 0 (bench run workload) | CI bench, 99a58df |
 | FIFO read to first output word | 11 core cycles | assertion in the line controller, held in every bench run | CI bench, 99a58df |
 | Coverage | 90% lines and branches | top 99.0% lines, 99.3% branches; lane 100% and 100% | signoff coverage of each level, 5f00a3b |
-| Mutants | 26 of 30, 14 of 20 | top 28 of 30, 19 of 20; lane 28 of 30 and 20 of 20 with the lane's own bench beside the top's (18 of 20 with the top's bench alone, which is what a release counts); every survivor has a check or a written argument (`doc/verification.rst`) | make-signoff-13, 049bf9e; lane-bench-1, 63a1b5f (`runs/lane_bench_1.rst`) |
-| Lane clock pulses over 40 switches | none under 450 ps | shortest 500 ps, 41 of 41 lines intact (RTL); all eight lanes as the routed lane's netlist (zero-delay cells): every lane at least 500.0 ps high and low, 41 of 41 lines, bad mux caught; lane 0 as that netlist with routed delays: 477.6 ps at SS, 492.9 ps at FF, 41 of 41 lines, no short pulse, bad mux caught at both corners (15 SDF errors a run, each a port bit's wire to one of several loads, which Icarus leaves untimed, `runs/lane_clock_mux_sdf.rst`) | clock-mux test, 81e8388; make-signoff-13, 049bf9e |
-| Four-state outputs after reset | no control output unknown | RTL and the final netlists of both levels: pass, and the run without `rst_core_n` fails as it must (`runs/four_state_netlists.rst` for the scan outputs before their gates) | four-state test, make-signoff-13 |
-| Scan chains flushed | every chain | lane's final netlist: 938 and 354 flops; routed top's final netlist with the lanes': all 18 chains, 14,250 scan flops; the swapped-input negative check fails as it must at both levels | make-signoff-13, 049bf9e |
+| Mutants | 26 of 30, 14 of 20 | top 28 of 30, 19 of 20; lane 28 of 30 and 20 of 20 with the lane's own bench beside the top's (18 of 20 with the top's bench alone, which is what a release counts); every survivor has a check or a written argument (`doc/verification.rst`) | make-signoff-14, a74fc26; lane-bench-1, 63a1b5f (`runs/lane_bench_1.rst`) |
+| Lane clock pulses over 40 switches | none under 450 ps | shortest 500 ps, 41 of 41 lines intact (RTL); all eight lanes as the routed lane's netlist (zero-delay cells): every lane at least 500.0 ps high and low, 41 of 41 lines, bad mux caught; lane 0 as that netlist with routed delays: 477.6 ps at SS, 492.9 ps at FF, 41 of 41 lines, no short pulse, bad mux caught at both corners (15 SDF errors a run, each a port bit's wire to one of several loads, which Icarus leaves untimed, `runs/lane_clock_mux_sdf.rst`) | clock-mux test, 81e8388; make-signoff-14, a74fc26 |
+| Four-state outputs after reset | no control output unknown | RTL and the final netlists of both levels: pass, and the run without `rst_core_n` fails as it must (`runs/four_state_netlists.rst` for the scan outputs before their gates) | four-state test, make-signoff-14 |
+| Scan chains flushed | every chain | lane's final netlist: 938 and 354 flops (make-signoff-14); routed top's final netlist with the lanes': all 18 chains, 14,250 scan flops (make-signoff-13; make-signoff-14's run had not ended when written); the swapped-input negative check fails as it must at both levels | make-signoff-14, make-signoff-13 |
 
 ## Layout of the repository
 
