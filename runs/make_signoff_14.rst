@@ -20,6 +20,9 @@ Lane
   its thread count, most likely on the timing of its threads. Not traced further.
 - **SIGNOFF PASS**, 29 checks: setup +29.6 ps, hold +1.9 ps, die 7,551.3 um2, record 18 of 18
   within 2%.
+- ``signoff run signoff/lsa_lane.toml`` in a clone of 7f4e5a1, whose lane configuration adds the
+  lane's own bench (``runs/lane_bench_1.rst``), on copies of this run's lane layout: **SIGNOFF
+  PASS**, 29 checks, the same figures.
 - Lane targets (utilization 54.53%, SLVT share 31.30%), scan shift of both chains (938 and 354
   flops; the swapped-input check fails as it must), the four-state test, the clock-mux SDF runs
   (lane 0 with routed delays, shortest low pulse 477.6 ps at SS and 492.9 ps at FF, 41 of 41

@@ -84,7 +84,7 @@ earlier runs and how the flow came to its stages are in `runs/runs.rst` and the 
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | mended RTL: SIGNOFF PASS, 29 checks, die 7,551.3 um2, setup +29.6 ps, hold +1.9 ps; netlist sha256 a66539269b734905 (make-signoff-11 to 13 gave lane-route-7's, f9f79a4a017c18cb, which signed off with setup +29.3 ps and hold +2.0 ps). Release 1.1: SIGNOFF PASS, 29 checks, and with the release bars (`--release`) | make-signoff-14, a74fc26; make-signoff-4, f6d0a1b |
+| Lane sign-off | SIGNOFF PASS | mended RTL: SIGNOFF PASS, 29 checks, die 7,551.3 um2, setup +29.6 ps, hold +1.9 ps; netlist sha256 a66539269b734905 (make-signoff-11 to 13 gave lane-route-7's, f9f79a4a017c18cb, which signed off with setup +29.3 ps and hold +2.0 ps); the same layout gives SIGNOFF PASS again under 7f4e5a1's lane configuration, with the lane's own bench. Release 1.1: SIGNOFF PASS, 29 checks, and with the release bars (`--release`) | make-signoff-14, a74fc26; make-signoff-4, f6d0a1b |
 | Line loss on allowed input (C-2 to C-5) | no line lost or mixed beyond the interface note's rules | a framing fault of either kind realigns at the line after the discard, a `LANE_EN` clear at 30 points over three `pclk` periods gives no damaged line, and no line reads a mixed map row in 2,000 lines around `MAP_SHIFT` writes; all three checks fail on 53232b6. A line held across a swath with no line (after a `LANE_EN` write or a framing error) or across a lane's own swath start in line-time 7 is discarded with the alignment flag instead of being summed with a later swath's line; the three cases fail on bbc584e | bench runs `framing` and `enables`, `make map-shift`, model tests; 8e35e17 and the C-5 mend |
 | `make signoff` from a clean checkout | every step passes | mended RTL, one run from an empty build folder: every lane step, the top's flow, `top_signoff`, the four-state test on both netlists and the clock-mux tests pass; `top_targets` and `view_check` fail on the listed misses; the top's scan shift simulation had not ended when this table was written. Release 1.1: every step passes but `top_targets`, which failed on its listed misses then (`runs/make_signoff_4.rst`) | make-signoff-14, a74fc26; make-signoff-4, f6d0a1b |
 | Top sign-off | SIGNOFF PASS | mended RTL: SIGNOFF PASS, 30 checks, in the run itself, record 18 of 18 within 2% of the record renewed from make-signoff-13 (5925866). Release 1.1: SIGNOFF PASS, 30 checks, and with the release bars | make-signoff-14, a74fc26; make-signoff-4, f6d0a1b |
