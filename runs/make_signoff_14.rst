@@ -111,9 +111,11 @@ third to fifth with one or two violations.
   ``u_lane3`` (251.8 against 246.3 ps of slack), in five lanes of eight. make-signoff-13 had 6
   such items, up to 5.5 ps.
 
-Not finished when this record was written (18:40 UTC): the top's scan shift simulation of all
-chains of the final netlists (about 70 minutes). ``make signoff``'s own
-summary line is therefore not yet written; the run went on in its session.
+- The top's scan shift simulation passes on all 18 chains of the final netlists, 14,250 scan
+  flops (2,313 s); the swapped-input check fails as it must.
+
+``make signoff`` ended "signoff: 14 passed, 2 failed" at 18:55 UTC, 5 h 30 min after its start;
+the two failed steps are ``top_targets`` and ``view_check``, on the listed misses.
 
 Picture of the routed top: ``runs/pictures/lsa_route_make_signoff_14.png`` (written from this
 run's ``final.def`` by ``flow/image.py``, layers M2 to M7). ``make handoff`` was not run on this

@@ -24,9 +24,9 @@ mutants, power 455.4 mW, IR drop 1.36% and 1.50%, die 72,857 um2, record 18 of 1
 The RTL is 0aecce3's, with the mends of the four faults of release 1.1's RTL that lose, corrupt
 or mix lines on input that the interface note allows (Design review, Findings during closure,
 C-2 to C-5); the bench's `framing` and `enables` runs, `make map-shift` and the model's tests
-fail on the RTL before each mend (53232b6; bbc584e for C-5) and pass on it. Every other step of
-the run passed or failed only on the listed misses below, except the top's scan shift
-simulation, which had not ended when this status was written (`runs/make_signoff_14.rst`).
+fail on the RTL before each mend (53232b6; bbc584e for C-5) and pass on it. The run ended
+"signoff: 14 passed, 2 failed" in 5 h 30 min, the two failed steps being the project's targets
+and the lane view check, on the listed misses below.
 
 The top's last repair reads the finished wires: stage `6_slew` (`make slew`,
 `flow/slew_repair.tcl`) extracts the fifth ECO round's routed wires, reads them into each corner,
@@ -86,7 +86,7 @@ earlier runs and how the flow came to its stages are in `runs/runs.rst` and the 
 |---|---|---|---|
 | Lane sign-off | SIGNOFF PASS | mended RTL: SIGNOFF PASS, 29 checks, die 7,551.3 um2, setup +29.6 ps, hold +1.9 ps; netlist sha256 a66539269b734905 (make-signoff-11 to 13 gave lane-route-7's, f9f79a4a017c18cb, which signed off with setup +29.3 ps and hold +2.0 ps); the same layout gives SIGNOFF PASS again under 7f4e5a1's lane configuration, with the lane's own bench. Release 1.1: SIGNOFF PASS, 29 checks, and with the release bars (`--release`) | make-signoff-14, a74fc26; make-signoff-4, f6d0a1b |
 | Line loss on allowed input (C-2 to C-5) | no line lost or mixed beyond the interface note's rules | a framing fault of either kind realigns at the line after the discard, a `LANE_EN` clear at 30 points over three `pclk` periods gives no damaged line, and no line reads a mixed map row in 2,000 lines around `MAP_SHIFT` writes; all three checks fail on 53232b6. A line held across a swath with no line (after a `LANE_EN` write or a framing error) or across a lane's own swath start in line-time 7 is discarded with the alignment flag instead of being summed with a later swath's line; the three cases fail on bbc584e | bench runs `framing` and `enables`, `make map-shift`, model tests; 8e35e17 and the C-5 mend |
-| `make signoff` from a clean checkout | every step passes | mended RTL, one run from an empty build folder: every lane step, the top's flow, `top_signoff`, the four-state test on both netlists and the clock-mux tests pass; `top_targets` and `view_check` fail on the listed misses; the top's scan shift simulation had not ended when this table was written. Release 1.1: every step passes but `top_targets`, which failed on its listed misses then (`runs/make_signoff_4.rst`) | make-signoff-14, a74fc26; make-signoff-4, f6d0a1b |
+| `make signoff` from a clean checkout | every step passes | mended RTL, one run from an empty build folder: every lane step, the top's flow, `top_signoff`, the four-state test on both netlists and the clock-mux tests pass; the top's scan shift passes; `top_targets` and `view_check` fail on the listed misses ("signoff: 14 passed, 2 failed"). Release 1.1: every step passes but `top_targets`, which failed on its listed misses then (`runs/make_signoff_4.rst`) | make-signoff-14, a74fc26; make-signoff-4, f6d0a1b |
 | Top sign-off | SIGNOFF PASS | mended RTL: SIGNOFF PASS, 30 checks, in the run itself, record 18 of 18 within 2% of the record renewed from make-signoff-13 (5925866). Release 1.1: SIGNOFF PASS, 30 checks, and with the release bars | make-signoff-14, a74fc26; make-signoff-4, f6d0a1b |
 | Top setup and hold at sign-off, SS and FF | 0 ps | mended RTL: setup +20.8 ps, hold +10.3 ps, met in hs, hr and shift at SS, TT and FF. Release 1.1: setup +13.6 ps, hold +7.4 ps | make-signoff-14, a74fc26; make-signoff-4, f6d0a1b |
 | Top DRC, LVS, routing | clean | mended RTL: the detailed route, every ECO round's route and stage `6_slew`'s route ended with no violation; routing, DRC and LVS checks pass | make-signoff-14, a74fc26 |
@@ -117,7 +117,7 @@ earlier runs and how the flow came to its stages are in `runs/runs.rst` and the 
 | Mutants | 26 of 30, 14 of 20 | top 28 of 30, 19 of 20; lane 28 of 30 and 20 of 20 with the lane's own bench beside the top's (18 of 20 with the top's bench alone, which is what a release counts); every survivor has a check or a written argument (`doc/verification.rst`) | make-signoff-14, a74fc26; lane-bench-1, 63a1b5f (`runs/lane_bench_1.rst`) |
 | Lane clock pulses over 40 switches | none under 450 ps | shortest 500 ps, 41 of 41 lines intact (RTL); all eight lanes as the routed lane's netlist (zero-delay cells): every lane at least 500.0 ps high and low, 41 of 41 lines, bad mux caught; lane 0 as that netlist with routed delays: 477.6 ps at SS, 492.9 ps at FF, 41 of 41 lines, no short pulse, bad mux caught at both corners (15 SDF errors a run, each a port bit's wire to one of several loads, which Icarus leaves untimed, `runs/lane_clock_mux_sdf.rst`) | clock-mux test, 81e8388; make-signoff-14, a74fc26 |
 | Four-state outputs after reset | no control output unknown | RTL and the final netlists of both levels: pass, and the run without `rst_core_n` fails as it must (`runs/four_state_netlists.rst` for the scan outputs before their gates) | four-state test, make-signoff-14 |
-| Scan chains flushed | every chain | lane's final netlist: 938 and 354 flops (make-signoff-14); routed top's final netlist with the lanes': all 18 chains, 14,250 scan flops (make-signoff-13; make-signoff-14's run had not ended when written); the swapped-input negative check fails as it must at both levels | make-signoff-14, make-signoff-13 |
+| Scan chains flushed | every chain | lane's final netlist: 938 and 354 flops (make-signoff-14); routed top's final netlist with the lanes': all 18 chains, 14,250 scan flops; the swapped-input negative check fails as it must at both levels | make-signoff-14, a74fc26 |
 
 ## Layout of the repository
 
